@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was read by reviewers who had no part in it and were given only the requirements and
+the plan. Each finding below came with a failing case, was checked against the plan and the macro
+views, and was fixed in the plan where a fix is given. A second reading of the plan added rows 10
+to 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A 16 x 16 complex product in one stage needs about 1,086 ps at SS in LVT with the 5%
+       derate and 30 ps uncertainty, against 943 ps.
+     - high
+     - Two-stage multiplier: the carry-save pair is registered and the final add is merged into
+       the accumulate and butterfly adders. LVT is the base flavour.
+     - Placed timing at SS with scan, clock gates, OCV and uncertainty (runs/)
+   * - 2
+     - With a strict peak rule tie-broken by scan order, identity taps and one channel at 0.5 on
+       grid point (0,0) make every bin 16, and both refinement divisors are 0.
+     - high
+     - Strict comparison against the earlier neighbours (row 10 refines this). The divisor is
+       at least 2 and an assertion checks it.
+     - Bench runs flat, plateau and ties; the model's rule
+   * - 3
+     - hresetn through a two-flop release loses a write issued in the first cycle after reset.
+       det_tready stays 1 for one cycle after rst_n falls, and a beat is taken and dropped.
+     - high
+     - hresetn is the hclk domain's synchronous reset directly. det_tready and pk_tvalid are
+       gated by the compute reset synchronizer (row 12 makes its assertion synchronous too).
+     - Bench runs with each reset alone in mid-traffic and an access in the first cycle after it
+   * - 4
+     - Three lanes cannot cover the fourth point of a spectrum word, so every FFT pass needs a
+       second sweep and a detection takes about 2,560 cycles.
+     - high if chosen
+     - LANES takes 4 or 5 only.
+     - Trial synthesis at 4 and 5 lanes; the workload's detection_cycles
+   * - 5
+     - Five lanes needed a ninth SRAM, spectrum pins 128 to 159 and 160-bit result words.
+     - medium
+     - A fifth lane calibrates only, with its taps in spare words of the four tap memories and a
+       repacking buffer for its results. There are eight SRAMs at either value.
+     - Trial synthesis at both values
+   * - 6
+     - The first elevation pass is a 4 x 4 transpose. Column 5's word holds rows 0 to 3 on pins
+       0 to 127, all bound for lane 1, whose outputs leave on pins 32 to 63.
+     - medium
+     - Each lane's group buffer loads the whole read word in that pass, and the read bus
+       reaches every lane's slice.
+     - Bench, spectrum bit-exact at every bin; placed timing of the group-buffer load
+   * - 7
+     - The slice rule had no row for 40-bit fields, and lane 3's accumulator bits 32 to 39 mapped
+       to pins that do not exist. Read and write rows of one bit are 39 um apart.
+     - medium
+     - One column a field, wide fields placed from bit j - 14 with the ends in extra columns,
+       operands and products in the read-pin band and butterfly registers in the write-pin
+       band, S0 and S1 at the same height.
+     - The slice report after routing (2 um)
+   * - 8
+     - The shift SDC holds scan_en, the ICG test enable, at 1, and OpenSTA then passes no clock
+       edge, so the shift paths of gated registers go unrepaired and untimed.
+     - medium
+     - The flow's SDC leaves scan_en free (row 11 extends this to sign-off).
+     - Sign-off slack in mode shift at the fast corner; the scan shift simulation
+   * - 9
+     - The block takes the whole 3% drop limit, though drops add across levels.
+     - high as reported
+     - No change to the limit. The block is one level, and its 3% is held from its own supply
+       pins. Sign-off feeds only the points where the chip's M8 straps cross the block's M7.
+       The integration notes state the assumed pitch and the split.
+     - Sign-off ir with sources at the stated feed points
+   * - 10
+     - A target half an elevation bin off centre gives two equal bins, (93, 28) and (93, -28),
+       both m = 103. Under a strict rule neither is a peak, and the packet is flagged empty.
+     - high
+     - A peak is strictly greater than its four cyclically earlier neighbours and greater than
+       or equal to the other four. The divisor is then at least 2 and abs(d) at most 0.5.
+     - Model case and bench run halfbin (one peak)
+   * - 11
+     - The shift sign-off SDC held scan_en at 1, so the scan paths of clock-gated registers were
+       not timed at sign-off either, and a hold miss after routing would not be reported.
+     - high
+     - The shift sign-off SDC leaves scan_en free too.
+     - Sign-off slack in mode shift; the scan shift simulation on the routed netlist
+   * - 12
+     - rst_n falling just before a clk edge reached the synchronous resets directly, so an AHB
+       tap write in progress could capture a mix of reset and new address bits.
+     - high
+     - rst_n is sampled by two plain flops in both directions. rst_n must stay low for three
+       clk cycles.
+     - Bench run compute_reset; crossings check of rst_n as a synchronizer
+   * - 13
+     - A fabric reset in the middle of an AHB tap write could clear the held address while the
+       clk side samples it, and a short compute reset could be missed by the hclk side.
+     - high
+     - Held request fields are never reset, a new request waits until request and acknowledge
+       are idle in both domains, and compute_reset_seen is held until hclk acknowledges it.
+     - Bench runs compute_reset and fabric_reset; crossings check
+   * - 14
+     - A 34-bit carry-save product pair is correct only modulo 2^34. S = C = 0x200000000 is a
+       valid pair for 0, yet sign-extended into the 40-bit accumulator it adds -2^34.
+     - high
+     - The partial products are reduced modulo 2^40 and the product registers are 4 x 40
+       bits, with the slice columns sized to match.
+     - Lane unit bench (products near zero of both signs); bench run saturation

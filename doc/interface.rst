@@ -1,0 +1,151 @@
+Cobija-BF interface
+===================
+
+This note gives what is seen at the ports and registers of `cobija_bf`, with the outcome, or the
+freedom of order, wherever two requests meet on one address or resource. The function behind it
+is in the plan.
+
+Ports
+-----
+
+=================  ====  =====  =====  ========================================================
+Port               Dir   Bits   Clock  Use
+=================  ====  =====  =====  ========================================================
+clk                in    1             compute clock, 943 ps
+rst_n              in    1      clk    compute reset, active low, sampled on clk
+det_tvalid         in    1      clk    detection input, AXI4-Stream
+det_tready         out   1      clk
+det_tdata          in    128    clk    four samples, channel 4 b + i in [32i+31:32i]
+det_tuser          in    16     clk    range and Doppler bin, taken from beat 0
+det_tlast          in    1      clk    on beat 47
+pk_tvalid          out   1      clk    peak output, AXI4-Stream
+pk_tready          in    1      clk
+pk_tdata           out   64     clk    one peak a beat
+pk_tuser           out   16     clk    the detection's TUSER
+pk_tlast           out   1      clk    on the packet's last beat
+hclk               in    1             fabric clock, 2 ns
+hresetn            in    1      hclk   fabric reset, active low, synchronous
+hsel               in    1      hclk   AHB-Lite slave select
+haddr              in    16     hclk
+htrans             in    2      hclk
+hwrite             in    1      hclk
+hsize              in    3      hclk
+hburst             in    3      hclk   not used
+hprot              in    4      hclk   not used
+hwdata             in    32     hclk
+hready             in    1      hclk
+hreadyout          out   1      hclk
+hresp              out   1      hclk
+hrdata             out   32     hclk
+scan_en            in    1      both   scan shift enable, also the clock gates' test enable
+scan_in            in    8      both   chain inputs, chains 0 to 6 on clk, 7 on hclk
+scan_out           out   8      both   chain outputs
+=================  ====  =====  =====  ========================================================
+
+Detection input
+---------------
+
+A detection is a packet of 48 beats. Beat b carries channels 4 b to 4 b + 3, sample i in
+det_tdata[32i+31:32i] as {Q, I}. TLAST is set on beat 47, and TUSER of beat 0 is kept for the
+output packet. det_tready is low at least every other cycle, since the channel buffer takes one
+64-bit word a cycle, so the input accepts at most one beat every two cycles.
+
+The channel buffer has two halves. det_in fills the free half, and the engine reads the other.
+When both halves hold packets that are not yet calibrated, det_tready stays low until
+calibration of the older one ends.
+
+===========================================  ====================================================
+Case                                         Outcome
+===========================================  ====================================================
+TLAST before beat 47 (short packet)          The packet is dropped, its half stays free, and
+                                             STATUS.PACKET_ERROR is set.
+No TLAST on beat 47 (long packet)            The first 48 beats form the detection. Later beats
+                                             up to the one with TLAST are accepted and dropped,
+                                             and STATUS.PACKET_ERROR is set.
+Both halves full                             det_tready is low. No beat is lost.
+ENABLE is 0                                  Packets are buffered until both halves are full,
+                                             then det_tready stays low.
+Compute reset                                Both halves are emptied. A partly received packet
+                                             is dropped, and the next beat after the reset is
+                                             taken as beat 0.
+===========================================  ====================================================
+
+Peak output
+-----------
+
+Each detection gives one packet of one to four beats, best peak first.
+
+=========  ==================================================================
+Bits       Field
+=========  ==================================================================
+[15:0]     magnitude m of the peak
+[21:16]    azimuth bin, 0..63
+[23:22]    zero
+[27:24]    elevation bin, 0..15
+[31:28]    zero
+[39:32]    azimuth offset, Q1.7
+[47:40]    elevation offset, Q1.7
+[49:48]    rank, 0 for the best peak
+[55:50]    zero
+[56]       EMPTY: 1 in the single beat of a packet without a peak, whose
+           other bits are zero
+[63:57]    zero
+=========  ==================================================================
+
+pk_tvalid, pk_tdata, pk_tuser and pk_tlast hold while pk_tready is low. A stalled output stalls
+the engine before it writes the next detection's results, and through the channel buffer the
+input. Packets leave in detection order.
+
+AHB-Lite slave
+--------------
+
+The slave takes 32-bit transfers only. It answers in its data phase. Register accesses have no
+wait state. Tap-memory accesses wait until the compute domain has served them, typically 5 to 7
+hclk cycles. An ERROR response takes two cycles (hreadyout low, then high, with hresp high in
+both). IDLE and BUSY transfers get a zero-wait OKAY.
+
+============  =============  ====  ==================================================================
+Address       Name           Type  Content
+============  =============  ====  ==================================================================
+0x0000        CTRL           RW    [0] ENABLE, reset 0
+0x0004        THRESHOLD      RW    [15:0] peak threshold, reset 0x0100
+0x0008        STATUS         RO    [0] BUSY, [1] COMPUTE_RESET, [2] PACKET_ERROR (write 1 to clear)
+0x000C        DETECTIONS     RO    [15:0] packets sent since the fabric reset, wrapping
+0x0010        ID             RO    0xCB0F_0000 plus LANES
+0x2000        TAPS           RW    tap k of channel c at 0x2000 + 32 c + 4 k, c = 0..191
+0x3800        GRID           RW    grid entry n at 0x3800 + 4 n, n = 0..127
+============  =============  ====  ==================================================================
+
+STATUS is at 0x0008 and its PACKET_ERROR bit is cleared by writing 1 to it. A write to another
+read-only register is ignored with OKAY. An access to any other address gets ERROR.
+
+Outcomes at the AHB port
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  =======================================================
+Case                                       Outcome
+=========================================  =======================================================
+hsize other than word                      ERROR, nothing written.
+TAPS or GRID access while a detection      ERROR, memory unchanged. Whether an access and a
+runs                                       detection start that meet in one clk cycle see the
+                                           access first is decided on clk: the access is either
+                                           served before the detection starts or gets ERROR.
+TAPS or GRID access during a compute       ERROR, also when the reset begins while the access
+reset                                      waits, and until the fabric has seen the reset end.
+Write of THRESHOLD during a detection      Takes effect at the next detection start.
+Fabric reset during a memory access        The access may or may not be done. The next memory
+                                           access waits until both sides of the request channel
+                                           are idle.
+Fabric reset alone                         Registers return to their defaults, and ENABLE = 0
+                                           stops the engine after its current detection.
+=========================================  =======================================================
+
+A memory write of one 32-bit half is done on clk as a read, a merge and a write of the 64-bit
+word. A read returns the addressed half.
+
+Scan
+----
+
+In shift mode scan_en is 1, both clocks run at 100 MHz and rst_n and hresetn are held high.
+Chain i runs from scan_in[i] to scan_out[i]. The chains are stitched after placement, so the RTL
+ties scan_out to 0.

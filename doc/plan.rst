@@ -1,0 +1,356 @@
+Cobija-BF plan
+==============
+
+Cobija-BF is the beamforming and angle-FFT block of the imaging radar processor. For every
+detection the CFAR detector streams the 192-channel vector of one range and Doppler cell into
+the block. The block corrects antenna coupling with a banded calibration matrix, maps the
+calibrated channels of the 12 x 16 virtual array onto a 32 x 4 uniform grid, runs a zero-padded
+64 x 16 azimuth-elevation FFT, and returns up to four angle peaks with fractional offsets in both
+axes. It is one flat ASAP7 hard macro, `cobija_bf`, closed at 943 ps on the compute clock.
+
+This note is the specification. Port timing, registers and the outcome of every contention case
+are in the interface note. Sizes and margins are derived at the end.
+
+Function
+--------
+
+Number formats
+~~~~~~~~~~~~~~
+
+=================  =======================================================================
+Quantity           Format
+=================  =======================================================================
+Sample             complex, I and Q each Q1.15; packed as {Q[15:0], I[15:0]}
+Calibration tap    complex, Q2.14; packed as {Q[15:0], I[15:0]}
+Twiddle            complex, Q2.14 (16384 is 1.0)
+Accumulator        40 bits per part, two's complement
+Spectrum point     complex, 16 bits per part, packed like a sample
+Magnitude          16 bits, unsigned
+Peak offset        Q1.7, 8 bits, two's complement
+=================  =======================================================================
+
+Rounding half-even of a value v by s bits, written rne(v, s), is floor(v / 2^s) plus one when
+the discarded part is above one half, or exactly one half with an odd floor. Saturation,
+sat16(v), clamps to -32768 .. 32767.
+
+Calibration
+~~~~~~~~~~~
+
+For channel c in 0..191 and tap k in 0..7::
+
+    acc[c] = sum over k of h[c][k] * x[c + k - 3]      (complex, exact, 40 bits)
+    y[c]   = sat16(rne(acc[c], 14))                    (each part)
+
+x outside 0..191 reads as zero. The complex product is (hr xr - hi xi) + j (hr xi + hi xr).
+The sum of eight products stays below 2^34 in magnitude, so the 40-bit accumulator never wraps.
+
+Interpolation
+~~~~~~~~~~~~~
+
+The grid has 32 azimuth columns (a) and 4 elevation rows (e). Grid entry n = 4 a + e is a
+32-bit word:
+
+=========  ===============================================================
+Bits       Meaning
+=========  ===============================================================
+[7:0]      channel A
+[15:8]     channel B
+[17:16]    mode: 0 zero, 1 copy of A, 2 mean of A and B, 3 zero
+[31:18]    ignored
+=========  ===============================================================
+
+A channel index of 192 or more reads as zero. The mean is rne(yA + yB, 1) for each part, which
+cannot overflow.
+
+FFT
+~~~
+
+The grid is zero-padded to 64 azimuth bins by 16 elevation bins: X[e][a] is the grid for e < 4
+and a < 32, and zero elsewhere. Every row is transformed in azimuth (64 points), then every
+column in elevation (16 points). Both transforms are radix-2 decimation in time, with the input
+in bit-reversed order and the output in natural order. Stage s (span h = 2^s) forms each
+butterfly from a = x[i] and b = x[i + h], with i mod 2h = k < h, and twiddle
+W = W64[k * 32 / h]::
+
+    P      = b * W                                  (complex, exact)
+    x[i]   = sat16(rne(a * 2^14 + P, 15))           (each part)
+    x[i+h] = sat16(rne(a * 2^14 - P, 15))
+
+W64[j] = (rne16(16384 cos(2 pi j / 64)), rne16(-16384 sin(2 pi j / 64))) for j = 0..31, where
+rne16 rounds the real value to the nearest integer, half to even. Each stage halves the data
+with rounding, so the output is the transform scaled by 1/1024.
+
+Peak search
+~~~~~~~~~~~
+
+The approximate magnitude of a spectrum point is::
+
+    m = max(|I|, |Q|) + ((3 * min(|I|, |Q|)) >> 3)
+
+with |-32768| = 32768, so m stays below 45,057. Scan order is elevation-major: point (e, a)
+comes before (e, a + 1), and row e before row e + 1. Neighbours wrap in both axes (e mod 16,
+a mod 64).
+
+Point (e, a) is a peak when m(e, a) is above the threshold, strictly greater than its four
+neighbours that come earlier in the cyclic scan order, (e-1, a-1), (e-1, a), (e-1, a+1) and
+(e, a-1), and greater than or equal to the other four, (e, a+1), (e+1, a-1), (e+1, a) and
+(e+1, a+1). A plateau therefore gives no peak, and two equal neighbours give one peak, at the
+earlier point.
+
+The four peaks of largest m are reported, best first. Equal magnitudes are ranked by scan
+order, the earlier point first.
+
+Refinement
+~~~~~~~~~~
+
+For a peak with magnitude m0 and axis neighbours m- (the earlier one) and m+ (the later one)::
+
+    u = m0 - m-      (at least 1)
+    v = m0 - m+      (at least 0)
+    d = (m+ - m-) / (2 (2 m0 - m- - m+)) = (u - v) / (2 (u + v))
+
+so -0.5 < d <= 0.5. The offset is d in Q1.7 truncated toward zero,
+sign(u - v) * floor(64 |u - v| / (u + v)), in -63 .. 64. The azimuth offset uses
+m(e, a-1) and m(e, a+1), the elevation offset m(e-1, a) and m(e+1, a).
+
+The quotient comes from a radix-4 digit-recurrence divider with digits -2 .. 2, a carry-save
+partial remainder and on-the-fly conversion of the quotient, as described in the divider design
+study notes (sections 6 and 7: SRT division and on-the-fly conversion) and in the high-radix SRT
+division paper (section 2, the logic-circuit realization of digit selection). The divisor is
+normalized to [1/2, 1) before the recurrence, and the final remainder sign corrects the last
+quotient digit, so the result equals the exact truncated quotient.
+
+Output
+~~~~~~
+
+Each detection gives exactly one packet on pk_*: one beat per peak, best first, or a single beat
+flagged empty. Beat formats are in the interface note. TUSER of the packet is TUSER of the
+detection's first input beat.
+
+Data path and schedule
+----------------------
+
+A detection passes through the phases below. Loading of the next detection overlaps all of them,
+because the channel buffer is a ping-pong pair. The four lanes are shared by calibration and
+FFT.
+
+=================  =======================  ===================  ============  =============
+Phase              Units                    Reads                Writes        Cycles
+=================  =======================  ===================  ============  =============
+Load (overlapped)  det_in                   det_* stream         chbuf half    96
+Calibrate          tap_seq, gather, lanes   chbuf half, tapmem   S1 0..47      384 + 12
+Interpolate        interp                   S1, tapmem           S0 0..63      256 + 8
+Azimuth FFT        fft_seq, lanes           S0 / S1              S1 / S0       3 x (64 + 12)
+Elevation FFT      fft_seq, lanes           S1 / S0              S0 / S1       2 x (256 + 12)
+Peak search        peak_search              S1                   peak table    288 + 16
+Refine             peak_refine, srt_div     peak table           pk_out        at most 80
+Control            det_ctrl                                                    about 30
+=================  =======================  ===================  ============  =============
+
+The total is about 1,860 cycles against the limit of 2,200.
+
+Memories
+~~~~~~~~
+
+All eight memories are single-port ASAP7 fakeram macros behind the wrappers sram_256x64 and
+sram_256x128, with read data one cycle after the address.
+
+=========================  ===============  ===========================================
+Instance                   Macro            Contents
+=========================  ===============  ===========================================
+u_chbuf0, u_chbuf1         fakeram_256x64   word w: channel 2w in [31:0], 2w+1 in [63:32]
+u_tapmem0 .. u_tapmem3     fakeram_256x64   taps of lane p (words 0..191), grid map
+u_spec0 (S0), u_spec1 (S1) fakeram_256x128  four points a word, slot p in [32p+31:32p]
+=========================  ===============  ===========================================
+
+With four lanes, lane p calibrates channels c = 4 g + p (g = 0..47). Tap memory p holds tap k
+of channel 4 g + p in word 4 g + k/2, in [31:0] for even k and [63:32] for odd k. Grid entry
+n = 4 a + e sits in tap memory e, word 192 + a/2, in [31:0] for even a and [63:32] for odd a.
+Words 208..255 are free with four lanes.
+
+With five lanes, lane p calibrates c = 5 g + p (g = 0..38, lane 4 stops at g = 37). Lanes 0 to
+3 keep their taps in words 4 g + k/2 of their own memory. The taps of lane 4 sit in words 208
+and up, channel 5 g + 4 in memory g mod 4, words 208 + 4 (g / 4) + k/2. The grid map stays where
+it is. Lanes 0 to 3 read a new tap word every other cycle, and lane 4 reads in the cycles
+between.
+
+Intermediate images
+~~~~~~~~~~~~~~~~~~~
+
+The reference model writes each memory image below, so every phase can be compared on its own.
+
+=================  ======  ==================================================================
+After              Memory  Word w, slot p
+=================  ======  ==================================================================
+Calibrate          S1      w = 0..47: y[4w + p]
+Interpolate        S0      w = 0..63: X[p][bitrev6(w)], zero for odd w
+Azimuth pass 1, 3  S1      w = 0..63: row p after stages 0-1 (pass 1) or 4-5 (pass 3), in
+                           the in-place order of the transform
+Azimuth pass 2     S0      w = 0..63: row p after stages 2-3
+Elevation pass 1   S0      w = 16 q + g: column 4g + p at in-place position q after stages 0-1
+Elevation pass 2   S1      w = 16 e + g: spectrum point (e, 4g + p), natural order
+=================  ======  ==================================================================
+
+In azimuth word w holds position w of the transform of row p, so after pass 3 word a holds
+azimuth bin a. In the elevation transform row r of column a enters at position bitrev4(r).
+
+Lane
+~~~~
+
+`lane` is one module, instantiated LANES times (4, or 5 with a calibration-only fifth lane).
+Its multiplier has two stages. The first stage Booth-encodes W (radix 4, eight digits) and
+reduces the partial products of each part of B W, with the constant correction bits, to a
+carry-save pair modulo 2^40, which is registered. The second stage adds the pair into the 40-bit
+accumulator (calibration), or into A * 2^14 (butterfly), in one carry-propagate adder each. A
+pair modulo 2^40 is exact for any product, so no sign extension of a partial sum is needed.
+
+=====================  ==========  ===================================================
+Register               Bits        Use
+=====================  ==========  ===================================================
+operand_a              32          butterfly input A
+operand_b              32          sample, or butterfly input B
+operand_w              32          tap or twiddle
+product_sum_re,        4 x 40      carry-save pairs of the real and imaginary parts of
+product_carry_re, ...                B W, modulo 2^40
+accumulator_re, _im    2 x 40      calibration sum
+butterfly_0, _1        2 x 32      the two rounded butterfly outputs
+=====================  ==========  ===================================================
+
+These registers are placed in bit-slice columns by flow/place_slices.tcl. Bit k of an I field
+sits in the row of spectrum pin 32 p + k and bit k of a Q field in that of pin 32 p + 16 + k.
+A 40-bit field places bit j in the row of bit j - 14 of the result, and bits beyond either end
+in extra columns at the end rows. Operands and products sit in the read-pin band of S0 and S1,
+butterfly registers in the write-pin band.
+
+Calibration
+~~~~~~~~~~~
+
+tap_seq issues one channel-buffer word address and one tap address per lane every cycle, with
+no lookahead. gather keeps the group's samples in a window register and steers x[c + k - 3] to
+lane p. A sample reaches the lane's operand register at most 4 cycles after its word address is
+registered (address, SRAM read, window, operand), and an assertion checks this. Tap data are
+delayed to meet their samples. After the eighth tap each lane rounds and saturates its sum, and
+the group's four results are written to S1 as one word.
+
+FFT passes
+~~~~~~~~~~
+
+Each pass reads one 128-bit word a cycle from one spectrum memory, runs two radix-2 stages in
+the four lanes, and writes one word a cycle to the other memory. A word holds four points, one
+per lane. The lanes run in lock-step and share one twiddle, which comes from a 32-entry constant
+table in fft_seq. Each lane keeps a group buffer of two groups of four points, so the second
+stage of one group runs while the first stage of the next is loaded.
+
+- Azimuth, passes 1 to 3 (stages 0-1, 2-3, 4-5): lane p takes row p. Rows 4 to 15 are zero and
+  are not transformed.
+- Elevation pass 1 (stages 0-1) reads one word per column and writes four. It is a 4 x 4
+  transpose: the word of column 4 g + p holds all four rows of that column and goes whole to
+  lane p, so each lane's group buffer can load all 128 bits of the read word.
+- Elevation pass 2 (stages 2-3) leaves the spectrum in S1 in natural order.
+
+Stages whose b input is always zero (azimuth stage 0 and elevation stages 0 and 1) are still
+computed with their rounding.
+
+Peak search and refinement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+peak_search reads S1 in the row order 15, 0, 1, ..., 15, 0 (288 words), keeps the magnitudes
+of the two previous rows, and decides the points of row e while it reads row e + 1. It keeps the
+four best peaks with their four axis neighbours. peak_refine runs srt_div twice per peak and
+writes the results into pk_out. An assertion checks that each divisor is at least 2.
+
+Control
+~~~~~~~
+
+det_ctrl starts a detection when a channel-buffer half holds a complete packet, the engine is
+enabled and idle, and no AHB memory access is being served. It copies the threshold at the start,
+runs the phases in order, frees the channel-buffer half when calibration ends, and starts refine
+once pk_out has sent the previous packet.
+
+Clocks, resets and modes
+------------------------
+
+========  ======  ==========  ========  =======================
+Clock     Port    func        shift     Uncertainty setup/hold
+========  ======  ==========  ========  =======================
+clk       clk     0.943 ns    10 ns     30 ps / 8 ps
+hclk      hclk    2.0 ns      10 ns     50 ps / 8 ps
+========  ======  ==========  ========  =======================
+
+The clocks are asynchronous. Registers have a synchronous reset or none, because ASAP7 scan flops
+have no asynchronous reset.
+
+- rst_n is sampled by two plain flops on clk (the reset synchronizer), in both directions. Its
+  output is the synchronous reset of the clk domain and also gates det_tready and pk_tvalid, so
+  no port accepts or offers a beat while the logic behind it is in reset. rst_n must stay low
+  for at least three clk cycles.
+- hresetn is released on hclk by the AHB fabric, so it is the synchronous reset of the hclk
+  domain directly, and is timed as an AHB input.
+- A compute reset alone empties the pipeline: both channel-buffer halves are marked empty, the
+  engine and pk_out return to idle, and the configuration and memory contents are kept.
+- A fabric reset alone returns the AHB registers to their defaults. ENABLE then reads 0, which
+  stops the engine after its current detection.
+
+Crossings
+~~~~~~~~~
+
+All crossings use sync_2ff. The request channel from hclk to clk is a four-phase handshake with
+held fields (kind, address, write data), which are never reset. The clk side performs the request
+once and returns the read data in a held register with the acknowledge. Requests are AHB reads
+and writes of the tap memories, and a configuration push that carries ENABLE and THRESHOLD. The
+hclk side pushes the configuration after every write of either register, after its own reset,
+and after every compute reset.
+
+A new request starts only when the hclk side sees both request and acknowledge low. A compute
+reset raises a held flag on clk (compute_reset_seen), which stays high until the hclk side has
+dropped its request and acknowledged the flag, so the fabric sees every compute reset however
+short. Status (BUSY) crosses as a level, and finished detections and packet errors as toggles.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates use clk_gate, an ICG wrapper whose test enable is scan_en. The lanes and the gather
+window are gated off outside calibration and FFT, the peak search outside its phase, and the AHB
+register file outside writes.
+
+Modes
+~~~~~
+
+The modes are func and shift. In shift scan_en is 1, both clocks run at 100 MHz and the resets
+are held inactive. The flow's SDC leaves scan_en free, so that the flow times and repairs the
+shift paths of gated registers. The shift sign-off SDC leaves it free too, because OpenSTA passes
+no clock edge through an ICG whose test enable is held at 1.
+
+Eight scan chains are stitched by location after global placement, chains 0 to 6 on clk and
+chain 7 on hclk. The reset synchronizer and the first stage of every synchronizer stay off the
+chains.
+
+Floorplan
+---------
+
+The die is an L whose bounding box is W by H, with H about 1.05 W. The north-east notch,
+0.3 W by 0.4 H, is left to the CFAR detector.
+
+::
+
+  +------------------------------------------+ . . . . . . +
+  | AHB | tapmem0 tapmem1 tapmem2 tapmem3     |   notch     |
+  | CDC |   (pins facing their lanes)         |   CFAR      |
+  | regs+-----------------------------------+ |  det pins   |
+  |scan | spec0 |  lane array    | spec1 |  +-------------+
+  |     | pins->|  bit slices    |<-pins | chbuf0, chbuf1  |
+  |     |       |  gather, fft   |       | det_in          |
+  |     +-------+----------------+-------+                 |
+  | interp, peak search, divider, pk_out (pk pins south)   |
+  +--------------------------------------------------------+
+
+- S0, the lane array and S1 stand side by side at the same height, with their pins facing the
+  lanes. Read data and butterfly write-back run along rows.
+- The channel buffers sit under the inner corner of the notch, between the detection pins and
+  the lanes.
+- The tap memories line the north side above their lanes. AHB, its crossings and the scan ports
+  are on the west edge. Peak search and the output stage run along the south edge.
+- Detection pins are on the notch's two edges, peak pins on the south edge, AHB and scan pins on
+  the west edge, and clk on the south edge left of centre.
+- Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that
+  are the block's supply pins. The chip's grid on M8 and M9 feeds those straps.
