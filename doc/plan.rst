@@ -94,8 +94,9 @@ a mod 64).
 Point (e, a) is a peak when m(e, a) is above the threshold, strictly greater than its four
 neighbours that come earlier in the cyclic scan order, (e-1, a-1), (e-1, a), (e-1, a+1) and
 (e, a-1), and greater than or equal to the other four, (e, a+1), (e+1, a-1), (e+1, a) and
-(e+1, a+1). A plateau therefore gives no peak, and two equal neighbours give one peak, at the
-earlier point.
+(e+1, a+1). Two equal neighbours therefore give one peak, at the earlier point. A plateau
+bounded by lower points gives one peak, at its first point in scan order, and a map that is flat
+along a whole axis gives none.
 
 The four peaks of largest m are reported, best first. Equal magnitudes are ranked by scan
 order, the earlier point first.
