@@ -1,0 +1,43 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+SIMULATOR ?= poppy
+EQCHECK ?= eqcheck
+THREADS ?= 4
+
+# VERSIONS
+GATESYN_VERSION = 0.19.0
+LAYPNR_VERSION = 0.25.0
+SIMULATOR_VERSION = 2026-12-14
+EQCHECK_VERSION = 0.14.0
+
+# SYNTHESIS
+LANES ?= 5
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/cobija_bf.v
+FLOW_SDC ?= constraints/cobija_bf_flow.sdc
+SYNTH_EFFORT ?= high
+SYNTH_CMD = $(GATESYN) tools/synth.tcl LANES=$(LANES) OUT=$(SYNTH_DIR) SDC=$(FLOW_SDC) \
+            THREADS=$(THREADS) EFFORT=$(SYNTH_EFFORT)
+export SYNTH_NETLIST FLOW_SDC
+
+# PLACE AND ROUTE
+# A flow step runs as $(PNR_CMD) flow/STEP.tcl; layouts pass between steps as DEF.
+PNR_CMD = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
+
+# SIMULATION
+# $(SIM_CMD) -f FILES.f --top TOP --seed N; it exits 1 on $error or a failed assertion.
+SIM_CMD = $(SIMULATOR) sim
+
+# EQUIVALENCE
+# $(EQUIV_CMD) NETLIST proves a netlist equal to the RTL with scan_en at 0; only exit 0 is a proof.
+EQUIV_CMD = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LANES=$(LANES) STAGES=$(SYNTH_DIR)/stages THREADS=$(THREADS) \
+            tools/eqcheck.sh
+
+# The installed tools must be the versions above.
+.PHONY: tool-versions
+tool-versions:
+	$(GATESYN) --version | grep -q 'gatesyn $(GATESYN_VERSION) '
+	$(LAYPNR) -version | grep -q '^$(LAYPNR_VERSION)'
+	$(SIMULATOR) --version | grep -q '$(SIMULATOR_VERSION)'
+	$(EQCHECK) --version | grep -q 'eqcheck $(EQCHECK_VERSION) '
