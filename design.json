@@ -24,27 +24,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "cobija_bf_tb",
-    "files": ["tb/cobija_bf_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/ahb_master.sv",
+      "tb/cobija_bf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=stream +case=random +stall_in=1 +stall_out=1",
+      "+test=stream +case=saturation,targets +stall_out=1",
+      "+test=stream +case=flat,plateau,halfbin,ties,wrap,threshold",
+      "+test=stream +case=workload +stall_in=1 +stall_out=2",
+      "+test=malformed +case=targets",
+      "+test=ahb +case=targets",
+      "+test=control +case=workload",
+      "+test=compute_reset +case=workload",
+      "+test=fabric_reset +case=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/cobija_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/cobija_bf_flow.sdc"]},
-  "goal": {"figure": "bench_detection_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/cobija_bf_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_detection_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,6 +1,6 @@
 // Beamforming and angle-FFT block: calibration, interpolation, 64 x 16 FFT and peak search.
 module cobija_bf #(
-    parameter LANES = 4
+    parameter LANES = 5
 ) (
     input  wire         clk,
     input  wire         rst_n,

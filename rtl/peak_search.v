@@ -71,12 +71,16 @@ module peak_search (
     reg [15:0] absolute_i [0:3];
     reg [15:0] absolute_q [0:3];
     reg [63:0] magnitude_word;       // line position 0
-    integer    slot;
+    integer    slot_absolute;
+    integer    slot_order;
+    integer    slot_sum;
+    integer    slot_window;
+    integer    slot_compare;
 
     always @(posedge search_clk) begin
-        for (slot = 0; slot < 4; slot = slot + 1) begin
-            absolute_i[slot] <= s1_rdata[32 * slot + 15] ? (16'd0 - s1_rdata[32 * slot +: 16]) : s1_rdata[32 * slot +: 16];
-            absolute_q[slot] <= s1_rdata[32 * slot + 31] ? (16'd0 - s1_rdata[32 * slot + 16 +: 16]) : s1_rdata[32 * slot + 16 +: 16];
+        for (slot_absolute = 0; slot_absolute < 4; slot_absolute = slot_absolute + 1) begin
+            absolute_i[slot_absolute] <= s1_rdata[32 * slot_absolute + 15] ? (16'd0 - s1_rdata[32 * slot_absolute +: 16]) : s1_rdata[32 * slot_absolute +: 16];
+            absolute_q[slot_absolute] <= s1_rdata[32 * slot_absolute + 31] ? (16'd0 - s1_rdata[32 * slot_absolute + 16 +: 16]) : s1_rdata[32 * slot_absolute + 16 +: 16];
         end
     end
 
@@ -84,9 +88,9 @@ module peak_search (
     reg [15:0] smaller [0:3];
 
     always @(posedge search_clk) begin
-        for (slot = 0; slot < 4; slot = slot + 1) begin
-            larger[slot] <= (absolute_i[slot] > absolute_q[slot]) ? absolute_i[slot] : absolute_q[slot];
-            smaller[slot] <= (absolute_i[slot] > absolute_q[slot]) ? absolute_q[slot] : absolute_i[slot];
+        for (slot_order = 0; slot_order < 4; slot_order = slot_order + 1) begin
+            larger[slot_order] <= (absolute_i[slot_order] > absolute_q[slot_order]) ? absolute_i[slot_order] : absolute_q[slot_order];
+            smaller[slot_order] <= (absolute_i[slot_order] > absolute_q[slot_order]) ? absolute_q[slot_order] : absolute_i[slot_order];
         end
     end
 
@@ -94,9 +98,9 @@ module peak_search (
     reg [63:0] magnitude_next;
 
     always @(*) begin
-        for (slot = 0; slot < 4; slot = slot + 1) begin
-            magnitude_sum = {larger[slot], 3'b000} + {2'b00, smaller[slot], 1'b0} + {3'b000, smaller[slot]};
-            magnitude_next[16 * slot +: 16] = magnitude_sum[18:3];
+        for (slot_sum = 0; slot_sum < 4; slot_sum = slot_sum + 1) begin
+            magnitude_sum = {larger[slot_sum], 3'b000} + {2'b00, smaller[slot_sum], 1'b0} + {3'b000, smaller[slot_sum]};
+            magnitude_next[16 * slot_sum +: 16] = magnitude_sum[18:3];
         end
     end
 
@@ -143,17 +147,17 @@ module peak_search (
     reg [15:0] below_left_subject;
 
     always @(*) begin
-        for (slot = 0; slot < 4; slot = slot + 1) begin
-            centre[slot] = word_centre[16 * slot +: 16];
-            above[slot] = word_above[16 * slot +: 16];
-            below[slot] = word_below[16 * slot +: 16];
+        for (slot_window = 0; slot_window < 4; slot_window = slot_window + 1) begin
+            centre[slot_window] = word_centre[16 * slot_window +: 16];
+            above[slot_window] = word_above[16 * slot_window +: 16];
+            below[slot_window] = word_below[16 * slot_window +: 16];
         end
-        for (slot = 0; slot < 3; slot = slot + 1) begin
-            right[slot] = word_centre[16 * slot + 16 +: 16];
-            above_right[slot] = word_above[16 * slot + 16 +: 16];
-            below_right[slot] = word_below[16 * slot + 16 +: 16];
-            above_left[slot + 1] = word_above[16 * slot +: 16];
-            below_left[slot + 1] = word_below[16 * slot +: 16];
+        for (slot_window = 0; slot_window < 3; slot_window = slot_window + 1) begin
+            right[slot_window] = word_centre[16 * slot_window + 16 +: 16];
+            above_right[slot_window] = word_above[16 * slot_window + 16 +: 16];
+            below_right[slot_window] = word_below[16 * slot_window + 16 +: 16];
+            above_left[slot_window + 1] = word_above[16 * slot_window +: 16];
+            below_left[slot_window + 1] = word_below[16 * slot_window +: 16];
         end
 
         // wrap at the row ends
@@ -179,21 +183,21 @@ module peak_search (
     reg [3:0] peak;
 
     always @(*) begin
-        for (slot = 0; slot < 4; slot = slot + 1) begin
-            over_threshold[slot] = centre[slot] > threshold_held;
-            over_above[slot] = centre[slot] > above[slot];
-            over_above_left[slot] = centre[slot] > above_left[slot];
-            over_above_right[slot] = centre[slot] > above_right[slot];
-            not_below_right_neighbour[slot] = centre[slot] >= right[slot];
-            not_below[slot] = centre[slot] >= below[slot];
-            not_below_right[slot] = centre[slot] >= below_right[slot];
+        for (slot_compare = 0; slot_compare < 4; slot_compare = slot_compare + 1) begin
+            over_threshold[slot_compare] = centre[slot_compare] > threshold_held;
+            over_above[slot_compare] = centre[slot_compare] > above[slot_compare];
+            over_above_left[slot_compare] = centre[slot_compare] > above_left[slot_compare];
+            over_above_right[slot_compare] = centre[slot_compare] > above_right[slot_compare];
+            not_below_right_neighbour[slot_compare] = centre[slot_compare] >= right[slot_compare];
+            not_below[slot_compare] = centre[slot_compare] >= below[slot_compare];
+            not_below_right[slot_compare] = centre[slot_compare] >= below_right[slot_compare];
         end
         not_below_left[0] = below_left_subject >= below_left[0];
-        for (slot = 1; slot < 4; slot = slot + 1)
-            not_below_left[slot] = centre[slot] >= below_left[slot];
+        for (slot_compare = 1; slot_compare < 4; slot_compare = slot_compare + 1)
+            not_below_left[slot_compare] = centre[slot_compare] >= below_left[slot_compare];
         over_left[0] = ~right_of_last;
-        for (slot = 1; slot < 4; slot = slot + 1)
-            over_left[slot] = ~not_below_right_neighbour[slot - 1];
+        for (slot_compare = 1; slot_compare < 4; slot_compare = slot_compare + 1)
+            over_left[slot_compare] = ~not_below_right_neighbour[slot_compare - 1];
         peak = over_threshold & over_above & over_above_left & over_above_right & over_left
              & not_below_right_neighbour & not_below & not_below_left & not_below_right;
     end
@@ -276,15 +280,16 @@ module peak_search (
     reg [5:0]   valid_stack;
     reg [89:0]  next_entry [0:3];
     reg [3:0]   next_valid;
-    integer     place;
+    integer     place_merge;
+    integer     place_update;
 
     // The entries ahead of a candidate form a thermometer code, because the list is
     // sorted with its valid entries first. The better candidate takes the first place
     // not ahead of it, and the other one the place after the first not ahead of it.
     always @(*) begin
-        for (place = 0; place < 4; place = place + 1) begin
-            ahead_of_a[place] = entry_valid[place] & better(entry[place], candidate_a);
-            ahead_of_b[place] = entry_valid[place] & better(entry[place], candidate_b);
+        for (place_merge = 0; place_merge < 4; place_merge = place_merge + 1) begin
+            ahead_of_a[place_merge] = entry_valid[place_merge] & better(entry[place_merge], candidate_a);
+            ahead_of_b[place_merge] = entry_valid[place_merge] & better(entry[place_merge], candidate_b);
         end
         a_first = candidate_a_valid & (~candidate_b_valid | better(candidate_a, candidate_b));
         ahead_of_first = ~(candidate_a_valid | candidate_b_valid) ? 4'b1111 : (a_first ? ahead_of_a : ahead_of_b);
@@ -295,22 +300,22 @@ module peak_search (
         entry_stack = {entry[3], entry[2], entry[1], entry[0], 180'd0};
         valid_stack = {entry_valid, 2'b00};
 
-        for (place = 0; place < 4; place = place + 1) begin
-            if (ahead_of_first[place]) begin
-                next_entry[place] = entry[place];
-                next_valid[place] = entry_valid[place];
-            end else if (first_before[place]) begin
-                next_entry[place] = a_first ? candidate_a : candidate_b;
-                next_valid[place] = 1'b1;
-            end else if (~second_before[place] & second_reached[place]) begin
-                next_entry[place] = a_first ? candidate_b : candidate_a;
-                next_valid[place] = 1'b1;
-            end else if (second_before[place]) begin
-                next_entry[place] = entry_stack[90 * (place + 1) +: 90];
-                next_valid[place] = valid_stack[place + 1];
+        for (place_merge = 0; place_merge < 4; place_merge = place_merge + 1) begin
+            if (ahead_of_first[place_merge]) begin
+                next_entry[place_merge] = entry[place_merge];
+                next_valid[place_merge] = entry_valid[place_merge];
+            end else if (first_before[place_merge]) begin
+                next_entry[place_merge] = a_first ? candidate_a : candidate_b;
+                next_valid[place_merge] = 1'b1;
+            end else if (~second_before[place_merge] & second_reached[place_merge]) begin
+                next_entry[place_merge] = a_first ? candidate_b : candidate_a;
+                next_valid[place_merge] = 1'b1;
+            end else if (second_before[place_merge]) begin
+                next_entry[place_merge] = entry_stack[90 * (place_merge + 1) +: 90];
+                next_valid[place_merge] = valid_stack[place_merge + 1];
             end else begin
-                next_entry[place] = entry_stack[90 * place +: 90];
-                next_valid[place] = valid_stack[place];
+                next_entry[place_merge] = entry_stack[90 * place_merge +: 90];
+                next_valid[place_merge] = valid_stack[place_merge];
             end
         end
     end
@@ -320,8 +325,8 @@ module peak_search (
             entry_valid <= 4'd0;
         else
             entry_valid <= next_valid;
-        for (place = 0; place < 4; place = place + 1)
-            entry[place] <= next_entry[place];
+        for (place_update = 0; place_update < 4; place_update = place_update + 1)
+            entry[place_update] <= next_entry[place_update];
     end
 
     // TABLE

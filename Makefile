@@ -1,0 +1,144 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := cobija_bf
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_BUILD := build/flow
+export SYNTH_NETLIST := build/synth/$(DESIGN).v
+export FLOW_SDC := constraints/$(DESIGN)_flow.sdc
+OPENROAD ?= openroad
+PICTURE ?= $(FLOW_BUILD)/$(DESIGN).png
+
+RTL := $(sort $(wildcard rtl/*.v)) design.json
+SDC := $(sort $(wildcard constraints/*.sdc) $(FLOW_SDC))
+SETTINGS := flow/settings.tcl flow/checks.tcl flow/trace.tcl
+STAMPS := $(FLOW_BUILD)/stamps
+
+.PHONY: all synth floorplan pdn scan_swap slices place scan_stitch detail_place cts route flow reports \
+	utilization slice_report picture ci clean_flow FORCE
+
+all: flow
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes: the stamp holds their checksums and is
+# rewritten only when these differ, so a new date alone redoes nothing.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth: $(RTL) $(SDC) tools/synth.tcl FORCE
+	$(stamp)
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) $(SDC) $(SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl FORCE
+	$(stamp)
+$(STAMPS)/pdn: $(FLOW_BUILD)/1_floorplan.odb $(SDC) $(SETTINGS) flow/pdn.tcl FORCE
+	$(stamp)
+$(STAMPS)/scan_swap: $(FLOW_BUILD)/2_pdn.odb $(SDC) $(SETTINGS) flow/scan_swap.tcl FORCE
+	$(stamp)
+$(STAMPS)/slices: $(FLOW_BUILD)/3_scan_swap.odb $(SDC) $(SETTINGS) flow/place_slices.tcl FORCE
+	$(stamp)
+$(STAMPS)/place: $(FLOW_BUILD)/4_slices.odb $(SDC) $(SETTINGS) flow/place.tcl FORCE
+	$(stamp)
+$(STAMPS)/scan_stitch: $(FLOW_BUILD)/5_place.odb $(SDC) $(SETTINGS) flow/scan_stitch.tcl FORCE
+	$(stamp)
+$(STAMPS)/detail_place: $(FLOW_BUILD)/6_scan_stitch.odb $(SDC) $(SETTINGS) flow/detail_place.tcl FORCE
+	$(stamp)
+$(STAMPS)/cts: $(FLOW_BUILD)/7_detail_place.odb $(SDC) $(SETTINGS) flow/cts.tcl FORCE
+	$(stamp)
+$(STAMPS)/route: $(FLOW_BUILD)/8_cts.odb $(SDC) $(SETTINGS) flow/route.tcl FORCE
+	$(stamp)
+
+# SYNTHESIS
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	@mkdir -p $(@D)
+	$(SYNTH_CMD) 2>&1 | tee $(@D)/synth.log
+
+# LAYOUT STAGES
+$(FLOW_BUILD)/1_floorplan.odb: $(STAMPS)/floorplan
+	$(PNR_CMD) flow/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/1_floorplan.log
+
+$(FLOW_BUILD)/2_pdn.odb: $(STAMPS)/pdn
+	$(PNR_CMD) flow/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/2_pdn.log
+
+$(FLOW_BUILD)/3_scan_swap.odb: $(STAMPS)/scan_swap
+	$(PNR_CMD) flow/scan_swap.tcl 2>&1 | tee $(FLOW_BUILD)/3_scan_swap.log
+
+$(FLOW_BUILD)/4_slices.odb: $(STAMPS)/slices
+	$(PNR_CMD) flow/place_slices.tcl 2>&1 | tee $(FLOW_BUILD)/4_slices.log
+
+$(FLOW_BUILD)/5_place.odb: $(STAMPS)/place
+	$(PNR_CMD) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/5_place.log
+
+$(FLOW_BUILD)/6_scan_stitch.odb: $(STAMPS)/scan_stitch
+	$(PNR_CMD) flow/scan_stitch.tcl 2>&1 | tee $(FLOW_BUILD)/6_scan_stitch.log
+
+$(FLOW_BUILD)/7_detail_place.odb: $(STAMPS)/detail_place
+	$(PNR_CMD) flow/detail_place.tcl 2>&1 | tee $(FLOW_BUILD)/7_detail_place.log
+
+$(FLOW_BUILD)/8_cts.odb: $(STAMPS)/cts
+	$(PNR_CMD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/8_cts.log
+
+$(FLOW_BUILD)/9_route.odb: $(STAMPS)/route
+	$(PNR_CMD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/9_route.log
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+pdn: $(FLOW_BUILD)/2_pdn.odb
+scan_swap: $(FLOW_BUILD)/3_scan_swap.odb
+slices: $(FLOW_BUILD)/4_slices.odb
+place: $(FLOW_BUILD)/5_place.odb
+scan_stitch: $(FLOW_BUILD)/6_scan_stitch.odb
+detail_place: $(FLOW_BUILD)/7_detail_place.odb
+cts: $(FLOW_BUILD)/8_cts.odb
+route: $(FLOW_BUILD)/9_route.odb
+flow: scan_stitch reports picture
+
+# REPORTS
+utilization: $(FLOW_BUILD)/4_slices.odb
+	$(PNR_CMD) flow/report_utilization.tcl 2>&1 | tee $(FLOW_BUILD)/utilization.rpt
+
+slice_report: $(FLOW_BUILD)/6_scan_stitch.odb
+	$(PNR_CMD) flow/report_slices.tcl 2>&1 | tee $(FLOW_BUILD)/slices.rpt
+
+# The picture is drawn by the open tools from the DEF, since they cannot read the router's database.
+picture: $(FLOW_BUILD)/6_scan_stitch.odb
+	PICTURE_DEF=$(FLOW_BUILD)/6_scan_stitch.def PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit flow/picture.tcl 2>&1 | tee $(FLOW_BUILD)/picture.log
+
+reports: utilization slice_report
+
+# CONTINUOUS INTEGRATION
+# The bench, its mutants and the flow through global placement and scan stitching, then equivalence
+# of that netlist to the RTL, sign-off's early checks on its DEF and the floorplan check.
+SIGNOFF ?= signoff
+CI_OUT := build/signoff
+
+.PHONY: ci ci_function ci_equivalence ci_early ci_floorplan
+ci: ci_function ci_equivalence ci_early ci_floorplan
+
+ci_function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_OUT)/ci_function -j 8
+
+$(FLOW_BUILD)/6_scan_stitch.v: $(FLOW_BUILD)/6_scan_stitch.odb
+	@test -f $@
+
+ci_equivalence: $(FLOW_BUILD)/6_scan_stitch.odb
+	$(EQUIV_CMD) $(FLOW_BUILD)/6_scan_stitch.v
+
+ci_early: $(FLOW_BUILD)/6_scan_stitch.odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/6_scan_stitch.def --out $(CI_OUT)/ci_early
+
+ci_floorplan: $(FLOW_BUILD)/6_scan_stitch.odb
+	python3 scripts/check_floorplan.py --require-chains $(FLOW_BUILD)/6_scan_stitch.def
+	python3 scripts/slvt_share.py $(FLOW_BUILD)/6_scan_stitch.def
+	! python3 scripts/check_floorplan.py --settings tests/cases/bad_floorplan/settings.tcl \
+		tests/cases/bad_floorplan/placed.def > $(FLOW_BUILD)/bad_floorplan.log
+
+clean_flow:
+	rm -rf $(FLOW_BUILD)
+
+include flow/backend.mk

@@ -1,0 +1,75 @@
+# BACK END
+# Stages after global placement, each reading the database of the one before. Included by the
+# Makefile, whose content stamps, FLOW_BUILD and SDC lists these rules share.
+
+KLAYOUT ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Settings of the router in use that OpenROAD has no command for, if the tools folder gives any.
+export PNR_SETTINGS ?= $(wildcard tools/pnr_settings.tcl)
+
+# ECO=1 makes the scripted repair on the routed layout the last stage.
+ECO ?= 0
+FINAL_STAGE := $(if $(filter 1,$(ECO)),11_eco,10_finish)
+
+.PHONY: detail_place cts route finish eco final gds layout clock_report
+
+$(STAMPS)/detail_place: $(FLOW_BUILD)/6_scan_stitch.odb $(SDC) $(SETTINGS) $(PNR_SETTINGS) flow/detail_place.tcl FORCE
+	$(stamp)
+$(STAMPS)/cts: $(FLOW_BUILD)/7_detail_place.odb $(SDC) $(SETTINGS) $(PNR_SETTINGS) flow/cts.tcl FORCE
+	$(stamp)
+$(STAMPS)/route: $(FLOW_BUILD)/8_cts.odb $(SDC) $(SETTINGS) $(PNR_SETTINGS) flow/route.tcl FORCE
+	$(stamp)
+$(STAMPS)/finish: $(FLOW_BUILD)/9_route.odb $(SDC) $(SETTINGS) flow/finish.tcl FORCE
+	$(stamp)
+$(STAMPS)/eco: $(FLOW_BUILD)/10_finish.odb $(SDC) $(SETTINGS) $(PNR_SETTINGS) flow/eco.tcl FORCE
+	$(stamp)
+
+# STAGES
+$(FLOW_BUILD)/7_detail_place.odb: $(STAMPS)/detail_place
+	$(PNR_CMD) flow/detail_place.tcl 2>&1 | tee $(FLOW_BUILD)/7_detail_place.log
+
+$(FLOW_BUILD)/8_cts.odb: $(STAMPS)/cts
+	$(PNR_CMD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/8_cts.log
+
+$(FLOW_BUILD)/9_route.odb: $(STAMPS)/route
+	$(PNR_CMD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/9_route.log
+
+$(FLOW_BUILD)/10_finish.odb $(FLOW_BUILD)/10_finish.def $(FLOW_BUILD)/10_finish.v &: $(STAMPS)/finish
+	$(PNR_CMD) flow/finish.tcl 2>&1 | tee $(FLOW_BUILD)/10_finish.log
+
+$(FLOW_BUILD)/11_eco.odb $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/11_eco.v &: $(STAMPS)/eco
+	$(PNR_CMD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/11_eco.log
+
+# FINAL VIEWS
+# Sign-off reads final.def and final.gds; they are copies of the last stage's views, and the stamp
+# holds that stage's name, so a change of ECO copies them again.
+$(STAMPS)/final: $(foreach view,odb def v,$(FLOW_BUILD)/$(FINAL_STAGE).$(view)) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(STAMPS)/final
+	$(foreach view,odb def v,cp $(FLOW_BUILD)/$(FINAL_STAGE).$(view) $(FLOW_BUILD)/final.$(view);)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd top=$(DESIGN) \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+			$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+			$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef" \
+		-rd cell_gds="$(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+		-rd allow_empty='fakeram_256x(64|128)' 2>&1 | tee $(FLOW_BUILD)/gds.log
+
+# CLOCK REPORTS
+# One session for each corner.
+$(FLOW_BUILD)/clocks_%.rpt: $(FLOW_BUILD)/final.odb flow/report_clocks.tcl
+	CLOCK_CORNER=$* $(PNR_CMD) flow/report_clocks.tcl 2>&1 | tee $(FLOW_BUILD)/clocks_$*.log
+
+detail_place: $(FLOW_BUILD)/7_detail_place.odb
+cts: $(FLOW_BUILD)/8_cts.odb
+route: $(FLOW_BUILD)/9_route.odb
+finish: $(FLOW_BUILD)/10_finish.odb
+eco: $(FLOW_BUILD)/11_eco.odb
+final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v
+gds: $(FLOW_BUILD)/final.gds
+clock_report: $(FLOW_BUILD)/clocks_slow.rpt $(FLOW_BUILD)/clocks_fast.rpt
+layout: final gds clock_report

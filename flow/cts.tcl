@@ -1,0 +1,198 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+set_thread_count $threads
+
+# LIBRARIES AT BOTH CORNERS
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+define_corners slow fast
+foreach lib $liberty_files {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+read_db $build/7_detail_place.odb
+read_constraints $sdc_file $build/8_cts.sdc.log
+source $platform/setRC.tcl
+set_routing_layers -signal $routing_layers -clock M5-M6
+set_dont_use $dont_use_cells
+# Settings that only the router in use knows come from the tools folder.
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MEMORY CLOCK PINS
+# The tree builder puts the memories on a macro tree of their own, which clocks them far from
+# their registers, so their clock pins leave the net now and join the register tree later.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend memory_clocks [list $inst [[$pin getNet] getName]]
+        $pin disconnect
+    }
+}
+
+# CLOCK TREE
+# The platform prices clock wires far above M5, where the trunks run.
+set_wire_rc -clock -layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_size 24 \
+    -apply_ndr none
+
+# Nets of the tree from a buffer to registers, as {net buffer}.
+proc leaf_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+                incr sinks
+            }
+        }
+        if {$driver ne "" && $sinks > 0 && [regexp {^BUF} [[$driver getMaster] getName]]} {
+            lappend found [list $net $driver]
+        }
+    }
+    return $found
+}
+
+# The net behind the buffers of the tree: the clock port's or a clock gate's.
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+# A memory's clock pin weighs as much as fifty flops, so each memory gets a buffer of its own at the
+# pin, fed from the nearest net one level above the leaves of its clock's tree. It is then clocked
+# about when its registers are.
+set feeders [dict create]
+foreach leaf [leaf_nets] {
+    set net [[[lindex $leaf 1] findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver ne ""} {
+        dict set feeders [$net getName] [list $net {*}[$driver getLocation]]
+    }
+}
+foreach entry $memory_clocks {
+    lassign $entry inst clock_name
+    set root [$block findNet $clock_name]
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach feeder [dict values $feeders] {
+        lassign $feeder net x y
+        if {[clock_root $net] ne $root} {
+            continue
+        }
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no net of the $clock_name tree found for [$inst getName]"
+    }
+    $pin connect $best
+    set location [list [expr {($pin_x / double($dbu)) - 2.0}] [expr {$pin_y / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list [$inst getName]/clk] -location $location \
+        -buffer_name memory_clock -net_name memory_clock_net
+    puts [format "%s clock from %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# SMALL CLOCKS
+# The tree builder may leave a clock of a few registers on its gate or port: give each such net a buffer.
+set bare {}
+foreach net [$block getNets] {
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+            incr sinks
+        }
+    }
+    if {$sinks > 0 && ($driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]])} {
+        lappend bare [$net getName]
+    }
+}
+foreach name $bare {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $name -buffer_name clock_leaf -net_name clock_leaf_net
+}
+puts "clock nets given a leaf buffer: [llength $bare]"
+
+# CLOCK WIRES
+# Trunks get double width and spacing; nets at the registers keep the default rule.
+create_ndr -name clock_double -width *2 -spacing *2
+set is_leaf [dict create]
+foreach leaf [leaf_nets] {
+    dict set is_leaf [[lindex $leaf 0] getName] 1
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $is_leaf [$net getName]] && [llength [$net getITerms]] > 0} {
+        assign_ndr -ndr clock_double -net [$net getName]
+    }
+}
+
+# TIMING WITH THE TREE
+# The constraints are read again so that port delays count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_constraints $sdc_file $build/8_cts.sdc_tree.log
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# REPAIR
+set hold_margin 8
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+check_supplies 1
+
+# REPORTS
+estimate_parasitics -placement
+report_cts -out_file $build/8_cts.tree.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build/8_cts.timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $build/8_cts.timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/8_cts.timing.rpt
+foreach corner {slow fast} {
+    puts [format "%s corner: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+report_clock_skew -digits 1
+report_design_area
+
+write_db $build/8_cts.odb

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib $liberty_files {
+    read_liberty $lib
+}
+read_db $build/4_slices.odb
+read_constraints $sdc_file $build/5_place.sdc.log
+check_constraints $build/5_place.setup.rpt
+source $platform/setRC.tcl
+set_routing_layers -signal $routing_layers
+set_dont_use $dont_use_cells
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+global_connect
+
+# LEGAL SITES
+detailed_placement
+check_placement
+check_macros
+check_supplies 1
+
+# TIMING AT THE SLOW CORNER
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build/5_place.timing.rpt
+report_checks -path_delay min -digits 3 >> $build/5_place.timing.rpt
+report_wns -digits 3
+report_tns -digits 3
+report_design_area
+check_routability -report_file $build/5_place.congestion.rpt
+
+write_db $build/5_place.odb

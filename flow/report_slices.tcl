@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+set layout [expr {[info exists ::env(SLICE_DB)] ? $::env(SLICE_DB) : "$build/6_scan_stitch.odb"}]
+read_db $layout
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# DISTANCE FROM THE ASSIGNED SITES
+set stream [open $build/4_slices.sites]
+set count 0
+set missing 0
+set over 0
+set worst 0.0
+set sum 0.0
+set worst_name ""
+while {[gets $stream line] >= 0} {
+    lassign $line name x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        puts "missing [string map {\\ ""} $name]"
+        incr missing
+        continue
+    }
+    lassign [$inst getLocation] placed_x placed_y
+    set distance [expr {hypot($placed_x - $x, $placed_y - $y) / double($dbu)}]
+    set sum [expr {$sum + $distance}]
+    incr count
+    if {$distance > $slice_target} {
+        incr over
+    }
+    if {$distance > $worst} {
+        set worst $distance
+        set worst_name [string map {\\ ""} $name]
+    }
+}
+close $stream
+
+puts "slice report for $layout"
+puts [format "registers        %6d" $count]
+puts [format "missing          %6d" $missing]
+puts [format "mean distance    %9.3f um" [expr {$count > 0 ? $sum / $count : 0.0}]]
+puts [format "worst distance   %9.3f um %s" $worst $worst_name]
+puts [format "over %.1f um      %6d" $slice_target $over]
+if {$count == 0 || $missing > 0 || $over > 0} {
+    error "slice placement misses its target"
+}

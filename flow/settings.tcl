@@ -1,0 +1,105 @@
+# DESIGN AND FILES
+set design cobija_bf
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/synth/cobija_bf.v"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/cobija_bf_flow.sdc"}]
+set threads 4
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour {L R SL} {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set macro_lefs [list $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_256x128.lef]
+
+# Slow corner only. The memories have a typical view alone.
+set liberty_files {}
+foreach flavour {LVT RVT SLVT} {
+    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                   SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour]
+    }
+}
+lappend liberty_files $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram_256x128.lib
+
+# FLOORPLAN
+set site asap7sc7p5t
+set utilization 0.53            ;# cells, taps and macros over the L's core area
+set aspect 1.05                 ;# bounding box height over width
+set notch_width 0.30            ;# share of the die width
+set notch_height 0.40           ;# share of the die height
+set core_margin 2.16            ;# die edge to core, 40 sites and 8 rows
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_limit 30                ;# most distance from a tap that the kit allows
+set short_row 14.0              ;# narrower rows beside a macro and the core edge: the macro goes flush
+
+# MACROS
+set macro_halo 2.16
+set west_strip 16.2             ;# AHB, crossings and scan logic west of S0
+set tapmem_channel 10.8         ;# between the pin sides of a facing pair
+set tapmem_gap 8.1              ;# logic between the tap memories and S0, S1
+set chbuf_offset 16.2           ;# det_in logic between S1 and the channel buffers
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_depth 0.3               ;# pin length into the die
+set pin_spacing 0.4
+set clock_pins_from 0.30        ;# clk and rst_n, share of the die width
+set clock_pins_to 0.45
+set peak_pins_from 0.50
+set peak_pins_to 0.95
+
+# GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 2.16
+set m5_offset 1.5
+set m6_width 0.288
+set m6_pitch 4.32
+set m6_offset 1.504
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 2.0
+set m7_cut_pitch {0.34 0.08}    ;# V6 cut spacing of the deck
+set macro_m5_pitch 2.16
+set memory_grid_halo 1.0        ;# core straps stop this far from a memory
+
+# SCAN
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(.*)$}
+set scan_master_format SDFHx%s_ASAP7_75t_%s
+set scan_enable_port scan_en
+set reset_port rst_n            ;# sampled by the reset synchronizer
+set scan_chains_clk 7           ;# chains 0 to 6
+set scan_chain_hclk 7
+set scan_bin 2.16               ;# column width of the stitching order
+
+# SLICES
+# Field, pin band of the spectrum memories, bit layout and column group. A packed field has bit k
+# at pin 32p + k; a real or imaginary field of 40 bits has bit j at the I or Q pin of bit j - 14.
+set slice_fields {
+    operand_a         read   packed  operands
+    operand_b         read   packed  operands
+    operand_w         read   packed  operands
+    product_sum_re    read   real    products
+    product_sum_im    read   imag    products
+    product_carry_re  read   real    products
+    product_carry_im  read   imag    products
+    accumulator_re    read   real    accumulators
+    accumulator_im    read   imag    accumulators
+    butterfly_0       write  packed  butterflies
+    butterfly_1       write  packed  butterflies
+}
+set slice_groups {operands 0.10 products 0.45 accumulators 0.75 butterflies 0.45}   ;# share of the lane array width
+set slice_pitch 1.62            ;# fits the widest scan flop, SDFHx3
+set slice_offset 14             ;# result bit 0 of a 40-bit field
+set slice_target 2.0            ;# most a register may stand from its site after routing, um
+set slice_lane_pattern {^(.*?)u_lane([0-9]*)\.(?:[^.]+\.)*([a-z_0-9]+)\[([0-9]+)\]}   ;# path, lane, field, bit
+
+# PLACEMENT
+set routing_layers M2-M7
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*}
+set place_density 0.62
+set place_seed 1
