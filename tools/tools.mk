@@ -41,3 +41,7 @@ tool-versions:
 	$(LAYPNR) -version | grep -q '^$(LAYPNR_VERSION)'
 	$(SIMULATOR) --version | grep -q '$(SIMULATOR_VERSION)'
 	$(EQCHECK) --version | grep -q 'eqcheck $(EQCHECK_VERSION) '
+
+# BENCH IN THE FOUR-STATE SIMULATOR
+# tb/run_bench.sh --simulator runs each plusargs entry with this command.
+BENCH_SIMULATOR = $(SIMULATOR) sim -f tb/bench.f --top cobija_bf_tb --seed 1
