@@ -61,15 +61,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=stream +case=random +stall_in=1 +stall_out=1",
+      "+test=stream +case=random +repeat=4 +stall_in=1 +stall_out=1",
       "+test=stream +case=saturation,targets +stall_out=1",
       "+test=stream +case=flat,plateau,halfbin,ties,wrap,threshold",
-      "+test=stream +case=workload +stall_in=1 +stall_out=2",
+      "+test=stream +case=workload +repeat=2 +stall_in=1 +stall_out=2",
       "+test=malformed +case=targets",
       "+test=ahb +case=targets",
       "+test=control +case=workload",
       "+test=compute_reset +case=workload",
-      "+test=fabric_reset +case=workload"
+      "+test=fabric_reset +case=workload",
+      "+test=soak +case=workload +repeat=3 +stall_in=1 +stall_out=1"
     ]
   },
   "spec": "doc/plan.rst",
