@@ -202,11 +202,17 @@ module interp (
     assign s0_we = s0_ce;
     assign s0_addr = {2'd0, write_word};
 
+    integer slot;
+
     always @(posedge clk) begin
         if (zero_next)
             s0_wdata <= 128'd0;
-        else if (value_valid && value_second)
-            s0_wdata[32*value_element +: 32] <= grid_value;
+        else if (value_valid && value_second) begin
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                if (value_element == slot)
+                    s0_wdata[32*slot +: 32] <= grid_value;
+            end
+        end
     end
 
     // CHECKS
