@@ -69,7 +69,9 @@ flow_source $platform/setRC.tcl
 # CELLS
 # DFFHQx4 has no scan twin, so registers map to DFFHQN, which the flow swaps for SDFH. The fractional sizes are
 # barred as in the platform's own flow. Clock gates come from the RTL alone, since none are inferred.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN* SDF* DHL* DLL*}
+# FAx1 is barred too: at the slow corner each of its inverting outputs costs 75 to 90 ps, and six of them in
+# a row made the lanes' reduction trees miss the clock, where XOR and majority gates are faster.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN* SDF* DHL* DLL*}
 
 # REGISTERS
 # Registers keep the source's names and polarity, and constant or equal ones stay, so that equivalence pairs them.
