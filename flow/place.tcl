@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] trace.tcl]
 set_thread_count $threads
 
 read_lef $tech_lef
@@ -16,9 +17,26 @@ source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers
 set_dont_use $dont_use_cells
 
+# WEST STRIP
+# The strip west of S0 holds the AHB, crossing and scan logic. Left open, it took most of the multiplier of one
+# lane, whose paths then ran around S0 at ten times the distance between their registers. A partial blockage
+# keeps the strip sparse during global placement. It goes before legalization, which refuses the taps under it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spec0_box [[find_macro spec 0] getBBox]
+set west_blockage [odb::dbBlockage_create $block [[$block getCoreArea] xMin] [$spec0_box yMin] \
+    [expr {[$spec0_box xMin] - round($macro_halo * $dbu)}] [$spec0_box yMax]]
+$west_blockage setMaxDensity $west_strip_density
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 global_connect
+odb::dbBlockage_destroy $west_blockage
+
+# ELECTRICAL REPAIR
+# The placer repairs slews and loads before its last moves, so they are repaired again on the final places.
+estimate_parasitics -placement
+repair_design
 
 # LEGAL SITES
 detailed_placement

@@ -108,16 +108,19 @@ foreach inst [$block getInsts] {
     if {$lane eq "" && ![regexp {\[([0-9]+)\]\.$} $path -> lane]} {
         set lane none
     }
-    if {$lane eq "none" || $lane > 3} {
+    if {$lane eq "none" || $lane >= $slice_lanes} {
         incr skipped
         continue
     }
 
+    # The calibration lane has no spectrum pins of its own. It repeats the rows of lane 0 in a band under
+    # the lane array, beside the gather window that feeds it and takes its sums.
+    set pin_lane [expr {$lane == $calibration_lane ? 0 : $lane}]
     set part main
-    set pin [expr {32 * $lane + $bit}]
+    set pin [expr {32 * $pin_lane + $bit}]
     if {$layout ne "packed"} {
         set result [expr {$bit - $slice_offset}]
-        set half [expr {32 * $lane + ($layout eq "imag" ? 16 : 0)}]
+        set half [expr {32 * $pin_lane + ($layout eq "imag" ? 16 : 0)}]
         if {$result < 0} {
             set part low
             set pin [expr {$half + $bit}]
@@ -129,6 +132,9 @@ foreach inst [$block getInsts] {
         }
     }
     set y [pin_y $spec0 [expr {$band eq "read" ? "rd_out\[$pin\]" : "wd_in\[$pin\]"}]]
+    if {$lane == $calibration_lane} {
+        set y [expr {$y - round($calibration_drop * $dbu)}]
+    }
 
     set column [dict get $column_of $field,$part]
     set share [dict get $slice_groups $group]
@@ -163,14 +169,14 @@ close $sites
 set total 0
 foreach {field band layout group} $slice_fields {
     set counts {}
-    for {set lane 0} {$lane < 4} {incr lane} {
+    for {set lane 0} {$lane < $slice_lanes} {incr lane} {
         set count [expr {[dict exists $placed $lane,$field] ? [dict get $placed $lane,$field] : 0}]
         lappend counts $count
         incr total $count
     }
     puts [format "slices %-18s %s" $field $counts]
 }
-puts "placed $total slice registers, left $skipped of lanes without spectrum pins to the placer"
+puts "placed $total slice registers, left $skipped to the placer"
 if {$total == 0} {
     error "no lane register matches the slice pattern"
 }

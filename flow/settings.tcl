@@ -97,9 +97,13 @@ set slice_pitch 1.62            ;# fits the widest scan flop, SDFHx3
 set slice_offset 14             ;# result bit 0 of a 40-bit field
 set slice_target 2.0            ;# most a register may stand from its site after routing, um
 set slice_lane_pattern {^(.*?)u_lane([0-9]*)\.(?:[^.]+\.)*([a-z_0-9]+)\[([0-9]+)\]}   ;# path, lane, field, bit
+set slice_lanes 5               ;# lanes 0 to 3 face the spectrum pins, lane 4 only calibrates
+set calibration_lane 4
+set calibration_drop 11.88      ;# the calibration lane takes the rows of lane 0 this far down, under the array
 
 # PLACEMENT
 set routing_layers M2-M7
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*}
 set place_density 0.62
+set west_strip_density 20       ;# percent of the strip beside S0 open to the placer
 set place_seed 1
