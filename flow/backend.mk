@@ -8,9 +8,11 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # Settings of the router in use that OpenROAD has no command for, if the tools folder gives any.
 export PNR_SETTINGS ?= $(wildcard tools/pnr_settings.tcl)
 
-# ECO=1 makes the scripted repair on the routed layout the last stage.
+# ECO=1 makes the scripted repair on the routed layout the last stage. ECO_SPEF_SLOW and
+# ECO_SPEF_FAST may name sign-off's parasitics for it; else it extracts its own.
 ECO ?= 0
 FINAL_STAGE := $(if $(filter 1,$(ECO)),11_eco,10_finish)
+export ECO_SPEF_SLOW ECO_SPEF_FAST
 
 .PHONY: detail_place cts route finish eco final gds layout clock_report
 
@@ -22,7 +24,8 @@ $(STAMPS)/route: $(FLOW_BUILD)/8_cts.odb $(SDC) $(SETTINGS) $(PNR_SETTINGS) flow
 	$(stamp)
 $(STAMPS)/finish: $(FLOW_BUILD)/9_route.odb $(SDC) $(SETTINGS) flow/finish.tcl FORCE
 	$(stamp)
-$(STAMPS)/eco: $(FLOW_BUILD)/10_finish.odb $(SDC) $(SETTINGS) $(PNR_SETTINGS) flow/eco.tcl FORCE
+$(STAMPS)/eco: $(FLOW_BUILD)/10_finish.odb $(SDC) $(SETTINGS) $(PNR_SETTINGS) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
+		flow/eco.tcl FORCE
 	$(stamp)
 
 # STAGES
@@ -42,8 +45,8 @@ $(FLOW_BUILD)/11_eco.odb $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/11_eco.v &: $(ST
 	$(PNR_CMD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/11_eco.log
 
 # FINAL VIEWS
-# Sign-off reads final.def and final.gds; they are copies of the last stage's views, and the stamp
-# holds that stage's name, so a change of ECO copies them again.
+# Sign-off reads final.def and final.gds; they are copies of the last stage's views. The stamp
+# names that stage's files, so a change of ECO copies them again.
 $(STAMPS)/final: $(foreach view,odb def v,$(FLOW_BUILD)/$(FINAL_STAGE).$(view)) FORCE
 	$(stamp)
 

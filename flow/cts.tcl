@@ -85,8 +85,8 @@ proc clock_root {net} {
 }
 
 # A memory's clock pin weighs as much as fifty flops, so each memory gets a buffer of its own at the
-# pin, fed from the nearest net one level above the leaves of its clock's tree. It is then clocked
-# about when its registers are.
+# pin, fed from the nearest net one level above the leaves of its clock's tree. The buffer stands in
+# for a leaf buffer, so the memory is clocked about when its registers are.
 set feeders [dict create]
 foreach leaf [leaf_nets] {
     set net [[[lindex $leaf 1] findITerm A] getNet]
@@ -123,7 +123,7 @@ foreach entry $memory_clocks {
     }
     $pin connect $best
     set location [list [expr {($pin_x / double($dbu)) - 2.0}] [expr {$pin_y / double($dbu)}]]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list [$inst getName]/clk] -location $location \
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list [$inst getName]/clk] -location $location \
         -buffer_name memory_clock -net_name memory_clock_net
     puts [format "%s clock from %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
@@ -151,15 +151,16 @@ foreach name $bare {
 puts "clock nets given a leaf buffer: [llength $bare]"
 
 # CLOCK WIRES
-# Trunks get double width and spacing; nets at the registers keep the default rule.
-create_ndr -name clock_double -width *2 -spacing *2
+# Trunks get double spacing; the kit's width tables have no double width. Nets at the registers
+# keep the default rule.
+create_ndr -name clock_spacing -spacing *2
 set is_leaf [dict create]
 foreach leaf [leaf_nets] {
     dict set is_leaf [[lindex $leaf 0] getName] 1
 }
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && ![dict exists $is_leaf [$net getName]] && [llength [$net getITerms]] > 0} {
-        assign_ndr -ndr clock_double -net [$net getName]
+        assign_ndr -ndr clock_spacing -net [$net getName]
     }
 }
 

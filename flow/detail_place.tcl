@@ -38,16 +38,41 @@ global_connect
 check_supplies 1
 
 # SCAN ENABLE TREE
-estimate_parasitics -placement
-set scan_enable_loads [llength [get_pins -of_objects [get_nets -of_objects [get_ports $scan_enable_port]] -filter "direction == input"]]
-puts "scan_en port drives $scan_enable_loads pin(s)"
+# Levels of buffers and inverters behind the port, and the largest fanout among them.
+proc buffer_tree {net depth} {
+    set levels $depth
+    set loads 0
+    set widest 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lassign [buffer_tree [[$inst findITerm Y] getNet] [expr {$depth + 1}]] below wider
+            set levels [expr {max($levels, $below)}]
+            set widest [expr {max($widest, $wider)}]
+        }
+    }
+    return [list $levels [expr {max($loads, $widest)}]]
+}
+lassign [buffer_tree [[[ord::get_db_block] findBTerm $scan_enable_port] getNet] 0] levels widest
+puts "$scan_enable_port: $levels level(s) of buffers, at most $widest load(s) on a net"
+if {$levels == 0} {
+    error "$scan_enable_port has no buffer tree"
+}
 
 # TIMING AT BOTH CORNERS
+estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build/7_detail_place.timing.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $build/7_detail_place.timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/7_detail_place.timing.rpt
-report_wns -digits 3
-report_tns -digits 3
+foreach corner {slow fast} {
+    puts [format "%s corner: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
 report_design_area
 
 write_db $build/7_detail_place.odb

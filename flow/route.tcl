@@ -81,11 +81,11 @@ check_placement
 # DETAILED ROUTE
 detailed_route -output_drc $build/9_route.drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
-puts "detailed route leaves $violations violation(s)"
-check_antennas -report_file $build/9_route.antenna.rpt
+set antennas [check_antennas -report_file $build/9_route.antenna.rpt]
+puts "detailed route leaves $violations violation(s), $antennas antenna violation(s)"
 
-if {$violations > 0} {
+if {$violations > 0 || $antennas > 0} {
     write_db $build/9_route.violations.odb
-    error "$violations routing violation(s), see $build/9_route.drc.rpt"
+    error "$violations routing and $antennas antenna violation(s), see $build/9_route.drc.rpt"
 }
 write_db $build/9_route.odb
