@@ -198,7 +198,9 @@ azimuth bin a. In the elevation transform row r of column a enters at position b
 Lane
 ~~~~
 
-`lane` is one module, instantiated LANES times (4, or 5 with a calibration-only fifth lane).
+`lane` is one module, instantiated LANES times. LANES takes 4 or 5, and the design uses 5: at the
+first synthesis the placed count was 41,432 cells at 4 lanes and 47,266 at 5, and 5 is nearer
+the planned 50,000. The fifth lane calibrates only.
 Its multiplier has two stages. The first stage Booth-encodes W (radix 4, eight digits) and
 reduces the partial products of each part of B W, with the constant correction bits, to a
 carry-save pair modulo 2^40, which is registered. The second stage adds the pair into the 40-bit
@@ -221,7 +223,8 @@ These registers are placed in bit-slice columns by flow/place_slices.tcl. Bit k 
 sits in the row of spectrum pin 32 p + k and bit k of a Q field in that of pin 32 p + 16 + k.
 A 40-bit field places bit j in the row of bit j - 14 of the result, and bits beyond either end
 in extra columns at the end rows. Operands and products sit in the read-pin band of S0 and S1,
-butterfly registers in the write-pin band.
+butterfly registers in the write-pin band. The fifth lane's registers take columns of their own
+in lane 0's rows, shifted below the lane array beside the gather window.
 
 Calibration
 ~~~~~~~~~~~
@@ -355,3 +358,57 @@ The die is an L whose bounding box is W by H, with H about 1.05 W. The north-eas
   the west edge, and clk on the south edge left of centre.
 - Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that
   are the block's supply pins. The chip's grid on M8 and M9 feeds those straps.
+
+Sizes and margins
+-----------------
+
+Cycles
+~~~~~~
+
+The four-lane estimate in the schedule above is about 1,860 cycles. With five lanes calibration
+takes 318 cycles instead of 390. Refine and the output of one detection run under the
+calibration of the next, so the interval between packet starts is the core time plus the peak
+search and a few control cycles.
+
+===============================  =======  ============================
+Part                             Cycles   Source
+===============================  =======  ============================
+Calibrate (5 lanes)              318      unit bench
+Interpolate                      263      unit bench
+Azimuth passes                   3 x 76   unit bench
+Elevation passes                 2 x 268  unit bench
+Peak search                      296      unit bench
+Control                          4
+Interval in the workload         1,648    bench run workload
+===============================  =======  ============================
+
+The limit is 2,200 cycles, so 25% is left.
+
+Core and die
+~~~~~~~~~~~~
+
+The L core is sized so that cells, taps and macros fill 53% of it at the start of placement.
+At LANES = 5 synthesis gives 51,224 cells and 14,071 um2 with the eight SRAMs (7,022 um2 of
+macro area counted from the LEF). With H = 1.05 W and the notch at 0.3 W by 0.4 H, the L is
+0.88 of its bounding box, which gives a die of 175.230 x 183.870 um with a notch of
+52.542 x 73.440 um, and an L core of 26,828 um2 inside a 2.16 um margin. The floorplan check
+reads 52.97% at the start of placement.
+
+Pins
+~~~~
+
+The notch's two edges hold the 147 detection pins (128 data, 16 TUSER and three control) at a
+pitch of about 0.86 um over 126 um of edge. The south edge holds the 83 peak-output pins and
+the clock and reset. The west edge holds the 99 AHB pins and 17 scan pins over 183 um.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+========================  ======  =====================================================
+Path                      Budget  What is left inside the block at 943 ps
+========================  ======  =====================================================
+det_* in and out          330 ps  613 ps to the first flop, less uncertainty and derate
+pk_* in and out           520 ps  423 ps, so every pk output comes from a flop
+h* in and out             1.0 ns  1.0 ns of the 2 ns hclk period
+Crossings                 943 ps  set_max_delay between the clocks, no hold check
+========================  ======  =====================================================
