@@ -50,8 +50,12 @@ module pk_out (
         end
     end
 
+    // beats_left is reset so that pk_tlast is known from reset on
     always @(posedge clk) begin
-        if (load) begin
+        if (rst) begin
+            beats_left <= 3'd0;
+            rank <= 2'd0;
+        end else if (load) begin
             beats_left <= count;
             rank <= 2'd0;
         end else if (accepted) begin

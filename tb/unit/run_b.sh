@@ -30,8 +30,11 @@ else
 fi
 
 # PEAK SEARCH, REFINE, OUTPUT
-cases=("$root"/tests/cases/*/)
-if [ ! -f "${cases[0]}img_el2.hex" ]; then
+cases=()
+for folder in "$root"/tests/cases/*/; do
+    [ -f "${folder}img_el2.hex" ] && cases+=("$folder")
+done
+if [ ${#cases[@]} -eq 0 ]; then
     echo "FAIL: no vector folders under tests/cases"
     exit 1
 fi
