@@ -100,7 +100,7 @@ AHB-Lite slave
 --------------
 
 The slave takes 32-bit transfers only. It answers in its data phase. Register accesses have no
-wait state. Tap-memory accesses wait until the compute domain has served them, typically 5 to 7
+wait state. Tap-memory accesses wait until the compute domain has served them, typically 5 to 8
 hclk cycles. An ERROR response takes two cycles (hreadyout low, then high, with hresp high in
 both). IDLE and BUSY transfers get a zero-wait OKAY.
 

@@ -12,6 +12,7 @@ module ahb_master #(
     output logic        hwrite = 1'b0,
     output logic [2:0]  hsize = 3'b010,
     output logic [31:0] hwdata = 32'h0000_0000,
+    output logic        other_ready = 1'b1,   // hreadyout of the other slave on the bus
     input  wire         hready,
     input  wire         hreadyout,
     input  wire         hresp,
@@ -23,6 +24,8 @@ module ahb_master #(
 
     // TRANSFER LIST
     logic [15:0] command_address [0:MAX_TRANSFERS-1];
+    logic        command_select  [0:MAX_TRANSFERS-1];   // 0: a transfer to the other slave
+    int          command_stall   [0:MAX_TRANSFERS-1];   // wait states of the other slave
     logic        command_write   [0:MAX_TRANSFERS-1];
     logic [2:0]  command_size    [0:MAX_TRANSFERS-1];
     logic [1:0]  command_trans   [0:MAX_TRANSFERS-1];
@@ -46,6 +49,8 @@ module ahb_master #(
             protocol_errors++;
         end else begin
             command_address[count] = address;
+            command_select[count] = 1'b1;
+            command_stall[count] = 0;
             command_write[count] = write;
             command_wdata[count] = wdata;
             command_size[count] = size;
@@ -54,6 +59,16 @@ module ahb_master #(
             result_rdata[count] = 32'h0;
             result_waits[count] = 0;
             count++;
+        end
+    endtask
+
+    // A write to the other slave on the bus, which holds hready low for the given number of
+    // cycles in its data phase.
+    task automatic push_other(input int waits);
+        push(16'hF000, 1'b1, 32'h0);
+        if (count > 0) begin
+            command_select[count - 1] = 1'b0;
+            command_stall[count - 1] = waits;
         end
     endtask
 
@@ -84,6 +99,7 @@ module ahb_master #(
     int   data_index = 0;
     logic address_pending = 1'b0;
     logic data_pending = 1'b0;
+    int   other_waits = 0;
 
     // Runs the list back to back and returns when the last data phase has ended.
     task automatic run();
@@ -118,7 +134,7 @@ module ahb_master #(
     endtask
 
     task automatic drive_address(input int index);
-        hsel = 1'b1;
+        hsel = command_select[index];
         haddr = command_address[index];
         htrans = command_trans[index];
         hwrite = command_write[index];
@@ -183,11 +199,13 @@ module ahb_master #(
                 if (data_pending) begin
                     result_error[data_index] = sampled_hresp;
                     result_rdata[data_index] = sampled_hrdata;
-                    if (!command_write[data_index] && command_trans[data_index][1] && !sampled_hresp && $isunknown(sampled_hrdata))
+                    if (command_select[data_index] && !command_write[data_index] && command_trans[data_index][1] && !sampled_hresp
+                        && $isunknown(sampled_hrdata))
                         protocol_error($sformatf("read data unknown at 0x%04h", command_address[data_index]));
                 end
                 data_pending = address_pending;
                 data_index = address_index;
+                other_waits = (address_pending && !command_select[address_index]) ? command_stall[address_index] : 0;
                 if (address_pending && command_write[address_index])
                     hwdata = command_wdata[address_index];
                 if (issue < count) begin
@@ -205,12 +223,15 @@ module ahb_master #(
                 end
             end else if (running && data_pending) begin
                 result_waits[data_index]++;
+                if (other_waits > 0)
+                    other_waits--;
             end
         end
 
         // the next rising edge
         if (reset_cycles > 0) begin
             hresetn = 1'b0;
+            other_waits = 0;
             reset_cycles--;
             if (running) begin
                 // the transfer is abandoned, its result is undefined
@@ -231,6 +252,7 @@ module ahb_master #(
                 running = 1'b1;
             end
         end
+        other_ready = (other_waits == 0);
     end
 
 endmodule

@@ -64,8 +64,10 @@ module cobija_bf_tb;
     logic [7:0]   scan_in = 8'h00;
     wire  [7:0]   scan_out;
 
+    // The bus has one other slave, which owns the data phase while it holds other_ready low.
     // An unknown hreadyout before the fabric reset must not reach the input as X.
-    wire hready = (hreadyout === 1'b0) ? 1'b0 : 1'b1;
+    wire other_ready;
+    wire hready = (hreadyout === 1'b0) ? 1'b0 : other_ready;
 
     cobija_bf dut (
         .clk        (clk),
@@ -100,19 +102,20 @@ module cobija_bf_tb;
     );
 
     ahb_master u_ahb (
-        .hclk      (hclk),
-        .sample    (hclk_sample),
-        .hresetn   (hresetn),
-        .hsel      (hsel),
-        .haddr     (haddr),
-        .htrans    (htrans),
-        .hwrite    (hwrite),
-        .hsize     (hsize),
-        .hwdata    (hwdata),
-        .hready    (hready),
-        .hreadyout (hreadyout),
-        .hresp     (hresp),
-        .hrdata    (hrdata)
+        .hclk        (hclk),
+        .sample      (hclk_sample),
+        .hresetn     (hresetn),
+        .hsel        (hsel),
+        .haddr       (haddr),
+        .htrans      (htrans),
+        .hwrite      (hwrite),
+        .hsize       (hsize),
+        .hwdata      (hwdata),
+        .other_ready (other_ready),
+        .hready      (hready),
+        .hreadyout   (hreadyout),
+        .hresp       (hresp),
+        .hrdata      (hrdata)
     );
 
     // the ID carries LANES, which is 4 or 5
@@ -519,7 +522,7 @@ module cobija_bf_tb;
 
         // port checks
         if (check_enable) begin
-            if (rst_history[3:2] == 2'b00) begin
+            if (rst_history[2:1] == 2'b00) begin
                 if (sampled_det_tready !== 1'b0)
                     fail($sformatf("det_tready is %b while the compute side is in reset", sampled_det_tready));
                 if (sampled_pk_tvalid !== 1'b0)
@@ -690,6 +693,24 @@ module cobija_bf_tb;
     endtask
 
     // AHB ACCESS
+    // A memory access waits for one round trip of the request channel, 5 or 6 hclk cycles
+    // alone and 7 or 8 right behind another access at the functional periods. Only an access
+    // right behind a write of CTRL or THRESHOLD also waits for the configuration push, which
+    // takes 12 to 14. The first access of a list is not checked, since the list before it may
+    // have ended with such a write.
+    int memory_wait_limit = 10;
+
+    task automatic check_memory_waits(input string what, output int longest);
+        longest = 0;
+        for (int i = 1; i < u_ahb.count; i++)
+            if (u_ahb.command_select[i] && u_ahb.command_address[i] >= TAPS && !u_ahb.result_error[i]
+                && !(u_ahb.command_write[i - 1] && (u_ahb.command_address[i - 1] == CTRL || u_ahb.command_address[i - 1] == THRESHOLD))
+                && u_ahb.result_waits[i] > longest)
+                longest = u_ahb.result_waits[i];
+        if (longest > memory_wait_limit)
+            fail($sformatf("%s: a memory access waited %0d hclk cycles, limit %0d", what, longest, memory_wait_limit));
+    endtask
+
     function automatic string response_name(input logic error);
         string name;
         name = error ? "ERROR" : "OKAY";
@@ -740,6 +761,7 @@ module cobija_bf_tb;
 
     task automatic load_memories();
         int writes;
+        int longest;
         u_ahb.clear();
         for (int i = 0; i < TAP_WORDS; i++)
             if (!memory_known || loaded_taps[i] !== case_taps[i])
@@ -752,22 +774,25 @@ module cobija_bf_tb;
         for (int i = 0; i < writes; i++)
             if (u_ahb.result_error[i])
                 fail($sformatf("memory write of 0x%04h got ERROR", u_ahb.command_address[i]));
+        check_memory_waits("memory load", longest);
         foreach (case_taps[i])
             loaded_taps[i] = case_taps[i];
         foreach (case_grid[i])
             loaded_grid[i] = case_grid[i];
         memory_known = 1'b1;
-        $display("loaded %0d memory words at clk cycle %0d", writes, clk_cycle);
+        $display("loaded %0d memory words at clk cycle %0d, at most %0d wait states", writes, clk_cycle, longest);
     endtask
 
     task automatic verify_memories(input string what);
         int mismatches;
+        int longest;
         u_ahb.clear();
         for (int i = 0; i < TAP_WORDS; i++)
             u_ahb.push(tap_address(i), 1'b0, 32'h0);
         for (int i = 0; i < GRID_WORDS; i++)
             u_ahb.push(grid_address(i), 1'b0, 32'h0);
         u_ahb.run();
+        check_memory_waits(what, longest);
         mismatches = 0;
         for (int i = 0; i < TAP_WORDS + GRID_WORDS; i++) begin
             logic [31:0] expected;
@@ -779,7 +804,7 @@ module cobija_bf_tb;
                                    u_ahb.result_rdata[i], response_name(u_ahb.result_error[i]), expected));
             end
         end
-        $display("%s: %0d words read back, %0d mismatches", what, TAP_WORDS + GRID_WORDS, mismatches);
+        $display("%s: %0d words read back, %0d mismatches, at most %0d wait states", what, TAP_WORDS + GRID_WORDS, mismatches, longest);
     endtask
 
     task automatic program_case(input string name);
@@ -798,6 +823,7 @@ module cobija_bf_tb;
             dropped[d] = 1'b0;
         check_enable = 1'b1;
         wait_clk(12);
+        memory_wait_limit = 5 + $rtoi(10.0 * clk_period_ns / hclk_period_ns + 0.999);
         reset_hold = 1'b0;
         while (hresetn !== 1'b1)
             @(posedge hclk);
@@ -912,6 +938,7 @@ module cobija_bf_tb;
         int served;
         int refused;
         longint start;
+        int longest;
         logic [15:0] unmapped [0:15];
 
         // reset values
@@ -958,6 +985,33 @@ module cobija_bf_tb;
             if ((i == 2 || i == 5) && u_ahb.result_waits[i] != 0)
                 fail("IDLE or BUSY transfer got wait states");
 
+        // wait states of another slave: the next transfer here waits in its address phase
+        u_ahb.clear();
+        u_ahb.push_other(3);
+        u_ahb.push(THRESHOLD, 1'b1, 32'h0000_0123);
+        u_ahb.push_other(1);
+        u_ahb.push(THRESHOLD, 1'b0, 32'h0);
+        u_ahb.push(CTRL, 1'b1, 32'h1);
+        u_ahb.push_other(4);
+        u_ahb.push(CTRL, 1'b0, 32'h0);
+        u_ahb.push(16'h0100, 1'b0, 32'h0);
+        u_ahb.push_other(2);
+        u_ahb.push(CTRL, 1'b1, 32'h0);
+        u_ahb.push_other(2);
+        u_ahb.push(ID, 1'b0, 32'h0);
+        u_ahb.push(CTRL, 1'b0, 32'h0);
+        u_ahb.run();
+        for (int i = 0; i < u_ahb.count; i++) begin
+            if (u_ahb.result_error[i] !== (i == 7))
+                fail($sformatf("transfer %0d next to another slave's wait states: %s", i, response_name(u_ahb.result_error[i])));
+            if (!u_ahb.command_select[i] && u_ahb.result_waits[i] != u_ahb.command_stall[i])
+                fail($sformatf("transfer %0d to the other slave: %0d wait states, expected %0d", i, u_ahb.result_waits[i], u_ahb.command_stall[i]));
+        end
+        if (u_ahb.result_rdata[3][15:0] !== 16'h0123 || u_ahb.result_rdata[6][0] !== 1'b1 || u_ahb.result_rdata[11] !== id_value
+            || u_ahb.result_rdata[12][0] !== 1'b0)
+            fail($sformatf("reads next to another slave's wait states: THRESHOLD %08h, CTRL %08h, ID %08h, CTRL %08h",
+                           u_ahb.result_rdata[3], u_ahb.result_rdata[6], u_ahb.result_rdata[11], u_ahb.result_rdata[12]));
+
         // read-only registers ignore writes
         reg_write(STATUS, 32'hFFFF_FFFF);
         reg_write(DETECTIONS, 32'h0000_1234);
@@ -987,6 +1041,44 @@ module cobija_bf_tb;
             || u_ahb.result_rdata[5] !== 32'h1357_9BDF || u_ahb.result_rdata[6] !== 32'h2468_ACE0)
             fail($sformatf("tap half writes: read %08h %08h %08h %08h %08h", u_ahb.result_rdata[1], u_ahb.result_rdata[2],
                            u_ahb.result_rdata[3], u_ahb.result_rdata[5], u_ahb.result_rdata[6]));
+
+        // memory accesses between transfers to another slave with wait states
+        u_ahb.clear();
+        u_ahb.push_other(2);
+        u_ahb.push(tap_address(200), 1'b1, 32'hA5A5_0F0F);
+        u_ahb.push_other(3);
+        u_ahb.push(tap_address(200), 1'b0, 32'h0);
+        u_ahb.push(grid_address(5), 1'b0, 32'h0);
+        u_ahb.push_other(5);
+        u_ahb.push(tap_address(200), 1'b1, loaded_taps[200]);
+        u_ahb.push_other(1);
+        u_ahb.push(tap_address(200), 1'b0, 32'h0);
+        u_ahb.run();
+        for (int i = 0; i < u_ahb.count; i++)
+            if (u_ahb.result_error[i])
+                fail($sformatf("memory transfer %0d next to another slave's wait states got ERROR", i));
+        if (u_ahb.result_rdata[3] !== 32'hA5A5_0F0F || u_ahb.result_rdata[4] !== loaded_grid[5] || u_ahb.result_rdata[8] !== loaded_taps[200])
+            fail($sformatf("memory reads next to another slave's wait states: %08h %08h %08h", u_ahb.result_rdata[3],
+                           u_ahb.result_rdata[4], u_ahb.result_rdata[8]));
+
+        // a write of a read-only register pushes no configuration, so the access behind it does not wait for one
+        u_ahb.clear();
+        u_ahb.push(STATUS, 1'b1, 32'h0000_0004);
+        u_ahb.push(tap_address(300), 1'b0, 32'h0);
+        u_ahb.push(DETECTIONS, 1'b1, 32'h0000_0001);
+        u_ahb.push(tap_address(301), 1'b0, 32'h0);
+        u_ahb.push(ID, 1'b1, 32'h0000_0000);
+        u_ahb.push(grid_address(6), 1'b0, 32'h0);
+        u_ahb.push(STATUS, 1'b1, 32'h0000_0000);
+        u_ahb.push(tap_address(302), 1'b1, loaded_taps[302]);
+        u_ahb.run();
+        for (int i = 0; i < u_ahb.count; i++)
+            if (u_ahb.result_error[i])
+                fail($sformatf("transfer %0d between writes of read-only registers got ERROR", i));
+        if (u_ahb.result_rdata[1] !== loaded_taps[300] || u_ahb.result_rdata[3] !== loaded_taps[301] || u_ahb.result_rdata[5] !== loaded_grid[6])
+            fail($sformatf("memory reads between writes of read-only registers: %08h %08h %08h", u_ahb.result_rdata[1],
+                           u_ahb.result_rdata[3], u_ahb.result_rdata[5]));
+        check_memory_waits("memory accesses behind writes of read-only registers", longest);
 
         // unmapped addresses and sizes other than word
         unmapped = '{16'h0014, 16'h0018, 16'h0020, 16'h0024, 16'h0100, 16'h0104, 16'h1000, 16'h1FFC,
@@ -1199,23 +1291,48 @@ module cobija_bf_tb;
         input_hold = 1'b0;
         wait_drained("detections after the long compute reset");
 
-        // pulse while a memory write waits; either response is allowed, the value is the same
-        for (int delay = 0; delay < 8; delay += 2) begin
+        // pulses while a memory write waits, alone or behind the configuration push of a
+        // THRESHOLD write; a write answered OKAY must be done, one answered ERROR may be
+        for (int trial = 0; trial < 8; trial++) begin
+            int word;
+            logic behind;
+            logic error;
+            logic [31:0] value;
+            string place;
+            word = line + trial;
+            behind = (trial >= 4);
+            place = "alone";
+            if (behind)
+                place = "behind a push";
+            value = ~loaded_taps[word];
             fork
                 begin
-                    logic error;
-                    u_ahb.write(tap_address(line + delay), loaded_taps[line + delay], error);
-                    $display("memory write with a compute reset %0d hclk cycles after its start: %s", 1 + delay, response_name(error));
+                    u_ahb.clear();
+                    if (behind)
+                        u_ahb.push(THRESHOLD, 1'b1, {16'h0, case_threshold});
+                    u_ahb.push(tap_address(word), 1'b1, value);
+                    u_ahb.run();
+                    if (behind && u_ahb.result_error[0])
+                        fail("THRESHOLD write next to a compute reset got ERROR");
+                    error = u_ahb.result_error[u_ahb.count - 1];
+                    $display("memory write %s with a compute reset %0d hclk cycles after its start: %s", place, 1 + 2 * (trial % 4),
+                             response_name(error));
                 end
                 begin
-                    wait_hclk(1 + delay);
+                    wait_hclk(1 + 2 * (trial % 4));
                     reset_low_cycles = 3;
                 end
             join
             while (reset_low_cycles > 0 || !rst_n)
                 @(negedge clk);
             status_wait(32'h2, 32'h0, 100, "COMPUTE_RESET clearing after a reset during a memory access");
-            reg_expect(tap_address(line + delay), 32'hFFFF_FFFF, loaded_taps[line + delay], "tap after a reset during its write");
+            reg_read(tap_address(word), data);
+            if (!error && data !== value)
+                fail($sformatf("tap write answered OKAY next to a compute reset: reads %08h, expected %08h", data, value));
+            if (error && data !== value && data !== loaded_taps[word])
+                fail($sformatf("tap write answered ERROR next to a compute reset: reads %08h, expected %08h or %08h", data,
+                               loaded_taps[word], value));
+            reg_write(tap_address(word), loaded_taps[word]);
         end
         enqueue(7);
         wait_drained("detection after resets during memory accesses");
@@ -1223,12 +1340,26 @@ module cobija_bf_tb;
     endtask
 
     task automatic test_fabric_reset();
+        int detections [0:2];
         program_case(case_list[0]);
-        if (case_detections < 5)
-            fatal("the fabric reset test needs five detections");
+        if (case_detections < 6)
+            fatal("the fabric reset test needs six detections");
+
+        // Detections 2, 3 and 5 run with the default threshold after the reset, so their peaks
+        // must all lie above it.
+        detections = '{2, 3, 5};
+        foreach (detections[i])
+            for (int b = 0; b < count_words[detections[i]]; b++)
+                if (out_words[out_first[detections[i]] + b][56] || out_words[out_first[detections[i]] + b][15:0] <= 16'h0100)
+                    fatal($sformatf("case %s: detection %0d has a peak at or below the default threshold", case_name, detections[i]));
+
+        // a threshold that no peak reaches, so detections 0 and 1 give the EMPTY beat
+        reg_write(THRESHOLD, 32'h0000_FFFF);
         reg_write(CTRL, 32'h1);
-        for (int d = 0; d < 4; d++)
-            enqueue(d);
+        enqueue(0, KIND_NORMAL, 0, 1'b1);
+        enqueue(1, KIND_NORMAL, 0, 1'b1);
+        enqueue(2);
+        enqueue(3);
         wait_packets(1, "first packet");
         wait_clk(300);
         status_wait(32'h1, 32'h1, 10, "BUSY before the fabric reset");
@@ -1250,15 +1381,18 @@ module cobija_bf_tb;
             fail($sformatf("registers after the fabric reset: CTRL %08h THRESHOLD %08h DETECTIONS %08h ID %08h",
                            u_ahb.result_rdata[0], u_ahb.result_rdata[1], u_ahb.result_rdata[2], u_ahb.result_rdata[3]));
 
-        // the running detection finishes, the buffered ones wait
+        // the running detection finishes, the buffered ones wait and the engine goes idle
         wait_packets(2, "packet of the detection running at the fabric reset", 6000);
-        enqueue(4);
+        status_wait(32'h1, 32'h0, 20, "BUSY after the detection running at the fabric reset");
+        enqueue(5);
         wait_clk(5000);
         if (packets_done != 2 || packet_open)
             fail($sformatf("after the fabric reset %0d packets came out, expected 2", packets_done));
         if (beats_accepted != 4 * 48)
             fail($sformatf("after the fabric reset %0d beats accepted, expected %0d", beats_accepted, 4 * 48));
-        reg_write(THRESHOLD, {16'h0, case_threshold});
+        reg_expect(STATUS, 32'h1, 32'h0, "BUSY with ENABLE 0 after the fabric reset");
+
+        // only ENABLE is written, so the buffered detections take the default threshold
         reg_write(CTRL, 32'h1);
         wait_drained("detections kept through the fabric reset");
         end_checks();
@@ -1282,7 +1416,7 @@ module cobija_bf_tb;
         end
         reg_write(THRESHOLD, {16'h0, case_threshold});
         reg_write(CTRL, 32'h1);
-        enqueue(5);
+        enqueue(4);
         wait_drained("detection after fabric resets during memory accesses");
         end_checks();
     endtask
