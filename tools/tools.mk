@@ -24,6 +24,8 @@ export SYNTH_NETLIST FLOW_SDC
 # PLACE AND ROUTE
 # A flow step runs as $(PNR_CMD) flow/STEP.tcl; layouts pass between steps as DEF.
 PNR_CMD = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
+# Hook of flow/place.tcl for this router's own checks.
+export PNR_PLACE ?= $(wildcard tools/pnr_place.tcl)
 
 # SIMULATION
 # $(SIM_CMD) -f FILES.f --top TOP --seed N; it exits 1 on $error or a failed assertion.
