@@ -17,7 +17,7 @@ SDC := $(sort $(wildcard constraints/*.sdc) $(FLOW_SDC))
 SETTINGS := flow/settings.tcl flow/checks.tcl flow/trace.tcl
 STAMPS := $(FLOW_BUILD)/stamps
 
-.PHONY: all synth floorplan pdn scan_swap slices place scan_stitch detail_place cts route flow reports \
+.PHONY: all synth floorplan pdn scan_swap slices place scan_stitch flow reports \
 	utilization slice_report picture ci clean_flow FORCE
 
 all: flow
@@ -41,15 +41,9 @@ $(STAMPS)/scan_swap: $(FLOW_BUILD)/2_pdn.odb $(SDC) $(SETTINGS) flow/scan_swap.t
 	$(stamp)
 $(STAMPS)/slices: $(FLOW_BUILD)/3_scan_swap.odb $(SDC) $(SETTINGS) flow/place_slices.tcl FORCE
 	$(stamp)
-$(STAMPS)/place: $(FLOW_BUILD)/4_slices.odb $(SDC) $(SETTINGS) flow/place.tcl FORCE
+$(STAMPS)/place: $(FLOW_BUILD)/4_slices.odb $(SDC) $(SETTINGS) $(PNR_PLACE) flow/place.tcl FORCE
 	$(stamp)
 $(STAMPS)/scan_stitch: $(FLOW_BUILD)/5_place.odb $(SDC) $(SETTINGS) flow/scan_stitch.tcl FORCE
-	$(stamp)
-$(STAMPS)/detail_place: $(FLOW_BUILD)/6_scan_stitch.odb $(SDC) $(SETTINGS) flow/detail_place.tcl FORCE
-	$(stamp)
-$(STAMPS)/cts: $(FLOW_BUILD)/7_detail_place.odb $(SDC) $(SETTINGS) flow/cts.tcl FORCE
-	$(stamp)
-$(STAMPS)/route: $(FLOW_BUILD)/8_cts.odb $(SDC) $(SETTINGS) flow/route.tcl FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -76,15 +70,6 @@ $(FLOW_BUILD)/5_place.odb: $(STAMPS)/place
 $(FLOW_BUILD)/6_scan_stitch.odb: $(STAMPS)/scan_stitch
 	$(PNR_CMD) flow/scan_stitch.tcl 2>&1 | tee $(FLOW_BUILD)/6_scan_stitch.log
 
-$(FLOW_BUILD)/7_detail_place.odb: $(STAMPS)/detail_place
-	$(PNR_CMD) flow/detail_place.tcl 2>&1 | tee $(FLOW_BUILD)/7_detail_place.log
-
-$(FLOW_BUILD)/8_cts.odb: $(STAMPS)/cts
-	$(PNR_CMD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/8_cts.log
-
-$(FLOW_BUILD)/9_route.odb: $(STAMPS)/route
-	$(PNR_CMD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/9_route.log
-
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
@@ -92,9 +77,6 @@ scan_swap: $(FLOW_BUILD)/3_scan_swap.odb
 slices: $(FLOW_BUILD)/4_slices.odb
 place: $(FLOW_BUILD)/5_place.odb
 scan_stitch: $(FLOW_BUILD)/6_scan_stitch.odb
-detail_place: $(FLOW_BUILD)/7_detail_place.odb
-cts: $(FLOW_BUILD)/8_cts.odb
-route: $(FLOW_BUILD)/9_route.odb
 flow: scan_stitch reports picture
 
 # REPORTS
@@ -105,8 +87,10 @@ slice_report: $(FLOW_BUILD)/6_scan_stitch.odb
 	$(PNR_CMD) flow/report_slices.tcl 2>&1 | tee $(FLOW_BUILD)/slices.rpt
 
 # The picture is drawn by the open tools from the DEF, since they cannot read the router's database.
-picture: $(FLOW_BUILD)/6_scan_stitch.odb
-	PICTURE_DEF=$(FLOW_BUILD)/6_scan_stitch.def PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen \
+# It shows the final layout once there is one, else the stitched placement.
+PICTURE_STAGE := $(if $(wildcard $(FLOW_BUILD)/final.def),final,6_scan_stitch)
+picture: $(FLOW_BUILD)/$(PICTURE_STAGE).odb
+	PICTURE_DEF=$(FLOW_BUILD)/$(PICTURE_STAGE).def PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit flow/picture.tcl 2>&1 | tee $(FLOW_BUILD)/picture.log
 
 reports: utilization slice_report
@@ -142,3 +126,4 @@ clean_flow:
 	rm -rf $(FLOW_BUILD)
 
 include flow/backend.mk
+include flow/handoff.mk

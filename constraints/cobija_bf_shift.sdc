@@ -72,3 +72,8 @@ set_input_delay {*}$clk_edge -max 3000 [get_ports scan_en]
 set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
 set_input_delay {*}$hclk_edge -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_edge -min 0 -add_delay [get_ports scan_en]
+# scan_en changes only while the shift clocks stand still, so its fabric-clock budget has no hold check at the
+# compute registers, whose tree is about 120 ps later. Their setup check stays as the bound of this crossing.
+set_false_path -hold -from [get_clocks hclk] -to [get_pins -of_objects $clk_registers -filter "name == SE"]
+# Nor has its compute-clock budget a hold check at the fabric registers, for the same reason.
+set_false_path -hold -from [get_clocks clk] -to [get_pins -of_objects $hclk_registers -filter "name == SE"]

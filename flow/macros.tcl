@@ -41,7 +41,7 @@ proc place_at {inst x y orientation} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set x [expr {round($x * $dbu) / double($dbu)}]
     set y [expr {round($y * $dbu) / double($dbu)}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
 }
 
@@ -114,11 +114,11 @@ set chbuf_width [expr {[[[lindex $chbufs 0] getMaster] getWidth] / double($dbu)}
 set chbuf_height [expr {[[[lindex $chbufs 0] getMaster] getHeight] / double($dbu)}]
 set x0 [snap [expr {$notch_x + $chbuf_offset}] $site_width $core_x0]
 set y1 $notch_y
-set y0 [expr {$y1 - 2 * $chbuf_height}]
+set y0 [expr {$y1 - 2 * $chbuf_height - $chbuf_gap}]
 lassign [flush_group $x0 $y0 [expr {$x0 + $chbuf_width}] $y1] dx dy
 set x0 [expr {$x0 + $dx}]
 set y0 [expr {$y0 + $dy}]
-place_at [lindex $chbufs 0] $x0 [expr {$y0 + $chbuf_height}] [facing [lindex $chbufs 0] west]
+place_at [lindex $chbufs 0] $x0 [expr {$y0 + $chbuf_height + $chbuf_gap}] [facing [lindex $chbufs 0] west]
 place_at [lindex $chbufs 1] $x0 $y0 [facing [lindex $chbufs 1] west]
 
 foreach inst [$block getInsts] {

@@ -38,7 +38,6 @@ define_pdn_grid -macro -name memories -cells {fakeram_256x64 fakeram_256x128} -v
 add_pdn_stripe -grid memories -layer M5 -width $m5_width -spacing 0.072 -pitch $macro_m5_pitch -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
-add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch $m7_cut_pitch
 
 pdngen
 check_supplies 0

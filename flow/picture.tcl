@@ -9,5 +9,5 @@ set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$build/cobi
 read_def $layout
 
 # VIEW
-# Supply nets hide the cells, so the picture shows cells, macros and pins only.
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
+# Supply nets would hide the cells and wires under them, so they are left out.
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture

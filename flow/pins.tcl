@@ -73,7 +73,7 @@ foreach edge $west_edges {
     lassign $edge low high
     for {set y [expr {$low + $step / 2}]} {$y < $high && $index < $west_count} {set y [expr {$y + $step}]} {
         place_pin -pin_name [lindex $detection $index] -layer $pin_layer_horizontal \
-            -location [list [expr {$notch_x - $pin_depth / 2}] [track $pin_layer_horizontal $y]] \
+            -location [list [expr {$notch_x - $pin_inset - $pin_depth / 2}] [track $pin_layer_horizontal $y]] \
             -pin_size [list $pin_depth 0.024]
         incr index
     }
@@ -82,7 +82,7 @@ puts "detection pins: $index on the notch's west edge, [expr {[llength $detectio
 set step [expr {$south_length / ([llength $detection] - $index)}]
 for {set x [expr {$south_from + $step / 2}]} {$index < [llength $detection]} {set x [expr {$x + $step}]} {
     place_pin -pin_name [lindex $detection $index] -layer $pin_layer_vertical \
-        -location [list [track $pin_layer_vertical $x] [expr {$notch_y - $pin_depth / 2}]] \
+        -location [list [track $pin_layer_vertical $x] [expr {$notch_y - $pin_inset - $pin_depth / 2}]] \
         -pin_size [list 0.024 $pin_depth]
     incr index
 }

@@ -29,7 +29,7 @@ set west_blockage [odb::dbBlockage_create $block [[$block getCoreArea] xMin] [$s
 $west_blockage setMaxDensity $west_strip_density
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -density $place_density
 global_connect
 odb::dbBlockage_destroy $west_blockage
 
@@ -51,6 +51,10 @@ report_checks -path_delay min -digits 3 >> $build/5_place.timing.rpt
 report_wns -digits 3
 report_tns -digits 3
 report_design_area
-check_routability -report_file $build/5_place.congestion.rpt
+
+# Checks that only the router in use knows come from the tools folder.
+if {[info exists ::env(PNR_PLACE)] && $::env(PNR_PLACE) ne ""} {
+    source $::env(PNR_PLACE)
+}
 
 write_db $build/5_place.odb

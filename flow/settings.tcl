@@ -41,11 +41,13 @@ set west_strip 16.2             ;# AHB, crossings and scan logic west of S0
 set tapmem_channel 10.8         ;# between the pin sides of a facing pair
 set tapmem_gap 8.1              ;# logic between the tap memories and S0, S1
 set chbuf_offset 16.2           ;# det_in logic between S1 and the channel buffers
+set chbuf_gap 1.08              ;# abutted, the two channel buffers left an M4 spacing violation at the seam
 
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_depth 0.3               ;# pin length into the die
+set pin_inset 0.1               ;# detection pins end this far inside the notch edge, where the router flags pins on it
 set pin_spacing 0.4
 set clock_pins_from 0.30        ;# clk and rst_n, share of the die width
 set clock_pins_to 0.45
@@ -106,4 +108,3 @@ set routing_layers M2-M7
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*}
 set place_density 0.62
 set west_strip_density 20       ;# percent of the strip beside S0 open to the placer
-set place_seed 1

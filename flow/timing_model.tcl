@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+# ONE CORNER
+set corner $::env(MODEL_CORNER)
+set out $::env(MODEL_DIR)
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib $liberty_files {
+    read_liberty [expr {$corner eq "fast" ? [string map {_SS_ _FF_} $lib] : $lib}]
+}
+read_db $build/final.odb
+set ::clock_tree_built 1
+read_sdc $::env(MODEL_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# PARASITICS AND VIEW
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/${design}_$corner.spef
+read_spef $out/${design}_$corner.spef
+puts [format "%s corner: setup WNS %.1f ps, hold WNS %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
