@@ -122,8 +122,26 @@ ci_floorplan: $(FLOW_BUILD)/6_scan_stitch.odb
 	! python3 scripts/check_floorplan.py --settings tests/cases/bad_floorplan/settings.tcl \
 		tests/cases/bad_floorplan/placed.def > $(FLOW_BUILD)/bad_floorplan.log
 
+# WHOLE SIGN-OFF
+# Every stage to GDS and the hand-off views, the whole sign-off, then the project's own checks:
+# scan shift and unknown outputs after reset on the final netlist, the SLVT share, and the slice
+# report on the routed database.
+.PHONY: signoff slice_report_final
+signoff: gds handoff
+	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j 8 || status=$$?; \
+		$(MAKE) own_checks || status=1; exit $$status
+
+.PHONY: own_checks
+own_checks: scan_shift_final x_after_reset_final slice_report_final gate_checks
+	python3 scripts/slvt_share.py $(FLOW_BUILD)/final.def
+	python3 scripts/check_floorplan.py --require-chains $(FLOW_BUILD)/6_scan_stitch.def
+
+slice_report_final: $(FLOW_BUILD)/final.odb
+	SLICE_DB=$(FLOW_BUILD)/final.odb $(PNR_CMD) flow/report_slices.tcl 2>&1 | tee $(FLOW_BUILD)/slices_final.rpt
+
 clean_flow:
 	rm -rf $(FLOW_BUILD)
 
 include flow/backend.mk
 include flow/handoff.mk
+include flow/checks.mk

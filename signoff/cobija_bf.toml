@@ -1,4 +1,4 @@
-include = "signoff/cobija_bf.limits.toml"
+include = ["signoff/cobija_bf.limits.toml", "signoff/cobija_bf.power.toml"]
 design = "design.json"
 
 [files]
