@@ -105,7 +105,7 @@ CI_OUT := build/signoff
 ci: ci_function ci_equivalence ci_early ci_floorplan
 
 ci_function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_function -j 8
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j 8
 
 $(FLOW_BUILD)/6_scan_stitch.v: $(FLOW_BUILD)/6_scan_stitch.odb
 	@test -f $@

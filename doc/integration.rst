@@ -31,9 +31,9 @@ that rests on them is an estimate.
 Outline and pins
 ----------------
 
-The die is an L with a bounding box of 175.230 x 183.870 um. The north-east notch,
-52.542 x 73.440 um, is left to the CFAR detector. Die area is counted over the bounding box
-(32,220 um2).
+The die is an L with a bounding box of 179.496 x 188.460 um. The north-east notch,
+53.838 x 75.330 um, is left to the CFAR detector. Die area is counted over the bounding box
+(33,828 um2).
 
 ==================  ============================================================
 Edge                Pins

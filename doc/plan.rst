@@ -388,18 +388,19 @@ Core and die
 ~~~~~~~~~~~~
 
 The L core is sized so that cells, taps and macros fill 53% of it at the start of placement.
-At LANES = 5 synthesis gives 51,224 cells and 14,071 um2 with the eight SRAMs (7,022 um2 of
-macro area counted from the LEF). With H = 1.05 W and the notch at 0.3 W by 0.4 H, the L is
-0.88 of its bounding box, which gives a die of 175.230 x 183.870 um with a notch of
-52.542 x 73.440 um, and an L core of 26,828 um2 inside a 2.16 um margin. The floorplan check
-reads 52.97% at the start of placement.
+At LANES = 5 synthesis gives 50,145 cells and 14,019 um2 with the eight SRAMs (7,022 um2 of
+macro area counted from the LEF). Scan flops are counted at their own size. With H = 1.05 W and
+the notch at 0.3 W by 0.4 H, the L is 0.88 of its bounding box, which gives a die of
+179.496 x 188.460 um with a notch of 53.838 x 75.330 um, and an L core of 28,201 um2 inside a
+2.16 um margin. The utilization report reads 52.94% at the start of placement (7,770 um2 of
+cells, 139 um2 of taps and 7,022 um2 of macros).
 
 Pins
 ~~~~
 
 The notch's two edges hold the 147 detection pins (128 data, 16 TUSER and three control) at a
-pitch of about 0.86 um over 126 um of edge. The south edge holds the 83 peak-output pins and
-the clock and reset. The west edge holds the 99 AHB pins and 17 scan pins over 183 um.
+pitch of about 0.86 um over 129 um of edge. The south edge holds the 83 peak-output pins and
+the clock and reset. The west edge holds the 99 AHB pins and 17 scan pins over 188 um.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -10,4 +10,5 @@ read_def $layout
 
 # VIEW
 # Supply nets would hide the cells and wires under them, so they are left out.
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
