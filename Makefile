@@ -102,7 +102,15 @@ SIGNOFF ?= signoff
 CI_OUT := build/signoff
 
 .PHONY: ci ci_function ci_equivalence ci_early ci_floorplan
-ci: ci_function ci_equivalence ci_early ci_floorplan
+CI_STEPS := ci_function ci_equivalence ci_early ci_floorplan
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "CI step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci_function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j 8
