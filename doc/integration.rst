@@ -59,7 +59,7 @@ Interface     Budget       Note
 det_*         330 ps       in and out, against clk
 pk_*          520 ps       in and out, against clk; pk outputs come from flops
 h*            1.0 ns       in and out, against hclk
-scan_*        30% of 10 ns in shift mode
+scan_*        3.0 ns       in and out, 30% of the 10 ns shift period
 ============  ===========  ===========================================================
 
 - rst_n may be asserted and released at any time. The block samples it on clk in both

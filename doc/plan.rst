@@ -87,7 +87,7 @@ The approximate magnitude of a spectrum point is::
 
     m = max(|I|, |Q|) + ((3 * min(|I|, |Q|)) >> 3)
 
-with |-32768| = 32768, so m stays below 45,057. Scan order is elevation-major: point (e, a)
+with abs(-32768) = 32768, so m stays below 45,057. Scan order is elevation-major: point (e, a)
 comes before (e, a + 1), and row e before row e + 1. Neighbours wrap in both axes (e mod 16,
 a mod 64).
 
@@ -111,7 +111,7 @@ For a peak with magnitude m0 and axis neighbours m- (the earlier one) and m+ (th
     d = (m+ - m-) / (2 (2 m0 - m- - m+)) = (u - v) / (2 (u + v))
 
 so -0.5 < d <= 0.5. The offset is d in Q1.7 truncated toward zero,
-sign(u - v) * floor(64 |u - v| / (u + v)), in -63 .. 64. The azimuth offset uses
+sign(u - v) * floor(64 abs(u - v) / (u + v)), in -63 .. 64. The azimuth offset uses
 m(e, a-1) and m(e, a+1), the elevation offset m(e-1, a) and m(e+1, a).
 
 The quotient comes from a radix-4 digit-recurrence divider with digits -2 .. 2, a carry-save
@@ -156,13 +156,13 @@ Memories
 All eight memories are single-port ASAP7 fakeram macros behind the wrappers sram_256x64 and
 sram_256x128, with read data one cycle after the address.
 
-=========================  ===============  ===========================================
-Instance                   Macro            Contents
-=========================  ===============  ===========================================
-u_chbuf0, u_chbuf1         fakeram_256x64   word w: channel 2w in [31:0], 2w+1 in [63:32]
-u_tapmem0 .. u_tapmem3     fakeram_256x64   taps of lane p (words 0..191), grid map
-u_spec0 (S0), u_spec1 (S1) fakeram_256x128  four points a word, slot p in [32p+31:32p]
-=========================  ===============  ===========================================
+===========================  ===============  ===========================================
+Instance                     Macro            Contents
+===========================  ===============  ===========================================
+u_chbuf0, u_chbuf1           fakeram_256x64   word w: channel 2w in [31:0], 2w+1 in [63:32]
+u_tapmem0 .. u_tapmem3       fakeram_256x64   taps of lane p (words 0..191), grid map
+u_spec0 (S0), u_spec1 (S1)   fakeram_256x128  four points a word, slot p in [32p+31:32p]
+===========================  ===============  ===========================================
 
 With four lanes, lane p calibrates channels c = 4 g + p (g = 0..47). Tap memory p holds tap k
 of channel 4 g + p in word 4 g + k/2, in [31:0] for even k and [63:32] for odd k. Grid entry

@@ -1,20 +1,14 @@
 Runs
-====
-
-One row for each run that decided something. Timing is setup at SS (0.63 V, 100 C) and hold at
-FF, with 5% OCV and the 30 ps uncertainty; area is the placed standard-cell area without fill,
-decap and taps. Each record explains its run.
-
-===  =====================================  ===========================  ========  =========  ================  =====  ==============================
-Run  Stage reached                          Setup WNS                    TNS       Hold WNS   Overflow          DRC    Area, cells
-===  =====================================  ===========================  ========  =========  ================  =====  ==============================
-01   global placement, stitched (LANES 4)   -130.7 ps                    -13.6 ns  met ideal  117% worst spot   n/a    6,317 um2, 39,132 synthesized
-02   global placement, stitched (4 and 5)   -204.7 / -115.4 ps    -18.3 / -11.1 ns n/a        n/a               n/a    41,432 / 47,266 cells
-03   global placement (LANES 5), 4 seeds    +15.9 to +28.6 ps            0         n/a        n/a               n/a    53,882 cells
-04   routed, scratch copy, ECO              +0.2 ps (extracted)          0         +10.3 ps   none              0      52,733 cells
-05   mutation model of the RTL              n/a                          n/a       n/a        n/a               n/a    n/a
-06   routed, GDS, whole sign-off            +71.9 ps flow, +80.6 sign-off  0       +7.9 ps    none (171 soft)   0      8,292 um2, 55,576 cells
-===  =====================================  ===========================  ========  =========  ================  =====  ==============================
+===  ====================================  ===================  ================  =================  ===============  ===  =============================
+Run  Stage reached                         Setup WNS            TNS               Hold WNS           Overflow         DRC  Area, cells
+===  ====================================  ===================  ================  =================  ===============  ===  =============================
+01   global placement, stitched (LANES 4)  -130.7 ps            -13.6 ns          met, ideal clocks  117% worst spot  n/a  6,317 um2; 39,132 synthesized
+02   global placement, stitched (4 and 5)  -204.7 / -115.4 ps   -18.3 / -11.1 ns  n/a                n/a              n/a  41,432 / 47,266 cells
+03   global placement (LANES 5), 4 seeds   +15.9 to +28.6 ps    0                 n/a                n/a              n/a  53,882 cells
+04   routed in a scratch copy, ECO         +0.2 ps extracted    0                 +10.3 ps           none             0    52,733 cells
+05   mutation model of the RTL             n/a                  n/a               n/a                n/a              n/a  n/a
+06   routed, GDS, whole sign-off           +80.6 ps (sign-off)  0                 +7.9 ps            none (171 soft)  0    8,292 um2; 55,576 cells
+===  ====================================  ===================  ================  =================  ===============  ===  =============================
 
 Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04_first_route.rst,
 05_mutation_model.rst, 06_first_signoff.rst. layout.png is the routed layout of run 06.
