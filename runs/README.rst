@@ -8,7 +8,9 @@ Run  Stage reached                         Setup WNS            TNS             
 04   routed in a scratch copy, ECO         +0.2 ps extracted    0                 +10.3 ps           none             0    52,733 cells
 05   mutation model of the RTL             n/a                  n/a               n/a                n/a              n/a  n/a
 06   routed, GDS, whole sign-off           +80.6 ps (sign-off)  0                 +7.9 ps            none (171 soft)  0    8,292 um2; 55,576 cells
+07   same layout, sign-off recorded        +80.6 ps (sign-off)  0                 +7.9 ps            none (171 soft)  0    8,292 um2; 55,576 cells
 ===  ====================================  ===================  ================  =================  ===============  ===  =============================
 
 Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04_first_route.rst,
-05_mutation_model.rst, 06_first_signoff.rst. layout.png is the routed layout of run 06.
+05_mutation_model.rst, 06_first_signoff.rst, 07_signoff_pass.rst. layout.png is the routed
+layout of runs 06 and 07, and signoff.csv holds the figures that run 07 recorded.
