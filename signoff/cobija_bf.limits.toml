@@ -83,3 +83,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_detection_cycles"   # the workload's FIGURE detection_cycles
 max = 2200
+
+[[goal]]
+figure = "die_area_um2"             # the fixed outline: the L's bounding box at 53% starting utilization, set at RTL freeze
+max = 33828
