@@ -134,9 +134,11 @@ ci_floorplan: $(FLOW_BUILD)/6_scan_stitch.odb
 # Every stage to GDS and the hand-off views, the whole sign-off, then the project's own checks:
 # scan shift and unknown outputs after reset on the final netlist, the SLVT share, and the slice
 # report on the routed database.
+# SIGNOFF_ARGS=--release applies the release bars.
 .PHONY: signoff slice_report_final
+SIGNOFF_ARGS ?=
 signoff: gds handoff
-	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j 8 || status=$$?; \
+	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) || status=$$?; \
 		$(MAKE) own_checks || status=1; exit $$status
 
 .PHONY: own_checks

@@ -387,13 +387,35 @@ The limit is 2,200 cycles, so 25% is left.
 Core and die
 ~~~~~~~~~~~~
 
-The L core is sized so that cells, taps and macros fill 53% of it at the start of placement.
-At LANES = 5 synthesis gives 50,145 cells and 14,019 um2 with the eight SRAMs (7,022 um2 of
-macro area counted from the LEF). Scan flops are counted at their own size. With H = 1.05 W and
-the notch at 0.3 W by 0.4 H, the L is 0.88 of its bounding box, which gives a die of
-179.496 x 188.460 um with a notch of 53.838 x 75.330 um, and an L core of 28,201 um2 inside a
-2.16 um margin. The utilization report reads 52.94% at the start of placement (7,770 um2 of
-cells, 139 um2 of taps and 7,022 um2 of macros).
+The outline was sized at the RTL freeze so that cells, taps and macros fill 53% of the L core at
+the start of placement, and is now fixed with chip integration. At LANES = 5 synthesis gave
+50,145 cells and 14,019 um2 with the eight SRAMs (7,022 um2 of macro area counted from the LEF),
+with scan flops counted at their own size. With the bounding box height H = 1.05 W and the notch
+at 0.3 W by 0.4 H, the core area of the L inside a margin m is::
+
+    A = (W - 2m)(1.05 W - 2m) - (0.3 W)(0.42 W)
+
+Solving A = 14,173 um2 / 0.53 (macros, cells and an estimate of the taps) for W, with m = 2.16 um
+(40 sites, 8 rows), and rounding to the site and row grid gives a die of 179.496 x 188.460 um
+(3,324 sites by 698 rows) with a notch of 53.838 x 75.330 um (997 sites by 279 rows), and an L
+core of 28,201 um2. The bounding box is 33,828 um2, which the limits hold as die_area_um2.
+
+These four figures and the margin are settings of the floorplan stage. It no longer derives the
+die from the netlist, and reports the starting utilization that the current netlist gives inside
+the fixed outline instead (53.00% with the estimated taps, and 52.94% in the utilization report
+after the taps are placed: 7,770 um2 of cells, 139 um2 of taps and 7,022 um2 of macros). The
+floorplan check in CI fails when the outline differs from the settings or when the utilization
+leaves 50% to 56%.
+
+Cell count
+~~~~~~~~~~
+
+The requirements plan about 50,000 placed cells. At the first synthesis LANES = 5 gave 47,266
+placed cells (LANES = 4 gave 41,432), so five lanes came nearest. The full-adder cell FAx1 was then barred
+from synthesis, because six of them in a row cost about 490 ps on the multiplier path (run 03).
+That added about 11% of cell area, and the routed layout holds 55,576 cells, 11% over the
+planned figure. The design was neither padded nor
+cut to meet the figure, so the planned size now reads about 55,600 cells.
 
 Pins
 ~~~~

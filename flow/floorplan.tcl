@@ -37,33 +37,33 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Taps: two for each row piece and a few more along the row, about seven a row in a first run.
+# DIE AND CORE
+# The outline is a contract with the chip, so it stays on the site and row grid whatever the netlist.
 set tap [$db findMaster $tap_master]
 set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
 set site_width [expr {[[$tap getSite] getWidth] / double($dbu)}]
 set row_height [expr {[[$tap getSite] getHeight] / double($dbu)}]
-
-# DIE AND CORE
-# Core L area = (W - 2m)(a W - 2m) - (nw W)(nh a W), solved for the die width W.
-set m $core_margin
-set target [expr {($cell_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-    set quadratic [expr {$aspect - $notch_width * $notch_height * $aspect}]
-    set linear [expr {-2.0 * $m * (1.0 + $aspect)}]
-    set constant [expr {4.0 * $m * $m - $target}]
-    set width [expr {(-$linear + sqrt($linear * $linear - 4.0 * $quadratic * $constant)) / (2.0 * $quadratic)}]
-    set die_width [expr {round($width / $site_width) * $site_width}]
-    set die_height [expr {round($aspect * $width / $row_height) * $row_height}]
-    set cut_width [expr {round($notch_width * $die_width / $site_width) * $site_width}]
-    set cut_height [expr {round($notch_height * $die_height / $row_height) * $row_height}]
-    set core_area [expr {($die_width - 2 * $m) * ($die_height - 2 * $m) - $cut_width * $cut_height}]
-    set rows [expr {int(($die_height - 2 * $m) / $row_height)}]
-    set taps [expr {$rows * (6 + ($die_width - 2 * $m) / (4 * $tap_distance))}]
-    set target [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+foreach {name value step} [list die_width $die_width $site_width notch_width $notch_width $site_width \
+                                die_height $die_height $row_height notch_height $notch_height $row_height] {
+    set steps [expr {$value / $step}]
+    if {abs($steps - round($steps)) > 1e-6} {
+        error "$name $value um is not a whole number of [format %.3f $step] um steps"
+    }
 }
+set m $core_margin
+set cut_width $notch_width
+set cut_height $notch_height
+set core_area [expr {($die_width - 2 * $m) * ($die_height - 2 * $m) - $cut_width * $cut_height}]
+
+# Taps: two for each row piece and a few more along the row, about seven a row in a first run.
+set rows [expr {int(($die_height - 2 * $m) / $row_height)}]
+set taps [expr {$rows * (6 + ($die_width - 2 * $m) / (4 * $tap_distance))}]
+set start_utilization [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_area}]
 puts [format "cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area [expr {$taps * $tap_area}]]
 puts [format "die %.3f x %.3f um, notch %.3f x %.3f um, L core %.1f um2" \
     $die_width $die_height $cut_width $cut_height $core_area]
+puts [format "starting utilization %.2f%% in the fixed outline, target %.0f%%" \
+    [expr {100.0 * $start_utilization}] [expr {100.0 * $utilization}]]
 
 set notch_x [expr {$die_width - $cut_width}]
 set notch_y [expr {$die_height - $cut_height}]

@@ -25,11 +25,15 @@ lappend liberty_files $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/f
 
 # FLOORPLAN
 set site asap7sc7p5t
-set utilization 0.53            ;# cells, taps and macros over the L's core area
-set aspect 1.05                 ;# bounding box height over width
-set notch_width 0.30            ;# share of the die width
-set notch_height 0.40           ;# share of the die height
+# The outline is fixed with chip integration. It was sized at the RTL freeze for 53% starting
+# utilization, and the floorplan reports what the current netlist gives inside it.
+set die_width 179.496           ;# bounding box, 3,324 sites
+set die_height 188.460          ;# 698 rows
+set notch_width 53.838          ;# north-east corner, for the CFAR detector
+set notch_height 75.330
 set core_margin 2.16            ;# die edge to core, 40 sites and 8 rows
+set utilization 0.53            ;# cells, taps and macros over the L's core area, at the start of placement
+set utilization_tolerance 0.03
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tap_limit 30                ;# most distance from a tap that the kit allows

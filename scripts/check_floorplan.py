@@ -6,8 +6,6 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION = 0.53              # cells, taps and macros over the L core at the start of placement
-UTILIZATION_TOLERANCE = 0.03
 PIN_REACH = 1.0                 # um from its die edge that a pin may lie
 PIN_CLEARANCE = 5.0             # um of free core in front of a memory's pins
 TOP_LAYER = 7                   # M7
@@ -245,7 +243,8 @@ def read_settings(path):
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
         if match:
             settings[match.group(1)] = match.group(2)
-    for key in ("core_margin", "macro_halo", "routing_layers"):
+    for key in ("die_width", "die_height", "notch_width", "notch_height", "core_margin", "macro_halo",
+                "utilization", "utilization_tolerance", "routing_layers"):
         if key not in settings:
             raise ValueError(f"{path} sets no {key}")
     return settings
@@ -260,12 +259,30 @@ def check_utilization(layout, masters, settings, report):
             width, height = masters[component["master"]]["size"]
             area += width * height
     share = area / core_area if core_area else 0.0
+    target = float(settings["utilization"])
+    tolerance = float(settings["utilization_tolerance"])
     faults = []
-    if abs(share - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append(f"{share:.1%} is not within {UTILIZATION_TOLERANCE:.0%} of {UTILIZATION:.0%}")
+    if abs(share - target) > tolerance:
+        faults.append(f"{share:.1%} is not within {tolerance:.0%} of {target:.0%}")
     report.check("utilization", faults, f"{area:.0f} um2 of cells, taps and macros in an L core of "
                  f"{core_area:.0f} um2: {share:.1%}")
     return core
+
+
+def check_outline(layout, settings, report):
+    _, (x0, y0, x1, y1), notch = die_edges(layout["die"])
+    width = float(settings["die_width"])
+    height = float(settings["die_height"])
+    cut = (float(settings["notch_width"]), float(settings["notch_height"]))
+    faults = []
+    if len(layout["die"]) != 6 or notch is None:
+        faults.append(f"the die has {len(layout['die'])} corners, not the L's six")
+    if (x0, y0) != (0.0, 0.0) or abs(x1 - width) > 1e-3 or abs(y1 - height) > 1e-3:
+        faults.append(f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, not {width:.3f} x {height:.3f}")
+    if notch is not None and (abs(x1 - notch[0] - cut[0]) > 1e-3 or abs(y1 - notch[1] - cut[1]) > 1e-3):
+        faults.append(f"notch {x1 - notch[0]:.3f} x {y1 - notch[1]:.3f} um, not {cut[0]:.3f} x {cut[1]:.3f}")
+    report.check("outline", faults, f"die {x1 - x0:.3f} x {y1 - y0:.3f} um with the north-east notch, "
+                 f"bounding box {(x1 - x0) * (y1 - y0):.0f} um2")
 
 
 def check_keepouts(layout, masters, settings, core, report):
@@ -514,6 +531,7 @@ def main():
         return 2
 
     report = Report()
+    check_outline(layout, settings, report)
     core = check_utilization(layout, masters, settings, report)
     macros = check_keepouts(layout, masters, settings, core, report)
     check_pins(layout, report)

@@ -1,4 +1,9 @@
+set die_width 179.496
+set die_height 188.460
+set notch_width 53.838
+set notch_height 75.330
 set core_margin 2.16
 set macro_halo 2.16
 set utilization 0.53
+set utilization_tolerance 0.03
 set routing_layers M2-M9
