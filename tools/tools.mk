@@ -26,6 +26,8 @@ export SYNTH_NETLIST FLOW_SDC
 PNR_CMD = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 # Hook of flow/place.tcl for this router's own checks.
 export PNR_PLACE ?= $(wildcard tools/pnr_place.tcl)
+# Timer setting of the timing views and their port check.
+export PNR_TIMING ?= $(wildcard tools/pnr_timing.tcl)
 
 # SIMULATION
 # $(SIM_CMD) -f FILES.f --top TOP --seed N; it exits 1 on $error or a failed assertion.
