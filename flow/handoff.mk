@@ -28,9 +28,77 @@ $(HANDOFF)/$(DESIGN).lef: $(FLOW_BUILD)/final.odb flow/abstract.tcl
 $(FLOW_BUILD)/timing_model.sdc: constraints/$(DESIGN)_func.sdc
 	sed '/^set_driving_cell/d' $< > $@
 
-# One session for each corner, because with both loaded the fast view takes slow delays.
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/timing_model.sdc \
-		flow/timing_model.tcl
+# PARASITICS
+# OpenROAD extracts the hand-off parasitics from the final DEF with the kit's rules, as sign-off does.
+# The router's own extraction of the layout of runs 07 and 08 read a median 17% more net capacitance,
+# which moved port figures of the timing views by up to 10 ps against sign-off's.
+OPENROAD ?= openroad
+$(HANDOFF)/$(DESIGN)_%.spef: $(FLOW_BUILD)/final.def flow/extract.tcl
 	@mkdir -p $(@D)
-	MODEL_CORNER=$* MODEL_SDC=$(FLOW_BUILD)/timing_model.sdc MODEL_DIR=$(HANDOFF) \
-		$(PNR_CMD) flow/timing_model.tcl 2>&1 | tee $(FLOW_BUILD)/timing_model_$*.log
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl \
+		2>&1 | tee $(FLOW_BUILD)/extract_$*.log
+
+# TIMING VIEWS
+# One session for each corner, because with both loaded the fast view takes slow delays.
+$(HANDOFF)/$(DESIGN)_%.lib: $(FLOW_BUILD)/final.odb $(HANDOFF)/$(DESIGN)_%.spef $(FLOW_BUILD)/timing_model.sdc \
+		flow/timing_model.tcl $(PNR_TIMING)
+	@mkdir -p $(@D)
+	MODEL_CORNER=$* MODEL_SDC=$(FLOW_BUILD)/timing_model.sdc MODEL_SPEF=$(HANDOFF)/$(DESIGN)_$*.spef \
+		MODEL_DIR=$(HANDOFF) $(PNR_CMD) flow/timing_model.tcl 2>&1 | tee $(FLOW_BUILD)/timing_model_$*.log
+
+# LIBERTY CHECK
+# Each view against the block's own timing at every port, in sign-off's conditions (the functional
+# SDC with its driving cells, the hand-off parasitics, one corner a session), with the chip's 5%
+# derate on the view's delay arcs. Then each bad copy must fail with the lines of its .expect file.
+BAD_LIBERTY := missing_arc moved_figure lost_clock turned_pin cut_view
+PORT_TIMING = PORT_SDC=constraints/$(DESIGN)_func.sdc $(PNR_CMD) flow/port_timing.tcl
+COMPARE_LIBERTY = python3 scripts/compare_liberty.py
+
+.PHONY: liberty_check
+liberty_check: $(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+		flow/port_timing.tcl scripts/compare_liberty.py
+	@mkdir -p $(CHECKS_OUT)/liberty $(CHECKS_OUT)/bad_liberty
+	$(foreach corner,slow fast,PORT_CORNER=$(corner) PORT_SPEF=$(HANDOFF)/$(DESIGN)_$(corner).spef \
+		PORT_REPORT=$(CHECKS_OUT)/liberty/ports_$(corner).rpt $(PORT_TIMING) > $(CHECKS_OUT)/liberty/ports_$(corner).log 2>&1 && \
+		$(COMPARE_LIBERTY) $(HANDOFF)/$(DESIGN)_$(corner).lib $(CHECKS_OUT)/liberty/ports_$(corner).rpt \
+		--arc-derate 1.05,0.95 --out $(CHECKS_OUT)/liberty/arcs_$(corner).tsv 2>&1 | tee $(CHECKS_OUT)/liberty/$(corner).log &&) true
+	python3 tests/cases/bad_liberty/derive.py $(HANDOFF)/$(DESIGN)_slow.lib $(CHECKS_OUT)/liberty/ports_slow.rpt \
+		$(CHECKS_OUT)/bad_liberty
+	$(foreach case,$(BAD_LIBERTY),$(COMPARE_LIBERTY) $(CHECKS_OUT)/bad_liberty/$(case).lib \
+		$(CHECKS_OUT)/liberty/ports_slow.rpt --arc-derate 1.05,0.95 --expect-fail tests/cases/bad_liberty/$(case).expect \
+		2>&1 | tee $(CHECKS_OUT)/bad_liberty/$(case).log &&) true
+	$(COMPARE_LIBERTY) $(HANDOFF)/$(DESIGN)_slow.lib $(CHECKS_OUT)/bad_liberty/cut_report.rpt --arc-derate 1.05,0.95 \
+		--expect-fail tests/cases/bad_liberty/cut_report.expect 2>&1 | tee $(CHECKS_OUT)/bad_liberty/cut_report.log
+
+# ABSTRACT AND LAYOUT CHECKS
+# Each check must pass on its hand-off view and fail on every bad case with the line in the case's
+# .expect file. The abstract is written a second time and must come out identical.
+PYTHON_EXE ?= python3
+CHECK_ABSTRACT = $(PYTHON_EXE) scripts/check_abstract.py
+CHECK_GDS = $(PYTHON_EXE) scripts/check_gds.py
+BAD_ABSTRACT := pin_moved pin_missing pin_covered notch_obstruction wrong_size supply_strap unparsed
+BAD_GDS := other_top two_tops lef_only drawn_memory notch_shape
+MEMORIES := fakeram_256x64 fakeram_256x128
+
+.PHONY: abstract_check gds_check
+
+abstract_check: $(HANDOFF)/$(DESIGN).lef $(FLOW_BUILD)/final.def
+	@mkdir -p $(CHECKS_OUT)/bad_abstract
+	$(CHECK_ABSTRACT) $^ 2>&1 | tee $(CHECKS_OUT)/abstract.log
+	ABSTRACT=$(CHECKS_OUT)/abstract_again.lef $(PNR_CMD) flow/abstract.tcl > $(CHECKS_OUT)/abstract_again.log 2>&1
+	cmp $< $(CHECKS_OUT)/abstract_again.lef
+	python3 tests/cases/bad_abstract/derive.py $< $(CHECKS_OUT)/bad_abstract
+	$(foreach case,$(BAD_ABSTRACT),$(CHECK_ABSTRACT) $(CHECKS_OUT)/bad_abstract/$(case).lef $(FLOW_BUILD)/final.def \
+		--expect-fail tests/cases/bad_abstract/$(case).expect 2>&1 | tee $(CHECKS_OUT)/bad_abstract/$(case).log &&) true
+
+# The bad layouts are small copies of tests/cases/bad_gds/small.def with one fault each.
+gds_check: $(HANDOFF)/$(DESIGN).gds $(FLOW_BUILD)/final.def
+	@mkdir -p $(CHECKS_OUT)/bad_gds
+	$(CHECK_GDS) $^ $(addprefix --memory ,$(MEMORIES)) 2>&1 | tee $(CHECKS_OUT)/gds.log
+	$(PYTHON_EXE) tests/cases/bad_gds/make_cases.py $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+		$(CHECKS_OUT)/bad_gds
+	$(CHECK_GDS) $(CHECKS_OUT)/bad_gds/good.gds tests/cases/bad_gds/small.def --memory fakeram_256x64 2>&1 \
+		| tee $(CHECKS_OUT)/bad_gds/good.log
+	$(foreach case,$(BAD_GDS),$(CHECK_GDS) $(CHECKS_OUT)/bad_gds/$(case).gds tests/cases/bad_gds/small.def \
+		--memory fakeram_256x64 --expect-fail tests/cases/bad_gds/$(case).expect 2>&1 \
+		| tee $(CHECKS_OUT)/bad_gds/$(case).log &&) true

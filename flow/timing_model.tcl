@@ -15,11 +15,14 @@ read_db $build/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+if {[info exists ::env(PNR_TIMING)] && $::env(PNR_TIMING) ne ""} {
+    source $::env(PNR_TIMING)
+}
 
 # PARASITICS AND VIEW
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/${design}_$corner.spef
-read_spef $out/${design}_$corner.spef
+read_spef $::env(MODEL_SPEF)
 puts [format "%s corner: setup WNS %.1f ps, hold WNS %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+
+# The setup and hold arcs come out derated by the SDC, the clock-to-output and clock tree arcs without
+# derates, so the chip derates the block's instance like its own cells.
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
