@@ -9,8 +9,6 @@ export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD := build/flow
 export SYNTH_NETLIST := build/synth/$(DESIGN).v
 export FLOW_SDC := constraints/$(DESIGN)_flow.sdc
-OPENROAD ?= openroad
-PICTURE ?= $(FLOW_BUILD)/$(DESIGN).png
 
 RTL := $(sort $(wildcard rtl/*.v)) design.json
 SDC := $(sort $(wildcard constraints/*.sdc) $(FLOW_SDC))
@@ -18,7 +16,7 @@ SETTINGS := flow/settings.tcl flow/checks.tcl flow/trace.tcl
 STAMPS := $(FLOW_BUILD)/stamps
 
 .PHONY: all synth floorplan pdn scan_swap slices place scan_stitch flow reports \
-	utilization slice_report picture ci clean_flow FORCE
+	utilization slice_report ci clean_flow FORCE
 
 all: flow
 
@@ -77,7 +75,7 @@ scan_swap: $(FLOW_BUILD)/3_scan_swap.odb
 slices: $(FLOW_BUILD)/4_slices.odb
 place: $(FLOW_BUILD)/5_place.odb
 scan_stitch: $(FLOW_BUILD)/6_scan_stitch.odb
-flow: scan_stitch reports picture
+flow: scan_stitch reports
 
 # REPORTS
 utilization: $(FLOW_BUILD)/4_slices.odb
@@ -85,13 +83,6 @@ utilization: $(FLOW_BUILD)/4_slices.odb
 
 slice_report: $(FLOW_BUILD)/6_scan_stitch.odb
 	$(PNR_CMD) flow/report_slices.tcl 2>&1 | tee $(FLOW_BUILD)/slices.rpt
-
-# The picture is drawn by the open tools from the DEF, since they cannot read the router's database.
-# It shows the final layout once there is one, else the stitched placement.
-PICTURE_STAGE := $(if $(wildcard $(FLOW_BUILD)/final.def),final,6_scan_stitch)
-picture: $(FLOW_BUILD)/$(PICTURE_STAGE).odb
-	PICTURE_DEF=$(FLOW_BUILD)/$(PICTURE_STAGE).def PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -no_init -exit flow/picture.tcl 2>&1 | tee $(FLOW_BUILD)/picture.log
 
 reports: utilization slice_report
 
@@ -137,12 +128,12 @@ ci_floorplan: $(FLOW_BUILD)/6_scan_stitch.odb
 # SIGNOFF_ARGS=--release applies the release bars.
 .PHONY: signoff slice_report_final
 SIGNOFF_ARGS ?=
-signoff: gds handoff
+signoff: gds handoff pictures
 	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) || status=$$?; \
 		$(MAKE) own_checks || status=1; exit $$status
 
 .PHONY: own_checks
-own_checks: scan_shift_final x_after_reset_final slice_report_final gate_checks
+own_checks: scan_shift_final x_after_reset_final slice_report_final gate_checks abstract_check gds_check
 	python3 scripts/slvt_share.py $(FLOW_BUILD)/final.def
 	python3 scripts/check_floorplan.py --require-chains $(FLOW_BUILD)/6_scan_stitch.def
 
@@ -155,3 +146,4 @@ clean_flow:
 include flow/backend.mk
 include flow/handoff.mk
 include flow/checks.mk
+include flow/pictures.mk

@@ -12,5 +12,7 @@ Run  Stage reached                         Setup WNS            TNS             
 ===  ====================================  ===================  ================  =================  ===============  ===  =============================
 
 Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04_first_route.rst,
-05_mutation_model.rst, 06_first_signoff.rst, 07_signoff_pass.rst. layout.png is the routed
-layout of runs 06 and 07, and signoff.csv holds the figures that run 07 recorded.
+05_mutation_model.rst, 06_first_signoff.rst, 07_signoff_pass.rst. placement.png,
+placement_small.png and routed.png are drawn by ``make pictures`` (flow/picture.py) from the
+final DEF of run 08, which equals that of runs 06 and 07. signoff.csv holds the figures that
+run 07 recorded.
