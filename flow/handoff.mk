@@ -39,12 +39,14 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(FLOW_BUILD)/final.def flow/extract.tcl
 		2>&1 | tee $(FLOW_BUILD)/extract_$*.log
 
 # TIMING VIEWS
-# One session for each corner, because with both loaded the fast view takes slow delays.
+# One session for each corner, because with both loaded the fast view takes slow delays. The
+# writer's stamp on the first line is dropped, so that the committed views in views/ name no tool.
 $(HANDOFF)/$(DESIGN)_%.lib: $(FLOW_BUILD)/final.odb $(HANDOFF)/$(DESIGN)_%.spef $(FLOW_BUILD)/timing_model.sdc \
 		flow/timing_model.tcl $(PNR_TIMING)
 	@mkdir -p $(@D)
 	MODEL_CORNER=$* MODEL_SDC=$(FLOW_BUILD)/timing_model.sdc MODEL_SPEF=$(HANDOFF)/$(DESIGN)_$*.spef \
 		MODEL_DIR=$(HANDOFF) $(PNR_CMD) flow/timing_model.tcl 2>&1 | tee $(FLOW_BUILD)/timing_model_$*.log
+	sed -i '1{/generated-by:/d}' $@
 
 # LIBERTY CHECK
 # Each view against the block's own timing at every port, in sign-off's conditions (the functional

@@ -20,6 +20,19 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
+# RELEASE VIEWS
+[[rebuilt]]
+committed = "views/cobija_bf.lef"
+built = "build/handoff/cobija_bf.lef"
+
+[[rebuilt]]
+committed = "views/cobija_bf_slow.lib"
+built = "build/handoff/cobija_bf_slow.lib"
+
+[[rebuilt]]
+committed = "views/cobija_bf_fast.lib"
+built = "build/handoff/cobija_bf_fast.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
