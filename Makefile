@@ -122,9 +122,9 @@ ci_floorplan: $(FLOW_BUILD)/6_scan_stitch.odb
 		tests/cases/bad_floorplan/placed.def > $(FLOW_BUILD)/bad_floorplan.log
 
 # WHOLE SIGN-OFF
-# Every stage to GDS and the hand-off views, the whole sign-off, then the project's own checks:
-# scan shift and unknown outputs after reset on the final netlist, the SLVT share, and the slice
-# report on the routed database.
+# Every stage to GDS, the hand-off views and the pictures, the whole sign-off, then the project's
+# own checks: scan shift and unknown outputs after reset on the final netlist, the SLVT share, the
+# slice report on the routed database, and the read-back of the abstract, GDS and timing views.
 # SIGNOFF_ARGS=--release applies the release bars.
 .PHONY: signoff slice_report_final
 SIGNOFF_ARGS ?=
@@ -133,7 +133,8 @@ signoff: gds handoff pictures
 		$(MAKE) own_checks || status=1; exit $$status
 
 .PHONY: own_checks
-own_checks: scan_shift_final x_after_reset_final slice_report_final gate_checks abstract_check gds_check
+own_checks: scan_shift_final x_after_reset_final slice_report_final gate_checks abstract_check gds_check \
+	liberty_check
 	python3 scripts/slvt_share.py $(FLOW_BUILD)/final.def
 	python3 scripts/check_floorplan.py --require-chains $(FLOW_BUILD)/6_scan_stitch.def
 

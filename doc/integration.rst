@@ -1,93 +1,282 @@
 Integration notes
 =================
 
-These notes are for the chip team that places `cobija_bf`. The block is one flat ASAP7 hard
-macro with eight SRAMs, built at LANES = 5.
+These notes are for the chip team that places ``cobija_bf``. The block is one flat ASAP7 hard
+macro with eight SRAMs, built at LANES = 5. Figures come from the release run named in the
+README unless a section names another run.
 
 Views
 -----
 
-``make handoff`` writes the views below into build/handoff/ from the final database.
+``make handoff`` writes the views below into build/handoff/ from the final database. The abstract
+and the two timing views of the release are also committed in views/, and sign-off holds them
+equal to the ones just built.
 
 =========================  ==============================================================
 File                       Content
 =========================  ==============================================================
-cobija_bf.gds              layout, kit cells as instances, memories as empty boxes
-cobija_bf.lef              abstract with pins and obstructions on M1 to M7
+cobija_bf.gds              layout with the kit's cells merged in; the memories are empty
+                           cells that the chip must fill
+cobija_bf.lef              abstract: the L by obstructions on M1 to M7, pins, M7 straps
 cobija_bf_slow.lib         timing view at SS, 0.63 V, 100 C
-cobija_bf_fast.lib         timing view at FF, 0.77 V, 25 C
+cobija_bf_fast.lib         timing view at FF, 0.77 V, 0 C
 cobija_bf.v                final netlist with scan
 cobija_bf_slow.spef,       parasitics per corner
 cobija_bf_fast.spef
 cobija_bf_func.sdc,        sign-off constraints by mode
 cobija_bf_shift.sdc
+flow/place_slices.tcl      the slice-placement script, with flow/settings.tcl
 =========================  ==============================================================
 
-Each timing view is written in a session with one corner loaded, from an SDC without the
-driving-cell lines, so that the fast view keeps the fast clock-to-output and the clock port's
-driver is not counted into every arc. The memories have only a typical view, so every figure
-that rests on them is an estimate.
+The project's own checks read the views back: ``make abstract_check`` holds the abstract to the
+final DEF (outline, notch, pins, supply pins), and ``make gds_check`` holds the stream to it (one
+top cell ``cobija_bf``, kit cells drawn, the memories present as empty cells, nothing in the
+notch). Each check fails on the bad copies that it derives at check time.
 
-Outline and pins
-----------------
+GDS
+~~~
 
-The die is an L with a bounding box of 179.496 x 188.460 um. The north-east notch,
-53.838 x 75.330 um, is left to the CFAR detector. Die area is counted over the bounding box
-(33,828 um2).
+The stream has ``cobija_bf`` as its only top cell. The layouts of the kit's standard cells are
+merged in from the kit's GDS. The two memory masters are written as empty cells of their own
+name, so the chip must supply the layouts of:
 
-==================  ============================================================
-Edge                Pins
-==================  ============================================================
-notch, west and     det_* (the CFAR detector abuts them)
-south edges
-south               pk_* toward the tracking DSP, clk and rst_n left of centre
-west                h* (AHB-Lite) and scan_*
-==================  ============================================================
+=================  ======  ==========================
+Cell               Placed  Role
+=================  ======  ==========================
+fakeram_256x64     6       channel buffers C0 and C1, tap memories T0 to T3
+fakeram_256x128    2       spectrum memories S0 and S1
+=================  ======  ==========================
 
-Signal pins are on M4 and M5. Nothing of the block is above M7.
+Abstract
+~~~~~~~~
 
-Clocks and resets
------------------
+The kit's technology LEF has no OVERLAP layer, so the L cannot be given as overlap geometry. SIZE
+is the bounding box, and the L is drawn by the obstructions instead. On M1, M2, M3 and M6, which
+carry no pins, the obstruction is one polygon equal to the die's. On M4, M5 and M7 it is a set of
+rectangles over the L that leaves each pin clear by that layer's minimum spacing, with a channel
+from each signal pin to its die edge so that a chip wire can come in on the pin's track. Nothing
+is obstructed in the notch or above M7. Every obstruction carries DESIGNRULEWIDTH at the layer's
+minimum width, because a router otherwise applies the wide-metal spacing to the large shapes
+and cannot reach the pins. A placer that reads only SIZE still sees the notch as taken, so the
+CFAR detector must be placed in it by coordinates.
 
-clk (943 ps) and hclk (2 ns) are asynchronous. The port budgets of the specification count from
-the mean clock arrival at the block's registers, so the chip's tree must deliver clk and hclk to
-the ports with the latency that the timing views give.
+Outline and keep-outs
+---------------------
+
+The die is an L with its origin at the south-west corner:
+
+======================  =============================================
+Item                    Coordinates (um)
+======================  =============================================
+Bounding box            (0, 0) to (179.496, 188.460), 33,828 um2
+Notch (CFAR detector)   (125.658, 113.130) to (179.496, 188.460)
+L corners               (0, 0), (179.496, 0), (179.496, 113.130),
+                        (125.658, 113.130), (125.658, 188.460),
+                        (0, 188.460)
+Core                    the L shrunk by 2.16 um on every side
+======================  =============================================
+
+The block uses M1 to M7 over the whole L. The chip may route M8 and above across it, and keeps
+its own cells, wires below M8 and supply straps out of the L. The notch is free on every layer.
+
+Pins
+~~~~
+
+=======================  =====  ======  ===============================  ============
+Edge                     Pins   Layer   Span (um)                        Pitch (um)
+=======================  =====  ======  ===============================  ============
+notch, south edge        137    M5      x = 126.828 to 178.284           0.384
+(y = 113.130)                           (det_tdata, det_tuser[15:7])
+notch, west edge         10     M4      y = 138.492 to 141.900           0.384
+(x = 125.658)                           (det_tvalid, det_tready,
+                                        det_tlast, det_tuser[6:0])
+south (y = 0)            85     M5      x = 53.868 to 161.436            0.432
+                                        (clk, rst_n, pk_*)
+west (x = 0)             116    M4      y = 0.732 to 187.356             0.432
+                                        (h*, scan_*)
+=======================  =====  ======  ===============================  ============
+
+Pins on the outer edges are 0.084 um deep and start at the die edge. The detection pins are
+0.3 um long and end 0.1 um inside the notch's edges, where the router flagged pins that touch the
+edge. The M4 and M5 pins sit on the block's tracks, which start 0.012 um from the origin at a
+pitch of 0.048 um. The chip's tracks over the block's pins must line up with that grid: in a
+trial with the chip's default tracks, the router found no access point on any of nine pins.
+
+Supply
+------
+
+The supply pins are the block's M7 straps, vertical, 0.544 um wide, one VDD and one VSS in every
+10.8 um. VSS straps lie at x = 4.160 + 10.8 k and VDD straps at x = 9.560 + 10.8 k, each running
+the height of the core under it (16 VDD and 17 VSS straps). Below them are M6 straps at a
+4.32 um pitch, M5 straps at 2.16 um, and the M1 and M2 rails. The memories' M4 supply bars are
+joined by M5 straps of a 2.16 um pitch over each memory.
+
+The chip feeds the block where its M8 straps cross the M7 straps of the same net. The drop figure
+assumes M8 straps running east to west, 40 um apart for each net, VDD at y = 10 + 40 k and VSS
+at y = 30 + 40 k. The block keeps the whole 3% of the specification from its M7 pins down to the
+cells: 1.57% on the worst rail with that feed. The drop in the chip's M8 and M9 is the chip's own
+and comes on top. A coarser feed does not hold the limit. With the M8 straps of each
+net 80 um apart (VDD at y = 10 + 80 k, VSS at y = 50 + 80 k), sign-off's drop analysis of the
+same layout gave 2.12% on VDD and 6.33% on VSS, whose last strap then lies 58 um below the north
+edge. The chip must therefore feed each net at a pitch of 40 um or finer, or rerun the block's
+drop analysis with its own points (scripts/feed_points.py --pitch and --offset write them).
+
+Clocks
+------
+
+clk (943 ps) and hclk (2 ns) are asynchronous. The port budgets count from the mean arrival of
+each clock at the block's registers. The timing views carry the insertion delay as clock tree
+arcs, so the chip's tree should reach the block's clock pins earlier than its own registers by
+about the mean below. Figures are from the port check of run 09, from the clock pin with
+sign-off's derate and the driving cell's slew.
+
+=====  ======  =======================  ===============================
+Clock  Corner  Registers from the pin   View's clock tree arcs
+=====  ======  =======================  ===============================
+clk    SS      161.4 to 220.2 ps,       161.7 to 228.0 ps
+               mean 189.0 ps
+hclk   SS      90.8 to 113.9 ps,        91.0 to 114.1 ps
+               mean 99.3 ps
+clk    FF      95.6 to 139.3 ps,        95.4 to 144.0 ps
+               mean 114.3 ps
+hclk   FF      54.3 to 65.5 ps,         54.4 to 65.6 ps
+               mean 59.4 ps
+=====  ======  =======================  ===============================
+
+The latest clk arrival is at the clock pin of u_tapmem2, 7.8 ps (SS) after the latest register.
+
+Timing views
+~~~~~~~~~~~~
+
+The views are written by the router, one corner a session, from the final database, the
+functional SDC without its driving cells, and the hand-off parasitics. Those are extracted by
+OpenROAD from the final DEF with the kit's rules, which gives the same parasitics as sign-off's
+extraction. The router's own extraction read a median 17% more net capacitance, and moved port
+figures by up to 10 ps. The router also times the inputs of a gate that share one signal as
+switching together unless told otherwise (tools/), which moved AHB and pk_tready holds by up to
+21 ps; the views are written with it off.
+
+- Every signal port has its arcs, except hburst, hprot and htrans[0] (unread), the 19 reserved
+  bits of pk_tdata (tied to zero) and scan_en (held at 0 in the functional mode). rst_n has a
+  setup arc only. It is bounded at sign-off by a maximum delay of one compute period without a
+  hold check, and the chip must keep that exception.
+- clk and hclk are clock pins. No port has arcs to both clocks.
+- The setup and hold arcs include the block's 5% derate. The clock-to-output and clock tree arcs
+  do not, and no setting of the writer puts it there, so the chip must derate the block's
+  instance by 1.05 late and 0.95 early, as it derates its own cells, and leave the block's setup
+  and hold checks underated.
+- The views hold the functional mode. Shift timing is in neither.
+- No port's timing cone holds a memory pin, so no setup, hold or clock-to-output arc rests on
+  the typical-only memory views. They enter the views only through the load of the memories'
+  clock pins on the clock tree.
+
+``make liberty_check`` times the final database in sign-off's conditions (the functional SDC
+with its driving cells, the hand-off parasitics, the same libraries, one corner a session) and
+compares every arc of each view, with the chip's derate on the delay arcs, at the session's slews
+and loads. It fails on a difference over 5 ps or a missing arc, pin, direction or clock flag. On
+the layout of run 07 the session's figures were within 3.8 ps of the port paths that sign-off's
+reports print. The largest difference over every arc of an interface, in run 09:
+
+=========  ===============  ========  ========
+Interface  Arcs             SS, ps    FF, ps
+=========  ===============  ========  ========
+det_*      setup, hold      0.3       0.5
+det_*      clock-to-output  0.3       0.6
+pk_*       setup, hold      0.3       0.2
+pk_*       clock-to-output  2.8       1.7
+h*         setup, hold      0.8       0.4
+h*         clock-to-output  1.8       0.9
+scan_*     setup, hold      0.2       0.3
+scan_*     clock-to-output  2.7       1.7
+=========  ===============  ========  ========
+
+A few ports of each interface, in ps (view, then the block's own timing):
+
+===============  ===================  =============  =============
+Port             Arc                  SS             FF
+===============  ===================  =============  =============
+det_tdata[0]     setup, fall          27.6 / 27.8    -10.7 / -10.8
+det_tvalid       setup, rise          293.1 / 293.4  149.8 / 149.6
+det_tready       clock-to-output max  409.2 / 409.1  237.1 / 237.3
+pk_tdata[0]      clock-to-output max  373.4 / 373.0  205.3 / 205.5
+pk_tready        hold, rise           87.0 / 86.8    65.7 / 65.9
+haddr[11]        setup, fall          422.1 / 421.4  230.3 / 229.9
+hready           hold, fall           22.7 / 22.5    15.0 / 14.9
+hrdata[0]        clock-to-output max  446.0 / 446.9  237.4 / 238.0
+scan_in[7]       setup, rise          106.5 / 106.6  35.6 / 35.6
+scan_out[0]      clock-to-output min  369.8 / 372.3  206.2 / 207.8
+===============  ===================  =============  =============
+
+The largest differences, up to 2.8 ps on clock-to-output, come from where the views and the
+timer divide the delay between the clock port's driving cell and the first clock buffer.
+
+Port budgets
+~~~~~~~~~~~~
 
 ============  ===========  ===========================================================
 Interface     Budget       Note
 ============  ===========  ===========================================================
-det_*         330 ps       in and out, against clk
+det_*         330 ps       in and out, against clk; the CFAR detector abuts the notch
 pk_*          520 ps       in and out, against clk; pk outputs come from flops
 h*            1.0 ns       in and out, against hclk
 scan_*        3.0 ns       in and out, 30% of the 10 ns shift period
 ============  ===========  ===========================================================
 
+The budgets assume a BUFx4 driver on every input and loads of 10 fF on every output and 20 fF
+on the pk outputs. Minimum input and output delays are 0, so hold at the ports is met for any
+chip path that does not arrive before the clock edge at the block's registers.
+
+Resets
+~~~~~~
+
 - rst_n may be asserted and released at any time. The block samples it on clk in both
   directions, so it must stay low for at least three clk cycles.
 - hresetn must be released synchronously to hclk, as an AHB fabric does. It is timed as an AHB
   input.
-- In shift mode scan_en is 1, both clocks run at 100 MHz and both resets are held high. scan_en
-  must change only while both clocks are stopped.
+- Either reset may be applied alone. The interface note gives what the other side sees.
 
 Scan
-----
+~~~~
 
 Eight chains run from scan_in[i] to scan_out[i]: chains 0 to 6 on clk with 1,216 flops each and
 chain 7 on hclk with 143. The scan flops have only an inverted output, so a chain inverts at
-every hop. The reset synchronizer and the first stage of every synchronizer are off the chains.
+every hop. A bit shifted in leaves inverted once for every flop it passed: chains 0 to 6 return
+it true and chain 7 inverted, as the scan shift check of the final netlist finds. In shift
+mode scan_en is 1, both clocks run at 100 MHz and both resets are held high. scan_en must change
+only while both clocks are stopped, because the flow times it as a static mode pin. The reset
+synchronizer and the first stage of every synchronizer are off the chains.
+
+Slice placement
+---------------
+
+The lanes' operand, product, accumulator and butterfly registers are placed by
+flow/place_slices.tcl, which the chip team may rerun after a netlist change. It reads the
+scan-swapped database (3_scan_swap.odb) and the slice settings in flow/settings.tcl, and writes
+4_slices.odb and the list of sites, 4_slices.sites.
+
+- Each register is found by its name (lane, field and bit) and placed as a FIXED cell in a column
+  of the lane array between S0 and S1.
+- Its row is the one at the height of the spectrum memories' data pin that carries its bit: the
+  read pins (rd_out) for operands, products and accumulators, and the write pins (wd_in) for the
+  butterfly results. The packed fields follow pin 32 p + k of lane p, and the 40-bit parts put
+  bit j at the I or Q pin of bit j - 14.
+- Columns of the four groups start at 10%, 45%, 75% and 45% of the array width, 1.62 um apart.
+- The calibration-only lane 4 repeats the rows of lane 0 11.88 um lower, under the array.
+- A register goes to the nearest free site of its row if a tap or another register holds the
+  site.
+
+After a netlist change, ``make slices`` reruns it from the scan swap, and the later stages follow.
+``make slice_report`` reads the placed database, and the final report (slice_report_final, part
+of ``make own_checks``) reads the routed one, against the 2 um target: in the release run every
+one of the 1,904 registers stands 0.000 um from its site.
 
 Power
 -----
 
-The supply pins are the block's M7 straps of VDD and VSS. The chip's M8 straps run across them
-and feed the block at their crossings. Sign-off feeds only those crossing points, at an assumed
-chip pitch of 40 um between two M8 straps of one net, with VDD and VSS alternating every 20 um;
-scripts/feed_points.py writes them into signoff/cobija_bf.power.toml.
-
-The static drop limit of 3% of each rail is held by the block alone, from its own M7 pins down
-to the cells. The drop in the chip's M8 and M9 is the chip's budget and comes on top. A chip
-that feeds the block at a wider pitch than assumed must rerun the block's drop analysis with its
-own feed points.
-
-Power at the workload's activity assumes 3 mW for each 256x64 SRAM and 5 mW for each 256x128
-SRAM, 28 mW in all.
+At the workload's activity (the bench's sustained run on the final netlist, with the clock at its
+SDC period) the block draws 61.1 mW at the typical corner, which sign-off uses for power. 52.0 mW
+of it is counted for the memories: the specification's 3 mW for each 256x64 SRAM and 5 mW for
+each 256x128 SRAM (28 mW in all), added to what the memories' typical views give at that
+activity. Standard cells take 9.1 mW, 1.2 mW of it leakage, and the clock tree 2.1 mW. Every
+figure here is an estimate, because the memories have typical views only and their power is
+assumed.
