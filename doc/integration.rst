@@ -50,7 +50,10 @@ fakeram_256x128    2       spectrum memories S0 and S1
 Abstract
 ~~~~~~~~
 
-The kit's technology LEF has no OVERLAP layer, so the L cannot be given as overlap geometry. SIZE
+The router's own abstract writer works from the bounding box: it obstructed the notch, M8, M9
+and the implant layers, and laid obstructions over the pins. The abstract is therefore written
+by the project's own script (flow/abstract.tcl). The kit's technology LEF has no OVERLAP layer,
+so the L cannot be given as overlap geometry. SIZE
 is the bounding box, and the L is drawn by the obstructions instead. On M1, M2, M3 and M6, which
 carry no pins, the obstruction is one polygon equal to the die's. On M4, M5 and M7 it is a set of
 rectangles over the L that leaves each pin clear by that layer's minimum spacing, with a channel
@@ -175,7 +178,7 @@ with its driving cells, the hand-off parasitics, the same libraries, one corner 
 compares every arc of each view, with the chip's derate on the delay arcs, at the session's slews
 and loads. It fails on a difference over 5 ps or a missing arc, pin, direction or clock flag. On
 the layout of run 07 the session's figures were within 3.8 ps of the port paths that sign-off's
-reports print. The largest difference over every arc of an interface, in run 09:
+reports print (run 09 below). The largest difference over every arc of an interface, in run 09:
 
 =========  ===============  ========  ========
 Interface  Arcs             SS, ps    FF, ps
@@ -209,6 +212,27 @@ scan_out[0]      clock-to-output min  369.8 / 372.3  206.2 / 207.8
 
 The largest differences, up to 2.8 ps on clock-to-output, come from where the views and the
 timer divide the delay between the clock port's driving cell and the first clock buffer.
+
+Sign-off's own reports print the fifteen worst paths of each corner, and some start at ports.
+Where such a path ends at the register that sets the view's arc, run 09 gives, in ps (sign-off's
+figure, then the view's):
+
+============  ========================  =============  =============
+Port          Arc, endpoint             SS             FF
+============  ========================  =============  =============
+det_tvalid    setup, chbuf_wdata[32]    297.0 / 293.1
+pk_tready     setup, beat[0][16]        106.2 / 102.4
+pk_tready     setup, beats_left[1]                     48.9 / 45.3
+haddr[11]     setup, phase_word[2]      422.1 / 422.1
+haddr[12]     setup, phase_word[2]                     230.7 / 230.3
+hwdata[0]     hold, ctrl_enable         56.8 / 58.0
+hwdata[2]     hold, request_data[2]     56.0 / 56.9
+hwdata[29]    hold, request_data[29]                   37.7 / 38.7
+============  ========================  =============  =============
+
+The views' setups at det_tvalid and pk_tready are up to 3.9 ps below sign-off's, for the same
+reason as above. Sign-off prints no output path, so the clock-to-output arcs are compared with
+the port check alone.
 
 Port budgets
 ~~~~~~~~~~~~
