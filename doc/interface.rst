@@ -88,9 +88,18 @@ Bits       Field
 [49:48]    rank, 0 for the best peak
 [55:50]    zero
 [56]       EMPTY: 1 in the single beat of a packet without a peak, whose
-           other bits are zero
-[63:57]    zero
+           other bits are zero apart from CLIPPED
+[57]       CLIPPED: 1 in every beat of the packet when a calibrated result
+           of the detection saturated (release 1.1; zero in release 1.0)
+[63:58]    zero
 =========  ==================================================================
+
+CLIPPED is a property of the detection, so it has the same value in every beat of its packet,
+the EMPTY beat included. It is 1 when at least one of the 192 calibrated results y[c], in either
+part, lay outside -32768 .. 32767 before sat16 clamped it, and 0 otherwise. A saturated
+calibration distorts the angle spectrum and can raise false peaks, so the tracking stage may
+discount such a detection. Results that only equal -32768 or 32767 without clamping do not set
+it.
 
 pk_tvalid, pk_tdata, pk_tuser and pk_tlast hold while pk_tready is low. A stalled output stalls
 the engine before it writes the next detection's results, and through the channel buffer the

@@ -128,6 +128,10 @@ Each detection gives exactly one packet on pk_*: one beat per peak, best first, 
 flagged empty. Beat formats are in the interface note. TUSER of the packet is TUSER of the
 detection's first input beat.
 
+From release 1.1 every beat of the packet also carries CLIPPED, which is 1 when calibration of
+the detection saturated: for at least one channel c in 0..191, rne(acc[c], 14) of either part
+lies outside -32768 .. 32767. Saturation in interpolation or in the FFT does not count.
+
 Data path and schedule
 ----------------------
 
@@ -270,6 +274,45 @@ det_ctrl starts a detection when a channel-buffer half holds a complete packet, 
 enabled and idle, and no AHB memory access is being served. It copies the threshold at the start,
 runs the phases in order, frees the channel-buffer half when calibration ends, and starts refine
 once pk_out has sent the previous packet.
+
+Clipped flag
+~~~~~~~~~~~~
+
+CLIPPED travels with the detection in the same three steps as its TUSER, so it stays with its
+own detection when three detections are in flight.
+
+=================  ===============  =======================================  ======================
+Register           Unit             Set or loaded                            Cleared
+=================  ===============  =======================================  ======================
+clipped            gather           OR of the saturation flags of the        load of group 0 of a
+                                    results written to S1                    detection, and rst
+pk_load_clipped    det_ctrl         from gather's clipped at search start    loaded, no reset
+clipped            pk_out           from pk_load_clipped at pk_load          loaded, no reset
+=================  ===============  =======================================  ======================
+
+- Each lane flags its rounded calibration result when either part saturated. gather takes the
+  flags of the lanes whose results it writes to S1 when the group's results are ready. In group
+  38 only lanes 0 and 1 hold channels (190 and 191), so the results of lanes 2 to 4 there are
+  neither written nor counted. Lane 4 counts in groups 0 to 37.
+- gather's flag is final once calibration has written S1 word 47, which is before the core is
+  done. The next start waits until the search has ended, so det_ctrl copies the flag at search
+  start, beside the detection's TUSER, before group 0 of the next detection clears it.
+- pk_out loads the copy with the packet at pk_load and drives it on bit 57 of every beat until
+  the last beat is accepted. pk_load only comes when pk_out is empty. det_ctrl's copy is
+  overwritten only at the next search start, which comes at the earliest at the edge of pk_load,
+  where pk_out takes the old copy.
+
+Take detection D0 clipped and D1 clean, with pk_tready low while D0's packet is held. D0's flag
+is copied at its search start and loaded into pk_out with its packet. D1 starts after D0's search,
+clears gather's flag at its group 0 and ends calibration with 0. Its search starts only after
+D0's pk_load, so det_ctrl now holds 0 while pk_out still drives 1 for D0. D1 refines once D0's
+packet has left and its own packet carries 0. A D2 calibrating meanwhile keeps its flag in gather
+until D1's packet is loaded.
+
+A compute reset clears gather's flag and returns det_ctrl and pk_out to idle, so the detections
+in flight give no packet. The next detection clears the flag again at its group 0 and sets it
+only from its own results. det_ctrl's and pk_out's copies are always loaded before they are used,
+so they need no reset.
 
 Clocks, resets and modes
 ------------------------
