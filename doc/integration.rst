@@ -102,8 +102,7 @@ west (x = 0)             116    M4      y = 0.732 to 187.356             0.432
 Pins on the outer edges are 0.084 um deep and start at the die edge. The detection pins are
 0.3 um long and end 0.1 um inside the notch's edges, where the router flagged pins that touch the
 edge. The M4 and M5 pins sit on the block's tracks, which start 0.012 um from the origin at a
-pitch of 0.048 um. The chip's tracks over the block's pins must line up with that grid: in a
-trial with the chip's default tracks, the router found no access point on any of nine pins.
+pitch of 0.048 um, so the chip's tracks over the block's pins must line up with that grid.
 
 Supply
 ------
