@@ -128,9 +128,10 @@ ci_floorplan: $(FLOW_BUILD)/6_scan_stitch.odb
 # SIGNOFF_ARGS=--release applies the release bars.
 .PHONY: signoff slice_report_final
 SIGNOFF_ARGS ?=
-signoff: gds handoff pictures
+signoff: gds handoff pictures eco_handoff
 	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) || status=$$?; \
-		$(MAKE) own_checks || status=1; exit $$status
+		$(MAKE) own_checks || status=1; \
+		$(MAKE) eco_signoff || status=1; exit $$status
 
 .PHONY: own_checks
 own_checks: scan_shift_final x_after_reset_final slice_report_final gate_checks abstract_check gds_check \
@@ -148,3 +149,4 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/pictures.mk
+include eco/eco.mk
