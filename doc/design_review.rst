@@ -4,7 +4,10 @@ Design review
 The plan was read by reviewers who had no part in it and were given only the requirements and
 the plan. Each finding below came with a failing case, was checked against the plan and the macro
 views, and was fixed in the plan where a fix is given. A second reading of the plan added rows 10
-to 14.
+to 14. Release 1.1's change, the CLIPPED bit of the peak beat made by an ECO on the routed
+layout, was given to a reviewer of the same kind with the requirements and the plan. Rows 15 to
+21 are its findings, and rows 22 to 28 the cases that it worked through and found to hold, each
+with the run that covers it. Run 10 is the ECO's run record.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +113,100 @@ to 14.
      - The partial products are reduced modulo 2^40 and the product registers are 4 x 40
        bits, with the slice columns sized to match.
      - Lane unit bench (products near zero of both signs); bench run saturation
+   * - 15
+     - The saturation test of each lane runs after the 26-bit round-up into gather's flag in the
+       same cycle as the S1 write, then through a ten-input OR and the set and clear logic. The
+       plan gave this path no budget, and the ECO places and routes it last.
+     - medium
+     - No extra register. The path was measured after the ECO: +124.6 ps at SS from lane 4's
+       accumulator to gather's flag on the router's extraction, and sign-off's setup slack of the
+       whole block is unchanged at +80.6 ps.
+     - Run 10, the ECO's timing report and sign-off slack
+   * - 16
+     - The three new registers go in after scan stitching, so they are on no chain, their fan-in
+       cones are not tested by scan, and the plan's list of registers off the chains is
+       incomplete.
+     - medium
+     - They stay off the chains. The plan says so in Modes, and run 10 gives the cells that this
+       leaves to the functional test.
+     - Scan shift check on the ECO's netlist (chains unchanged); run 10
+   * - 17
+     - pk_tdata[57] was a constant in 1.0, with no register behind the pin, and the port budget
+       leaves 423 ps inside the block. A flag register placed far from the pin, or on a gated
+       clock, breaks the budget or the port's skew.
+     - medium
+     - pk_out's flag register drives the pin through the port buffer that bit 57 had in 1.0,
+       and takes the leaf net of the nearest register on the ungated clock.
+     - Run 10, sign-off's port checks and the Liberty check of the 1.1 views
+   * - 18
+     - If det_ctrl's copy were clocked behind the peak search's clock gate, the edge of its
+       strobe could be missing, and a clean detection after a clipped one would read 1. On the
+       gather window's gate, a compute reset during the search would not clear gather's flag.
+     - medium
+     - All three registers are clocked by clk without a gate (plan, Clipped flag). The ECO picks
+       their leaf nets among registers on the ungated clock only.
+     - Bench run 12 (clipped then clean, back to back, with the output open and stalled)
+   * - 19
+     - The copies in det_ctrl and pk_out have no reset, so pk_tdata[57] is unknown from power-up
+       until the first packet, where 1.0 gave 0.
+     - low
+     - None. pk_tdata is defined only while pk_tvalid is high, and the four-state check after
+       reset counts pk_tdata only then.
+     - Unknown outputs after reset on the ECO's netlist
+   * - 20
+     - Legalizing the new cells among the slice columns could push slice registers past 2 um.
+     - low
+     - Every start cell is locked while the new cells are legalized, and the frozen placement is
+       checked.
+     - Sign-off's frozen check (cells moved 0); slice report on the ECO's layout
+   * - 21
+     - Software cannot tell 1.0 from 1.1: ID reads the same, and a 1.0 block gives bit 57 at 0
+       for a saturated detection.
+     - low
+     - None in the block, since no other port behaviour may change. The integration notes say
+       that the chip identifies the release.
+     - doc/integration.rst
+   * - 22
+     - Holds: a clipped packet held by a low pk_tready while a clean detection calibrates and
+       waits, and a clipped one behind it, each packet with its own flag.
+     - none
+     - The flag moves with TUSER (plan, Clipped flag and Control).
+     - Bench run 12, held-packet overlap of detections 0 to 4
+   * - 23
+     - Holds: a compute reset between a clipped detection and its packet. The detection gives no
+       packet and the next clean one reads 0.
+     - none
+     - gather's flag is reset and cleared at group 0; the copies are loaded before use.
+     - Bench run 12, resets while the packet waits and during the FFT. Resets mid calibration,
+       during the search or in the cycle of pk_load were not run.
+   * - 24
+     - Holds: saturation in lane 4 only (groups 0 to 37), and in the last group's lanes 0 and 1
+       (channels 190 and 191).
+     - none
+     - Lane 4's result is ready with the others', and S1 word 47 is written before the search.
+     - Bench run 12, case clipped detections 2, 4, 6 and 8
+   * - 25
+     - Holds by the plan, not shown: lanes 2 to 4 of group 38 hold no channel, and their results
+       must not count.
+     - none
+     - gather masks them. Their taps lie in words that no AHB address reaches, so the bench
+       cannot make them saturate, and mutants of the mask survive (tb/README.rst).
+     - Not covered by simulation
+   * - 26
+     - Holds: results of exactly 32767 and -32768 without clamping leave the flag at 0, and the
+       rounding ties on either side of the limits set it or not as sat16 does.
+     - none
+     - The flag is the clamp of sat16 itself (interface, Peak output).
+     - Model test of the flag; bench run 12, detections 1, 5, 7, 9 and 11
+   * - 27
+     - Holds: an EMPTY packet carries the flag, 0x0300_0000_0000_0000 when clipped.
+     - none
+     - Interface, Peak output.
+     - Bench run 12, detections 4 (clipped) and 5 (clean)
+   * - 28
+     - Holds without a run of its own: no saturation in interpolation or the FFT can reach the
+       flag, a THRESHOLD write or a fabric reset does not touch it, and whatever the flags take
+       in shift mode is cleared or reloaded before any functional use.
+     - none
+     - Plan, FFT and Clipped flag; interface, AHB outcomes.
+     - Runs 1 to 11 on the patched design

@@ -273,7 +273,9 @@ Control
 det_ctrl starts a detection when a channel-buffer half holds a complete packet, the engine is
 enabled and idle, and no AHB memory access is being served. It copies the threshold at the start,
 runs the phases in order, frees the channel-buffer half when calibration ends, and starts refine
-once pk_out has sent the previous packet.
+once pk_out has sent the previous packet. One cycle after refine ends, pk_load moves the results,
+TUSER and CLIPPED into pk_out. The next peak search waits until the previous detection has
+refined, so it starts at the earliest in the cycle of pk_load.
 
 Clipped flag
 ~~~~~~~~~~~~
@@ -308,6 +310,10 @@ clears gather's flag at its group 0 and ends calibration with 0. Its search star
 D0's pk_load, so det_ctrl now holds 0 while pk_out still drives 1 for D0. D1 refines once D0's
 packet has left and its own packet carries 0. A D2 calibrating meanwhile keeps its flag in gather
 until D1's packet is loaded.
+
+The three registers are clocked by clk without a clock gate, as pk_out's other registers are, so
+each one loads in the cycle of its strobe. pk_out's register drives the pin through the port
+buffer that bit 57 had in release 1.0, so the port's path is a flop, an inverter and that buffer.
 
 A compute reset clears gather's flag and returns det_ctrl and pk_out to idle, so the detections
 in flight give no packet. The next detection clears the flag again at its group 0 and sets it
@@ -370,7 +376,9 @@ no clock edge through an ICG whose test enable is held at 1.
 
 Eight scan chains are stitched by location after global placement, chains 0 to 6 on clk and
 chain 7 on hclk. The reset synchronizer and the first stage of every synchronizer stay off the
-chains.
+chains. The three CLIPPED registers of release 1.1 are added by an ECO on the routed layout and
+stay off the chains too, so their fan-in cones are not tested by scan. The chains, and the scan
+test of every other register, are those of release 1.0.
 
 Floorplan
 ---------
