@@ -92,8 +92,8 @@ reports: utilization slice_report
 SIGNOFF ?= signoff
 CI_OUT := build/signoff
 
-.PHONY: ci ci_function ci_equivalence ci_early ci_floorplan
-CI_STEPS := ci_function ci_equivalence ci_early ci_floorplan
+.PHONY: ci ci_function ci_eco_function ci_equivalence ci_early ci_floorplan
+CI_STEPS := ci_function ci_eco_function ci_equivalence ci_early ci_floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -105,6 +105,11 @@ ci:
 
 ci_function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j 8
+
+# The same function checks on the patched copy of ECO 1 (release 1.1).
+ci_eco_function: eco_src
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants \
+		--out $(CI_OUT)/ci_eco_function -j 8
 
 $(FLOW_BUILD)/6_scan_stitch.v: $(FLOW_BUILD)/6_scan_stitch.odb
 	@test -f $@

@@ -63,6 +63,29 @@ minimum width, because a router otherwise applies the wide-metal spacing to the 
 and cannot reach the pins. A placer that reads only SIZE still sees the notch as taken, so the
 CFAR detector must be placed in it by coordinates.
 
+Release 1.1
+-----------
+
+Release 1.1 adds CLIPPED, bit 57 of pk_tdata (interface note, Peak output), by an ECO on release
+1.0's routed layout. ``make eco_handoff`` writes its views into build/eco/handoff/, and the
+abstract and timing views are committed in views/1.1/. For the chip this changes:
+
+- pk_tdata[57] is now driven by a register. Both timing views gain its clock-to-output arcs, and
+  the 19 reserved bits of 1.0 become 18. At SS the arc is 471.6 ps (rise, maximum) against 399.5
+  ps for pk_tdata[56] and 373.4 ps for pk_tdata[0], and at FF 244.6 ps against 216.2 and 205.3,
+  because the new register drives the pin through an inverter and the port buffer of 1.0. The
+  block's own port check leaves 99.2 ps of the 520 ps budget at SS (run 10).
+- The layout holds 300 more cells and 708 rerouted nets. No start cell moved, the outline,
+  pins, obstructions and supply straps are those of 1.0, and the abstract is byte for byte
+  1.0's, so the chip's floorplan, pin connections and grid stay as they are.
+- The three new registers are off the scan chains. The chains, their lengths and the scan
+  protocol are those of 1.0.
+- ID still reads 0xCB0F_0005, so software cannot tell the releases apart from the block. The
+  chip's own identification must say which release it holds.
+
+The other sections hold for both releases. Their figures come from release 1.0's run, and run
+10 gives the same sign-off slacks for 1.1.
+
 Outline and keep-outs
 ---------------------
 

@@ -13,3 +13,17 @@ cobija_bf,setup_slack_ns,0.080561
 cobija_bf,synth_cells,50137
 cobija_bf,timed_endpoints,44657
 cobija_bf,wire_length_um,417666
+cobija_bf_eco1,bench_detection_cycles,1648
+cobija_bf_eco1,cell_area_um2,8317.04
+cobija_bf_eco1,core_area_um2,32256.9
+cobija_bf_eco1,die_area_um2,33827.8
+cobija_bf_eco1,excepted_endpoints,9501
+cobija_bf_eco1,exceptions,15
+cobija_bf_eco1,hold_slack_ns,0.007931
+cobija_bf_eco1,max_delays_ns,0.943
+cobija_bf_eco1,period_ns,0.943
+cobija_bf_eco1,power_mw,61.144
+cobija_bf_eco1,setup_slack_ns,0.080598
+cobija_bf_eco1,synth_cells,50116
+cobija_bf_eco1,timed_endpoints,44665
+cobija_bf_eco1,wire_length_um,419908
