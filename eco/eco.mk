@@ -106,3 +106,16 @@ eco_own_checks: eco_handoff $(ECO_BUILD)/4_slices.sites
 eco_signoff: eco_handoff
 	status=0; $(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j 8 $(SIGNOFF_ARGS) || status=$$?; \
 		$(MAKE) eco_own_checks || status=1; exit $$status
+
+# PICTURE
+# The patch's cells over the start layout, from the ECO's final DEF.
+ECO_PICTURE_SOURCE ?= $(ECO_BUILD)/final.def
+.PHONY: eco_picture
+
+eco_picture: eco_gds
+	$(MAKE) --no-print-directory $(ECO_DIR)/pictures/patch.png
+
+$(ECO_DIR)/pictures/patch.png: $(ECO_BUILD)/final.def $(ECO_EDITS) flow/picture.py
+	@mkdir -p $(@D)
+	$(PICTURE_CMD) patch $< --lef $(PICTURE_LEFS) --edits $(ECO_EDITS) --out $@ \
+		--source "$(ECO_PICTURE_SOURCE)" 2>&1 | tee $(@D)/patch.log

@@ -643,6 +643,51 @@ def placement_picture(path, width, small, design, sizes, pin_centres, blocks, un
     return drawing.render(path)
 
 
+# PATCH PICTURE
+# The cells of an ECO in red over the cells of the start layout in grey. Each new cell is drawn at
+# least a few pixels wide, so that a lone gate stays visible.
+def patch_picture(path, width, design, sizes, pin_centres, blocks, added, registers, source):
+    die = db.DPolygon([db.DPoint(x, y) for x, y in design.die])
+    drawing = Drawing(die.bbox(), width, (56, 12, 12))
+    pixel = drawing.pixel
+    start_layer = drawing.layer(0xd0d0d0)
+    added_layer = drawing.layer(0xd62728)
+    register_layer = drawing.layer(0x000000)
+    starts = 0
+    for name, (master, x, y, orient) in design.cells.items():
+        if master in blocks or name in added or master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        start_layer.insert(footprint(master, x, y, orient, sizes))
+        starts += 1
+    paint_macro = draw_macros(drawing, design, sizes, pin_centres, blocks, False)
+    grow = 1.5 * pixel
+    for name in sorted(added):
+        master, x, y, orient = design.cells[name]
+        box = footprint(master, x, y, orient, sizes).enlarged(grow, grow)
+        (register_layer if name in registers else added_layer).insert(box)
+    plates = drawing.layer(0xffffff, 0x808080)
+    labels = drawing.layer(0x000000, width=0)
+    for name in sorted(registers):
+        master, x, y, orient = design.cells[name]
+        box = footprint(master, x, y, orient, sizes)
+        label = name.split("$")[0]
+        right = box.left - 12 * pixel
+        plates.insert(db.DBox(right - (len(label) * CHAR_WIDTH + 4) * pixel, box.center().y - 8 * pixel,
+                              right + 2 * pixel, box.center().y + 8 * pixel))
+        drawing.text(labels, label, right, box.center().y, "right", "center")
+    draw_outline(drawing, design)
+    drawing.legend([
+        (lambda box: start_layer.insert(box), f"cells of the start layout ({starts:,})"),
+        (lambda box: added_layer.insert(box), f"cells added by the patch ({len(added) - len(registers):,})"),
+        (lambda box: register_layer.insert(box), f"registers added by the patch ({len(registers)})"),
+        (paint_macro, "SRAM macro, signal pins on the thick edge"),
+    ])
+    drawing.caption(
+        f"Cells of the ECO in {source}, without fillers, decaps and taps. The new cells are drawn "
+        f"{grow:.1f} um larger on every side than they are.")
+    return drawing.render(path)
+
+
 # ROUTED PICTURE
 METALS = [("M2", 0x4e79a7), ("M3", 0xe15759), ("M4", 0x59a14f), ("M5", 0xf28e2b), ("M6", 0xb07aa1),
           ("M7", 0x17becf)]
@@ -698,7 +743,7 @@ def routed_picture(path, width, def_path, lefs, design, sizes, pin_centres, bloc
 # MAIN
 def main():
     parser = argparse.ArgumentParser(description="Placement and routed pictures of the block from its DEF.")
-    parser.add_argument("view", choices=("placement", "routed"))
+    parser.add_argument("view", choices=("placement", "routed", "patch"))
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--sites", help="slice sites of the placement stage (placement view)")
@@ -707,6 +752,7 @@ def main():
     parser.add_argument("--small", help="also a small version of the placement picture")
     parser.add_argument("--small-width", type=int, default=400)
     parser.add_argument("--source", help="run or file named in the caption, by default the DEF")
+    parser.add_argument("--edits", help="edit list of an ECO, whose cells the patch view marks (patch view)")
     args = parser.parse_args()
     source = args.source or args.def_file
 
@@ -739,6 +785,26 @@ def main():
                     height = placement_picture(picture, width, small, design, sizes, pin_centres, blocks,
                                                unit, how, slices, source)
                     pictures.append((picture, width, height))
+        elif args.view == "patch":
+            if not args.edits:
+                raise ValueError("the patch view needs --edits")
+            added = set()
+            registers = set()
+            with open(args.edits) as stream:
+                for line in stream:
+                    words = line.split()
+                    if words and words[0] == "cell":
+                        name = words[1].strip("{}")
+                        added.add(name)
+                        if words[2].startswith(("DFF", "SDF")):
+                            registers.add(name)
+            absent = sorted(name for name in added if name not in design.cells)
+            if not added or absent:
+                raise ValueError(f"{len(absent)} of {len(added)} patch cells are not in {args.def_file}")
+            print(f"patch cells: {len(added)}, registers {len(registers)}")
+            height = patch_picture(args.out, args.width, design, sizes, pin_centres, blocks, added, registers,
+                                   source)
+            pictures.append((args.out, args.width, height))
         else:
             height, shapes = routed_picture(args.out, args.width, args.def_file, args.lef, design, sizes,
                                             pin_centres, blocks, source)
