@@ -186,12 +186,13 @@ with the run that covers it. Run 10 is the ECO's run record.
      - Lane 4's result is ready with the others', and S1 word 47 is written before the search.
      - Bench run 12, case clipped detections 2, 4, 6 and 8
    * - 25
-     - Holds by the plan, not shown: lanes 2 to 4 of group 38 hold no channel, and their results
-       must not count.
+     - Holds: lanes 2 to 4 of group 38 hold no channel, and their results must not count.
      - none
-     - gather masks them. Their taps lie in words that no AHB address reaches, so the bench
-       cannot make them saturate, and mutants of the mask survive (tb/README.rst).
-     - Not covered by simulation
+     - gather masks them. Their taps lie in words that no AHB address reaches, so the RTL bench
+       cannot make them saturate, and mutants of the mask survive it (tb/README.rst of the
+       patched copy).
+     - Sign-off's gate-level runs, which start the memories at random and at all ones. A
+       netlist without the mask fails them (``make eco_mask_probe``, run 10).
    * - 26
      - Holds: results of exactly 32767 and -32768 without clamping leave the flag at 0, and the
        rounding ties on either side of the limits set it or not as sat16 does.

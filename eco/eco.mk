@@ -119,3 +119,25 @@ $(ECO_DIR)/pictures/patch.png: $(ECO_BUILD)/final.def $(ECO_EDITS) flow/picture.
 	@mkdir -p $(@D)
 	$(PICTURE_CMD) patch $< --lef $(PICTURE_LEFS) --edits $(ECO_EDITS) --out $@ \
 		--source "$(ECO_PICTURE_SOURCE)" 2>&1 | tee $(@D)/patch.log
+
+# MASK PROBE
+# gather's mask of the empty lanes of group 38 shows only where the tap words that those lanes
+# read are not zero. No AHB address reaches them, so the RTL bench never shows it. The probe
+# synthesizes the patched copy without the mask and must fail sign-off's gate-level runs, which
+# start the memories at random and at all ones.
+ECO_PROBE := $(ECO_DIR)/probe_mask
+.PHONY: eco_mask_probe
+
+eco_mask_probe: SYNTH_DIR := $(ECO_PROBE)/synth
+eco_mask_probe: $(ECO_SRC)/patched eco/probe_mask.patch eco_gds
+	rm -rf $(ECO_PROBE)
+	mkdir -p $(ECO_PROBE)
+	cp -r $(ECO_SRC) $(ECO_PROBE)/src
+	patch -d $(ECO_PROBE)/src -p1 --no-backup-if-mismatch -s < eco/probe_mask.patch
+	$(SYNTH_CMD) $(patsubst $(ECO_SRC)/%,$(ECO_PROBE)/src/%,$(ECO_RTL)) > $(ECO_PROBE)/synth.log 2>&1
+	sed 's#^synth = .*#synth = "$(ECO_PROBE)/synth/$(DESIGN).v"#' signoff/$(DESIGN)_eco1.toml > $(ECO_PROBE)/probe.toml
+	! $(SIGNOFF) run $(ECO_PROBE)/probe.toml --only gatesim -j 8 --out $(ECO_PROBE)/signoff \
+		> $(ECO_PROBE)/signoff.log 2>&1
+	grep -E '^FAIL +gatesim' $(ECO_PROBE)/signoff.log
+	grep -E 'fail synth/.*CLIPPED' $(ECO_PROBE)/signoff.log | head -n 3
+	@echo "PASS mask probe: sign-off's gate-level runs fail without the mask"

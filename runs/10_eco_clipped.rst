@@ -68,6 +68,9 @@ Sign-off's frozen check compared the final layout with 1.0's final DEF::
 
     cells_added 300  cells_removed 0  cells_resized 0  cells_moved 0  nets_rerouted 708
 
+runs/eco_patch.png shows where the new cells went: most of them in a column between the lane
+array and S1, and the three registers near S1's west edge.
+
 Of the 708 rerouted nets, 300 are new and 293 are start nets that gained or lost a pin (290
 leaf registers and ports, two clock leaf nets and the tie net). The other 115 are neighbours that
 the routers moved to make way (the global router around its first overflow), among them two clock
@@ -116,7 +119,13 @@ Not checked
   pins, so about 2,200 stuck-at faults (0.5% of the block's) are left to the functional test.
 - gather's mask of lanes 2 to 4 in group 38 is not exercised by the RTL bench, which cannot
   write the tap words that those lanes read, and hand-made mutants of the mask survive it
-  (tb/README.rst in the patched copy).
+  (tb/README.rst in the patched copy). Sign-off's gate-level runs start the memories at random
+  and at all ones, and they do exercise it. ``make eco_mask_probe`` synthesizes the patched copy
+  without the mask (eco/probe_mask.patch) and runs them on that netlist. Eleven of the twelve
+  runs failed, ten of them from both random starts and from all ones, for example::
+
+      BENCH FAIL TUSER b001 beat 0: got 0200d62804020393 (... CLIPPED),
+      expected 0000d62804020393
 - The bench resets a clipped detection while its packet waits and during its FFT. Resets mid
   calibration, during the search and in the cycle of pk_load were not run.
 - model/test_model.py of 1.0 fails on the bad_* case folders (112 passed, 1 failed). The patched

@@ -18,5 +18,6 @@ Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04
 05_mutation_model.rst, 06_first_signoff.rst, 07_signoff_pass.rst, 08_fixed_outline.rst, 09_release.rst,
 10_eco_clipped.rst. placement.png,
 placement_small.png and routed.png are drawn by ``make pictures`` (flow/picture.py) from the
-final DEF of run 08, which equals that of runs 06, 07 and 09. signoff.csv holds the figures that
+final DEF of run 08, which equals that of runs 06, 07 and 09. eco_patch.png is drawn by
+``make eco_picture`` from the ECO's final DEF of run 10 and shows the patch's cells. signoff.csv holds the figures that
 run 07 recorded for release 1.0 (cobija_bf) and run 10 for the ECO (cobija_bf_eco1).
