@@ -289,7 +289,7 @@ Register           Unit             Set or loaded                            Cle
 clipped            gather           OR of the saturation flags of the        load of group 0 of a
                                     results written to S1                    detection, and rst
 pk_load_clipped    det_ctrl         from gather's clipped at search start    loaded, no reset
-clipped            pk_out           from pk_load_clipped at pk_load          loaded, no reset
+packet_clipped     pk_out           from pk_load_clipped at pk_load          loaded, no reset
 =================  ===============  =======================================  ======================
 
 - Each lane flags its rounded calibration result when either part saturated. gather takes the
