@@ -60,17 +60,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload",
-      "+test=stream +case=random +repeat=4 +stall_in=1 +stall_out=1",
-      "+test=stream +case=saturation,targets +stall_out=1",
-      "+test=stream +case=flat,plateau,halfbin,ties,wrap,threshold",
-      "+test=stream +case=workload +repeat=2 +stall_in=1 +stall_out=2",
-      "+test=malformed +case=targets",
-      "+test=ahb +case=targets",
-      "+test=control +case=workload",
-      "+test=compute_reset +case=workload",
-      "+test=fabric_reset +case=workload",
-      "+test=soak +case=workload +repeat=3 +stall_in=1 +stall_out=1"
+      "+test=workload +case=workload +case_root=tests/cases/",
+      "+test=stream +case=random +repeat=4 +stall_in=1 +stall_out=1 +case_root=tests/cases/",
+      "+test=stream +case=saturation,targets +stall_out=1 +case_root=tests/cases/",
+      "+test=stream +case=flat,plateau,halfbin,ties,wrap,threshold +case_root=tests/cases/",
+      "+test=stream +case=workload +repeat=2 +stall_in=1 +stall_out=2 +case_root=tests/cases/",
+      "+test=malformed +case=targets +case_root=tests/cases/",
+      "+test=ahb +case=targets +case_root=tests/cases/",
+      "+test=control +case=workload +case_root=tests/cases/",
+      "+test=compute_reset +case=workload +case_root=tests/cases/",
+      "+test=fabric_reset +case=workload +case_root=tests/cases/",
+      "+test=soak +case=workload +repeat=3 +stall_in=1 +stall_out=1 +case_root=tests/cases/",
+      "+test=clipped +case=clipped +case_root=tests/cases/"
     ]
   },
   "spec": "doc/plan.rst",

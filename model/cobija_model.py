@@ -95,11 +95,12 @@ TWIDDLES = make_twiddles()
 
 
 class Counters:
-    """Saturation events, for the coverage summary of the generator."""
+    """Saturation events of one detection; calibration ones also set CLIPPED."""
 
     def __init__(self):
         self.cal_saturations = 0
         self.fft_saturations = 0
+        self.clipped_parts = []
 
 
 # CALIBRATION
@@ -123,6 +124,8 @@ def calibrate(taps, samples, counters=None):
         point = (sat16(rounded[0]), sat16(rounded[1]))
         if counters is not None and point != rounded:
             counters.cal_saturations += 1
+            counters.clipped_parts += [(channel, part) for part in (0, 1)
+                                       if point[part] != rounded[part]]
         result.append(point)
     return result
 
@@ -357,6 +360,7 @@ def refine_offset(m0, m_earlier, m_later):
 # OUTPUT
 
 EMPTY_BEAT = 1 << 56
+CLIPPED = 1 << 57
 
 
 def peak_beat(mag, peak, rank):
@@ -372,6 +376,7 @@ class Detection:
 
     def __init__(self, beats, peaks, all_peaks, images, spectrum_points, magnitudes, counters):
         self.beats = beats
+        self.clipped = bool(beats[0] & CLIPPED)
         self.peaks = peaks
         self.all_peaks = all_peaks
         self.images = images
@@ -396,15 +401,20 @@ def run_detection(taps, grid, samples, threshold):
         beats = [peak_beat(mag, peak, rank) for rank, peak in enumerate(peaks)]
     else:
         beats = [EMPTY_BEAT]
+
+    # a saturated calibration marks every beat of the packet
+    if counters.cal_saturations:
+        beats = [beat | CLIPPED for beat in beats]
     return Detection(beats, peaks, all_peaks, images, points, mag, counters)
 
 
 def decode_beat(beat):
-    if beat == EMPTY_BEAT:
-        return "empty"
-    return ("m=%d az=%d el=%d az_off=%d el_off=%d rank=%d"
+    clipped = " clipped" if beat & CLIPPED else ""
+    if beat & ~CLIPPED == EMPTY_BEAT:
+        return "empty" + clipped
+    return ("m=%d az=%d el=%d az_off=%d el_off=%d rank=%d%s"
             % (beat & 0xFFFF, (beat >> 16) & 0x3F, (beat >> 24) & 0xF,
-               signed(beat >> 32, 8), signed(beat >> 40, 8), (beat >> 48) & 0x3))
+               signed(beat >> 32, 8), signed(beat >> 40, 8), (beat >> 48) & 0x3, clipped))
 
 
 # FILES

@@ -52,9 +52,9 @@ def write_case(name, threshold, taps, grid, detections):
     print("%s: threshold %d, %d detections, %d beats" % (name, threshold, len(detections), len(out)))
     for tuser, detection in results:
         counters = detection.counters
-        print("  tuser %04x: %d peaks above threshold, %d calibration and %d FFT saturations"
+        print("  tuser %04x: %d peaks above threshold, %d calibration and %d FFT saturations%s"
               % (tuser, len(detection.all_peaks), counters.cal_saturations,
-                 counters.fft_saturations))
+                 counters.fft_saturations, ", clipped" if detection.clipped else ""))
         for beat in detection.beats:
             print("    " + model.decode_beat(beat))
     return results
@@ -326,6 +326,80 @@ def case_threshold():
                [(0xA000, found[threshold]), (0xA001, found[threshold + 1])])
 
 
+# Channels with tap 3 at 32767 (2 - 2^-14), so y = x * 2 saturates from |x| = 16385 on
+GAIN_CHANNELS = (0, 57, 124, 189, 190, 191)
+# Tap 3 at -32768 (-2.0), so x = 16384 gives exactly -32768
+NEGATIVE_CHANNEL = 143
+# acc = 32767 x[100] + x[101], which reaches the rounding ties at both ends
+EDGE_CHANNEL = 101
+
+
+def clipped_taps():
+    taps = identity_taps()
+    for channel in GAIN_CHANNELS:
+        taps[channel][3] = (32767, 0)
+    taps[NEGATIVE_CHANNEL][3] = (-32768, 0)
+    taps[EDGE_CHANNEL][2] = (32767, 0)
+    taps[EDGE_CHANNEL][3] = (1, 0)
+    return taps
+
+
+def clipped_samples(rng, targets, settings):
+    """A scene on the copy grid with the special channels halved, then the given settings.
+
+    settings maps (channel, part) to a value. targets None leaves channels 0..127 at zero,
+    so the spectrum is flat and the packet is the EMPTY beat.
+    """
+    if targets is None:
+        samples = [(0, 0)] * 128 + [(rng.randint(-4000, 4000), rng.randint(-4000, 4000))
+                                    for _ in range(64)]
+    else:
+        samples = scene_samples(rng, targets, 40, grid_position)
+    for channel in GAIN_CHANNELS + (NEGATIVE_CHANNEL, EDGE_CHANNEL - 1, EDGE_CHANNEL):
+        samples[channel] = (samples[channel][0] // 2, samples[channel][1] // 2)
+    for (channel, part), value in settings.items():
+        point = list(samples[channel])
+        point[part] = value
+        samples[channel] = tuple(point)
+    return samples
+
+
+# (saturated channel and part, sample settings, targets in the scene); None for a clean
+# detection and for one without a scene
+CLIPPED_DETECTIONS = [
+    ((57, 0), {(57, 0): 20000}, 2),
+    (None, {(100, 0): 16384, (101, 0): 8191, (100, 1): -16384, (101, 1): -24576,
+            (57, 0): 16384, (57, 1): -16384, (143, 0): 16384, (143, 1): -16383,
+            (190, 0): -16384, (190, 1): 16384}, 3),
+    ((124, 1), {(124, 1): -20000}, 1),
+    (None, {}, 4),
+    ((190, 0), {(190, 0): -20000}, None),
+    (None, {(191, 0): 16384, (191, 1): -16384, (189, 0): -16384, (143, 0): 16384}, None),
+    ((191, 1), {(191, 1): 20000}, 2),
+    (None, {(100, 0): -16384, (101, 0): -16384, (100, 1): 16384, (101, 1): 8191,
+            (143, 1): 16384, (0, 0): 16384, (0, 1): -16384}, 1),
+    ((189, 0), {(189, 0): 16385}, 3),
+    ((101, 0), {(100, 0): 16384, (101, 0): 8192}, 2),
+    ((0, 1), {(0, 1): -16385}, 4),
+    ((101, 1), {(100, 1): -16384, (101, 1): -24577}, None),
+]
+
+
+def case_clipped():
+    rng = random.Random(11011)
+    taps = clipped_taps()
+    detections = []
+    for index, (_, settings, count) in enumerate(CLIPPED_DETECTIONS):
+        targets = None if count is None else random_scene(rng, count)
+        detections.append((0xB000 + index, clipped_samples(rng, targets, settings)))
+    results = write_case("clipped", 200, taps, copy_grid(), detections)
+    for (saturated, _, count), (tuser, detection) in zip(CLIPPED_DETECTIONS, results):
+        expected = [] if saturated is None else [saturated]
+        assert detection.counters.clipped_parts == expected, \
+            "%04x saturates %s" % (tuser, detection.counters.clipped_parts)
+        assert (detection.beats[0] & ~model.CLIPPED == model.EMPTY_BEAT) == (count is None)
+
+
 ALL_CASES = {
     "random": case_random,
     "targets": case_targets,
@@ -337,6 +411,7 @@ ALL_CASES = {
     "workload": case_workload,
     "wrap": case_wrap,
     "threshold": case_threshold,
+    "clipped": case_clipped,
 }
 
 

@@ -110,6 +110,72 @@ def test_interpolation():
     check("entry 127 is e 3 a 31", rows[3][31] == y[191])
 
 
+def test_clipped_flag():
+    taps = gen_cases.clipped_taps()
+    grid = gen_cases.copy_grid()
+    quiet = [(0, 0)] * 192
+
+    def run(settings):
+        samples = list(quiet)
+        for (channel, part), value in settings.items():
+            point = list(samples[channel])
+            point[part] = value
+            samples[channel] = tuple(point)
+        return samples, model.run_detection(taps, grid, samples, 200)
+
+    # results at the ends of the range without clamping
+    samples, detection = run({(57, 0): 16384, (57, 1): -16384, (143, 0): 16384,
+                              (100, 0): 16384, (101, 0): 8191, (100, 1): -16384, (101, 1): -24576})
+    y = model.calibrate(taps, samples)
+    check("gain channel reaches 32767", y[57] == (32767, -32767), str(y[57]))
+    check("negative tap reaches -32768", y[143][0] == -32768, str(y[143]))
+    check("rounding stops at the ends", y[101] == (32767, -32768), str(y[101]))
+    check("results at the ends are not clipped", not detection.clipped
+          and detection.counters.clipped_parts == [])
+    check("clean beats have bit 57 clear", all(not beat & model.CLIPPED for beat in detection.beats))
+
+    # one more step in a single part clamps
+    for settings, part in (({(100, 0): 16384, (101, 0): 8192}, (101, 0)),
+                           ({(100, 1): -16384, (101, 1): -24577}, (101, 1)),
+                           ({(57, 0): 16385}, (57, 0)),
+                           ({(143, 1): -16384}, (143, 1)),
+                           ({(190, 0): -16385}, (190, 0))):
+        _, detection = run(settings)
+        check("clamp of %s sets CLIPPED" % (part,), detection.clipped
+              and detection.counters.clipped_parts == [part], str(detection.counters.clipped_parts))
+        check("every beat of %s carries bit 57" % (part,),
+              all(beat & model.CLIPPED for beat in detection.beats))
+    check("EMPTY beat with CLIPPED", detection.beats == [model.EMPTY_BEAT | model.CLIPPED],
+          "%x" % detection.beats[0])
+    check("decode of a clipped EMPTY beat", model.decode_beat(detection.beats[0]) == "empty clipped")
+
+    # flag against a plain accumulation, with some trials clipping and some not
+    rng = random.Random(14)
+    outcomes = set()
+    for trial in range(40):
+        scale = rng.choice((64, 256, 1024, 4096))
+        taps = [[(rng.randrange(-scale, scale), rng.randrange(-scale, scale)) for _ in range(8)]
+                for _ in range(192)]
+        samples = [model.unpack(rng.getrandbits(32)) for _ in range(192)]
+        clipped = False
+        for c in range(192):
+            re = sum(taps[c][k][0] * samples[c + k - 3][0] - taps[c][k][1] * samples[c + k - 3][1]
+                     for k in range(8) if 0 <= c + k - 3 < 192)
+            im = sum(taps[c][k][0] * samples[c + k - 3][1] + taps[c][k][1] * samples[c + k - 3][0]
+                     for k in range(8) if 0 <= c + k - 3 < 192)
+            for part in (re, im):
+                rounded = int(numpy.floor(part / 16384 + 0.5))
+                if abs(part / 16384 - (rounded - 0.5)) < 1e-12 and rounded % 2:
+                    rounded -= 1
+                clipped |= not -32768 <= rounded <= 32767
+        detection = model.run_detection(taps, gen_cases.copy_grid(), samples, 200)
+        check("flag of trial %d" % trial, detection.clipped == clipped)
+        check("bit 57 of trial %d" % trial,
+              all(bool(beat & model.CLIPPED) == clipped for beat in detection.beats))
+        outcomes.add(clipped)
+    check("trials both clip and stay clean", outcomes == {False, True})
+
+
 # FFT
 
 def partial_dft(values, length, total, position):
@@ -321,7 +387,9 @@ def test_scenes():
 
 def test_case_folders():
     root = gen_cases.CASES
-    names = sorted(n for n in os.listdir(root) if os.path.isdir(os.path.join(root, n))) \
+    # bad_* folders hold the bad inputs of other checks, not vectors
+    names = sorted(n for n in os.listdir(root)
+                   if os.path.isdir(os.path.join(root, n)) and not n.startswith("bad_")) \
         if os.path.isdir(root) else []
     check("case folders exist", len(names) > 0)
     for name in names:
@@ -344,12 +412,22 @@ def test_case_folders():
         lines[30] = lines[30][:-4] + "7fff"
         open(path, "w").write("\n".join(lines))
         check("a changed input is caught", model.check_case(copy, verbose=False) > 0)
+
+        if "clipped" in names:
+            copy = os.path.join(scratch, "clipped_flag")
+            shutil.copytree(os.path.join(root, "clipped"), copy)
+            path = os.path.join(copy, "out.hex")
+            lines = open(path).read().split("\n")
+            lines[2] = "%021x" % (int(lines[2], 16) ^ model.CLIPPED)
+            open(path, "w").write("\n".join(lines))
+            check("a flipped CLIPPED bit is caught", model.check_case(copy, verbose=False) > 0)
     finally:
         shutil.rmtree(scratch)
 
 
 def main():
-    for test in (test_rounding, test_twiddles, test_calibration, test_interpolation, test_fft,
+    for test in (test_rounding, test_twiddles, test_calibration, test_clipped_flag,
+                 test_interpolation, test_fft,
                  test_butterfly_saturation, test_magnitude, test_peak_rule, test_divider,
                  test_beats, test_scenes, test_case_folders):
         try:

@@ -7,6 +7,7 @@ module bf_core #(
     input  wire         scan_en,
     input  wire         start,
     output wire         cal_done,
+    output wire         cal_clipped,
     output wire         done,
     output reg          busy,
 
@@ -78,6 +79,7 @@ module bf_core #(
     wire [LANES*32-1:0]   cal_w;
     wire                  cal_first;
     wire [LANES*32-1:0]   cal_result;
+    wire [LANES-1:0]      cal_saturated;
     wire                  cal_s1_ce;
     wire                  cal_s1_we;
     wire [7:0]            cal_s1_addr;
@@ -103,24 +105,26 @@ module bf_core #(
     gather #(
         .LANES (LANES)
     ) u_gather (
-        .clk         (clk),
-        .rst         (rst),
-        .scan_en     (scan_en),
-        .issue_valid (issue_valid),
-        .issue_tap   (issue_tap),
-        .issue_group (issue_group),
-        .issue_read  (issue_read),
-        .chbuf_rdata (chbuf_rdata),
-        .tap_rdata   (tap_rdata),
-        .lane_b      (cal_b),
-        .lane_w      (cal_w),
-        .lane_first  (cal_first),
-        .lane_result (cal_result),
-        .s1_ce       (cal_s1_ce),
-        .s1_we       (cal_s1_we),
-        .s1_addr     (cal_s1_addr),
-        .s1_wdata    (cal_s1_wdata),
-        .done        (calibrate_done)
+        .clk            (clk),
+        .rst            (rst),
+        .scan_en        (scan_en),
+        .issue_valid    (issue_valid),
+        .issue_tap      (issue_tap),
+        .issue_group    (issue_group),
+        .issue_read     (issue_read),
+        .chbuf_rdata    (chbuf_rdata),
+        .tap_rdata      (tap_rdata),
+        .lane_b         (cal_b),
+        .lane_w         (cal_w),
+        .lane_first     (cal_first),
+        .lane_result    (cal_result),
+        .lane_saturated (cal_saturated),
+        .clipped        (cal_clipped),
+        .s1_ce          (cal_s1_ce),
+        .s1_we          (cal_s1_we),
+        .s1_addr        (cal_s1_addr),
+        .s1_wdata       (cal_s1_wdata),
+        .done           (calibrate_done)
     );
 
     // INTERPOLATION
@@ -243,6 +247,7 @@ module bf_core #(
                 .in_b             (in_b),
                 .in_w             (in_w),
                 .cal_result       (cal_result[32*p +: 32]),
+                .cal_saturated    (cal_saturated[p]),
                 .butterfly_out0   (out0),
                 .butterfly_out1   (out1)
             );

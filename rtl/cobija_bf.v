@@ -184,6 +184,8 @@ module cobija_bf #(
     wire        refine_done;
     wire        pk_load;
     wire [15:0] pk_load_tuser;
+    wire        pk_load_clipped;
+    wire        bf_clipped;
     wire        pk_valid_register;
 
     // the reset gates the port in its first cycle, before pk_out has cleared
@@ -205,6 +207,7 @@ module cobija_bf #(
         .bf_start          (bf_start),
         .bf_cal_done       (bf_cal_done),
         .bf_done           (bf_done),
+        .bf_clipped        (bf_clipped),
         .search_start      (search_start),
         .search_owns_s1    (search_owns_s1),
         .search_threshold  (search_threshold),
@@ -214,6 +217,7 @@ module cobija_bf #(
         .refine_done       (refine_done),
         .pk_load           (pk_load),
         .pk_load_tuser     (pk_load_tuser),
+        .pk_load_clipped   (pk_load_clipped),
         .pk_tvalid         (pk_tvalid),
         .pk_tready         (pk_tready),
         .pk_tlast          (pk_tlast),
@@ -328,6 +332,7 @@ module cobija_bf #(
         .scan_en     (scan_en),
         .start       (bf_start),
         .cal_done    (bf_cal_done),
+        .cal_clipped (bf_clipped),
         .done        (bf_done),
         .busy        (),
         .chbuf_ce    (core_chbuf_ce),
@@ -386,6 +391,7 @@ module cobija_bf #(
         .count     (result_count),
         .results   (results),
         .tuser     (pk_load_tuser),
+        .clipped   (pk_load_clipped),
         .empty     (pk_empty),
         .pk_tvalid (pk_valid_register),
         .pk_tready (pk_tready),

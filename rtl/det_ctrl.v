@@ -18,6 +18,7 @@ module det_ctrl (
     output reg          bf_start,
     input  wire         bf_cal_done,
     input  wire         bf_done,
+    input  wire         bf_clipped,
 
     output reg          search_start,
     output reg          search_owns_s1,
@@ -29,6 +30,7 @@ module det_ctrl (
     input  wire         refine_done,
     output reg          pk_load,
     output reg  [15:0]  pk_load_tuser,
+    output reg          pk_load_clipped,
 
     input  wire         pk_tvalid,
     input  wire         pk_tready,
@@ -122,8 +124,10 @@ module det_ctrl (
             search_threshold <= config_threshold;
         end
 
-        if (search_begin)
+        if (search_begin) begin
             pk_load_tuser <= front_tuser;
+            pk_load_clipped <= bf_clipped;
+        end
     end
 
     // PACKETS SENT

@@ -15,6 +15,8 @@ module gather #(
     output wire [LANES*32-1:0]   lane_w,
     output reg                   lane_first,
     input  wire [LANES*32-1:0]   lane_result,
+    input  wire [LANES-1:0]      lane_saturated,
+    output reg                   clipped,
     output reg                   s1_ce,
     output wire                  s1_we,
     output wire [7:0]            s1_addr,
@@ -129,7 +131,9 @@ module gather #(
     endgenerate
 
     // TAPS AND WRITE-BACK
-    wire write_next = result_ready | extra_write;
+    wire             write_next = result_ready | extra_write;
+    wire [LANES-1:0] written_lanes;
+    reg  [5:0]       write_word;
 
     generate
         if (LANES == 5) begin : five
@@ -213,6 +217,10 @@ module gather #(
 
             assign extra_enable = steer_valid | second_write;
             assign extra_write = second_write;
+
+            // Group 38 holds channels 190 and 191 in lanes 0 and 1. Its results are ready at
+            // write word 46, and the other three lanes hold no channel there.
+            assign written_lanes = (write_word == 6'd46 && pack_count == 2'd2) ? 5'b00011 : 5'b11111;
         end else begin : four
             reg [127:0] tap_delay;
 
@@ -233,11 +241,11 @@ module gather #(
             assign base_odd = 1'b0;
             assign extra_enable = 1'b0;
             assign extra_write = 1'b0;
+            assign written_lanes = {LANES{1'b1}};
         end
     endgenerate
 
     // S1 WRITE PORT
-    reg [5:0] write_word;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -259,6 +267,16 @@ module gather #(
 
     assign s1_we = s1_ce;
     assign s1_addr = {2'd0, write_word};
+
+    // SATURATION FLAG
+    always @(posedge clk) begin
+        if (rst)
+            clipped <= 1'b0;
+        else if (load_valid && load_first_group && load_tap == 3'd0)
+            clipped <= 1'b0;
+        else if (result_ready && |(lane_saturated & written_lanes))
+            clipped <= 1'b1;
+    end
 
     // CHECKS
     // A word lands on an even sample and holds the newest one, which lane LANES-1 takes at the next edge,

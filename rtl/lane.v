@@ -7,6 +7,7 @@ module lane (
     input  wire [31:0] in_b,
     input  wire [31:0] in_w,
     output wire [31:0] cal_result,
+    output wire        cal_saturated,     // either part of cal_result clamped
     output wire [31:0] butterfly_out0,
     output wire [31:0] butterfly_out1
 );
@@ -225,7 +226,19 @@ module lane (
         end
     endfunction
 
+    function clamped;
+        input [39:0] value;
+        reg          up;
+        reg   [25:0] rounded;
+        begin
+            up = value[13] & ((|value[12:0]) | value[14]);
+            rounded = value[39:14] + {25'd0, up};
+            clamped = rounded[25:15] != {11{rounded[25]}};
+        end
+    endfunction
+
     assign cal_result = {round_accumulator(accumulator_im), round_accumulator(accumulator_re)};
+    assign cal_saturated = clamped(accumulator_re) | clamped(accumulator_im);
     assign butterfly_out0 = butterfly_0;
     assign butterfly_out1 = butterfly_1;
 

@@ -6,6 +6,7 @@ module pk_out (
     input  wire [2:0]   count,
     input  wire [255:0] results,
     input  wire [15:0]  tuser,
+    input  wire         clipped,
     output wire         empty,
     output reg          pk_tvalid,
     input  wire         pk_tready,
@@ -20,6 +21,7 @@ module pk_out (
     reg [42:0] beat [0:3];           // {empty, elevation offset, azimuth offset, elevation, azimuth, magnitude}
     reg [2:0]  beats_left;
     reg [1:0]  rank;
+    reg        packet_clipped;
 
     wire       accepted = pk_tvalid & pk_tready;
 
@@ -33,6 +35,7 @@ module pk_out (
                                 results[64 * place + 24 +: 4], results[64 * place + 16 +: 6],
                                 results[64 * place +: 16]};
             pk_tuser <= tuser;
+            packet_clipped <= clipped;
         end else if (accepted) begin
             for (place = 0; place < 3; place = place + 1)
                 beat[place] <= beat[place + 1];
@@ -66,7 +69,7 @@ module pk_out (
 
     assign empty = ~pk_tvalid;
     assign pk_tlast = (beats_left == 3'd1);
-    assign pk_tdata = {7'd0, beat[0][42], 6'd0, rank, beat[0][41:26], 4'd0, beat[0][25:22], 2'd0, beat[0][21:0]};
+    assign pk_tdata = {6'd0, packet_clipped, beat[0][42], 6'd0, rank, beat[0][41:26], 4'd0, beat[0][25:22], 2'd0, beat[0][21:0]};
 
     // CHECKS
     always @(posedge clk) begin

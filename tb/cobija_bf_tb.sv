@@ -18,6 +18,8 @@ module cobija_bf_tb;
     localparam logic [15:0] TAPS = 16'h2000;
     localparam logic [15:0] GRID = 16'h3800;
     localparam logic [63:0] EMPTY_BEAT = 64'h0100_0000_0000_0000;
+    localparam int CLIPPED_BIT = 57;
+    string        case_root = "build/eco/src/tests/cases/";     // from the project root; +case_root= for others
 
     localparam int KIND_NORMAL = 0;
     localparam int KIND_SHORT = 1;
@@ -255,7 +257,7 @@ module cobija_bf_tb;
     task automatic load_case(input string name);
         string folder;
         int beats;
-        folder = {"tests/cases/", name, "/"};
+        folder = {case_root, name, "/"};
         foreach (config_words[i])
             config_words[i] = 32'hFFFF_FFFF;
         if (!file_exists({folder, "config.hex"}) || !file_exists({folder, "taps.hex"}) || !file_exists({folder, "grid.hex"})
@@ -296,7 +298,8 @@ module cobija_bf_tb;
         for (int d = 0; d < case_detections; d++)
             for (int b = 0; b < count_words[d]; b++)
                 if (out_words[out_first[d] + b][83:81] != 3'b000 || out_words[out_first[d] + b][79:64] != detection_tuser[d]
-                    || out_words[out_first[d] + b][80] != (b == count_words[d] - 1))
+                    || out_words[out_first[d] + b][80] != (b == count_words[d] - 1)
+                    || out_words[out_first[d] + b][CLIPPED_BIT] != out_words[out_first[d]][CLIPPED_BIT])
                     fatal($sformatf("case %s: out.hex line %0d unreadable or inconsistent", name, out_first[d] + b));
         $display("case %s: threshold %0d, %0d detections, %0d output beats", name, case_threshold, case_detections, case_beats);
     endtask
@@ -310,6 +313,7 @@ module cobija_bf_tb;
     logic send_empty [0:MAX_SENDS-1];
     int   send_count = 0;
     int   send_next = 0;
+    longint send_done_cycle [0:MAX_SENDS-1];   // clk cycle of the last beat taken
 
     logic drive_active = 1'b0;
     int   drive_beat = 0;
@@ -381,10 +385,19 @@ module cobija_bf_tb;
     int           guard = 8;
 
     function automatic string describe(input logic [63:0] beat);
+        string clipped;
+        clipped = beat[CLIPPED_BIT] ? " CLIPPED" : "";
         if (beat[56])
-            return $sformatf("%016h (EMPTY)", beat);
-        return $sformatf("%016h (m=%0d az=%0d el=%0d az_off=%0d el_off=%0d rank=%0d)", beat, beat[15:0], beat[21:16],
-                         beat[27:24], $signed(beat[39:32]), $signed(beat[47:40]), beat[49:48]);
+            return $sformatf("%016h (EMPTY%s)", beat, clipped);
+        return $sformatf("%016h (m=%0d az=%0d el=%0d az_off=%0d el_off=%0d rank=%0d%s)", beat, beat[15:0], beat[21:16],
+                         beat[27:24], $signed(beat[39:32]), $signed(beat[47:40]), beat[49:48], clipped);
+    endfunction
+
+    // CLIPPED belongs to the detection, so a forced EMPTY beat keeps it
+    function automatic logic detection_clipped(input int detection);
+        logic [83:0] word;
+        word = out_words[out_first[detection]];
+        return word[CLIPPED_BIT];
     endfunction
 
     function automatic int find_detection(input logic [15:0] tuser);
@@ -454,6 +467,7 @@ module cobija_bf_tb;
         if (!packet_rogue) begin
             if (packet_empty) begin
                 expected_data = EMPTY_BEAT;
+                expected_data[CLIPPED_BIT] = detection_clipped(packet_detection);
                 expected_last = 1'b1;
             end else begin
                 word = out_words[out_first[packet_detection] + expect_beat];
@@ -578,6 +592,7 @@ module cobija_bf_tb;
                 drive_beat++;
                 if (drive_beat == drive_length) begin
                     drive_active = 1'b0;
+                    send_done_cycle[send_next] = clk_cycle;
                     send_next++;
                     if (input_stall == 1 && $urandom_range(3) == 0)
                         drive_gap = $urandom_range(400, 20);
@@ -1478,6 +1493,100 @@ module cobija_bf_tb;
         end_checks();
     endtask
 
+    task automatic compute_reset_pulse(input string what);
+        logic [31:0] data;
+        logic seen;
+        int drops;
+        drops = reset_drops;
+        reset_low_cycles = 3;
+        while (reset_drops == drops)
+            @(negedge clk);
+        while (reset_low_cycles > 0 || !rst_n)
+            @(negedge clk);
+        seen = 1'b0;
+        for (int i = 0; i < 20 && !seen; i++) begin
+            reg_read(STATUS, data);
+            seen = data[1];
+        end
+        if (!seen)
+            fail({"STATUS.COMPUTE_RESET not seen after the compute reset ", what});
+        status_wait(32'h2, 32'h0, 100, {"COMPUTE_RESET clearing after the compute reset ", what});
+    endtask
+
+    task automatic wait_pk_valid(input string what);
+        longint limit;
+        limit = clk_cycle + 8000;
+        while (sampled_pk_tvalid !== 1'b1 && clk_cycle < limit)
+            @(posedge clk);
+        if (sampled_pk_tvalid !== 1'b1)
+            fatal({"no packet offered: ", what});
+    endtask
+
+    task automatic test_clipped();
+        int first;
+        int packets_before;
+        longint held_from;
+        program_case(case_list[0]);
+        if (case_detections < 12)
+            fatal("the clipped test needs the twelve detections of case clipped");
+        for (int d = 0; d < 12; d++)
+            if (detection_clipped(d) !== (d inside {0, 2, 4, 6, 8, 9, 10, 11}))
+                fatal($sformatf("case %s: detection %0d has CLIPPED %0b", case_name, d, detection_clipped(d)));
+        reg_write(CTRL, 32'h1);
+
+        // all twelve once, clipped and clean in turn at first
+        sink_mode = SINK_RANDOM;
+        for (int d = 0; d < case_detections; d++)
+            enqueue(d);
+        wait_drained("clipped and clean detections");
+
+        // Clipped D0 is held at the output while clean D1, clipped D2 and the rest come in.
+        // D3 and D4 can only enter once D1 and D2 have calibrated and freed their halves, and
+        // D2 starts only after the search of D1, so both overlap the held packet.
+        sink_mode = SINK_STOP;
+        first = send_count;
+        packets_before = packets_done;
+        for (int d = 0; d < 5; d++)
+            enqueue(d);
+        wait_pk_valid("clipped detection 0 behind a stopped output");
+        held_from = clk_cycle;
+        if (sampled_pk_tuser !== detection_tuser[0] || sampled_pk_tdata[CLIPPED_BIT] !== 1'b1)
+            fail($sformatf("held packet: TUSER %04h, %s; expected detection 0 with CLIPPED", sampled_pk_tuser,
+                           describe(sampled_pk_tdata)));
+        wait_sent("detections behind a held clipped packet", 15000);
+        if (packets_done != packets_before || packet_open || sampled_pk_tvalid !== 1'b1 || sampled_pk_tuser !== detection_tuser[0])
+            fail("the packet of detection 0 was not held while the next detections came in");
+        if (send_done_cycle[first + 3] <= held_from || send_done_cycle[first + 4] <= held_from)
+            fail($sformatf("detections 3 and 4 were in before the held packet (cycles %0d, %0d, packet from %0d)",
+                           send_done_cycle[first + 3], send_done_cycle[first + 4], held_from));
+        $display("packet of detection 0 held from clk cycle %0d, detections 1 to 4 taken by cycle %0d", held_from,
+                 send_done_cycle[first + 4]);
+        wait_clk(500);
+        sink_mode = SINK_ALWAYS;
+        wait_drained("detections behind a held clipped packet");
+
+        // compute reset while the packet of clipped D6 waits, then clean D7
+        sink_mode = SINK_STOP;
+        enqueue(6);
+        wait_pk_valid("clipped detection 6");
+        wait_clk(20);
+        compute_reset_pulse("with a clipped packet waiting");
+        sink_mode = SINK_ALWAYS;
+        enqueue(7);
+        wait_drained("clean detection after a dropped clipped packet");
+
+        // compute reset while clipped D9 runs its FFT, after calibration has set the flag
+        enqueue(9);
+        wait_sent("clipped detection 9", 4000);
+        wait_clk(700);
+        if (sampled_pk_tvalid === 1'b1 || packet_open)
+            fail("detection 9 finished before the compute reset");
+        compute_reset_pulse("during a clipped detection");
+        enqueue(3);
+        wait_drained("clean detection after a dropped clipped detection");
+        end_checks();
+    endtask
+
     // MAIN
     initial begin
         string cases;
@@ -1485,6 +1594,7 @@ module cobija_bf_tb;
         int value;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "stream";
+        void'($value$plusargs("case_root=%s", case_root));
         if (!$value$plusargs("case=%s", cases))
             cases = "random";
         if ($value$plusargs("stall_in=%d", value))
@@ -1515,6 +1625,7 @@ module cobija_bf_tb;
             "compute_reset": test_compute_reset();
             "fabric_reset": test_fabric_reset();
             "soak": test_soak();
+            "clipped": test_clipped();
             default: fail({"unknown test ", test_name});
         endcase
         finish_run();

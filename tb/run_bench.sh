@@ -14,6 +14,7 @@ RUNS=(
     "+test=compute_reset +case=workload"
     "+test=fabric_reset +case=workload"
     "+test=soak +case=workload +repeat=3 +stall_in=1 +stall_out=1"
+    "+test=clipped +case=clipped"
 )
 PERIOD_NS=0.943
 BUILD=${BENCH_BUILD:-build/bench}
@@ -76,7 +77,7 @@ for number in "${SELECTED[@]}"; do
     log="$BUILD/run_${MODE}_${number}.log"
     read -r -a plusargs <<< "$run"
     start=$(date +%s%N)
-    timeout 600 "${COMMAND[@]}" "${plusargs[@]}" "+period_ns=$PERIOD_NS" > "$log" 2>&1
+    timeout 600 "${COMMAND[@]}" "${plusargs[@]}" "+case_root=tests/cases/" "+period_ns=$PERIOD_NS" > "$log" 2>&1
     status=$?
     milliseconds=$((($(date +%s%N) - start) / 1000000))
     last=$(grep "^BENCH" "$log" | tail -n 1)
