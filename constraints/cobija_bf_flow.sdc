@@ -1,4 +1,5 @@
-# Functional timing with scan_en left free, so that the flow times and repairs the shift paths of gated registers.
+# Layout timing of the 1.2 GHz grade (release 2.0): functional mode with scan_en left free, so that the flow also
+# times and repairs the shift paths of gated registers.
 set scan_en_free 1
 set func_sdc [file join [file dirname [info script]] cobija_bf_func.sdc]
 source $func_sdc
@@ -11,3 +12,8 @@ unset scan_en_free
 # while the shift clocks stand still.
 set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+# scan_en is quasi-static: sign-off's functional mode holds it at 0 by case analysis, and its only timed use is
+# scan shift at 100 MHz, where the shift SDC gives it 70 % of 10 ns. Timed at the compute period here, its tree
+# into about 8,500 enable pins would be built for speed that no mode needs, so the flow bounds it at two compute
+# periods from the port: still far inside the shift budget, which sign-off checks in its shift mode.
+set_max_delay [expr {2 * $clk_period}] -from [get_ports scan_en]

@@ -1,5 +1,9 @@
+# Functional mode of the 1.2 GHz grade (release 2.0): the compute clock at 833 ps. Every budget that the
+# specification gives as a share of a period is derived from the period below; the port budgets in ps are the
+# specification's and do not move with the grade.
+
 # CLOCKS
-set clk_period 943
+set clk_period 833
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -79,19 +83,22 @@ set_output_delay {*}$hclk_edge -max 1000 $ahb_outputs
 set_output_delay {*}$hclk_edge -min 0 $ahb_outputs
 
 # SCAN
+# The scan ports' budget is 30 % of the period of their clock, rounded up to the ps.
+set clk_scan_budget [expr {int(ceil(0.30 * $clk_period))}]
+set hclk_scan_budget [expr {int(ceil(0.30 * $hclk_period))}]
 set scan_clk_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$clk_edge -max 283 $scan_clk_inputs    ;# 30 % of the period, rounded up
+set_input_delay {*}$clk_edge -max $clk_scan_budget $scan_clk_inputs
 set_input_delay {*}$clk_edge -min 0 $scan_clk_inputs
 set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$clk_edge -max 283 $scan_clk_outputs
+set_output_delay {*}$clk_edge -max $clk_scan_budget $scan_clk_outputs
 set_output_delay {*}$clk_edge -min 0 $scan_clk_outputs
 
-set_input_delay {*}$hclk_edge -max 600 [get_ports {scan_in[7]}]    ;# 30 % of the period
+set_input_delay {*}$hclk_edge -max $hclk_scan_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$hclk_edge -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$hclk_edge -max 600 [get_ports {scan_out[7]}]
+set_output_delay {*}$hclk_edge -max $hclk_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$hclk_edge -min 0 [get_ports {scan_out[7]}]
 
-set_input_delay {*}$clk_edge -max 283 [get_ports scan_en]
+set_input_delay {*}$clk_edge -max $clk_scan_budget [get_ports scan_en]
 set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
-set_input_delay {*}$hclk_edge -max 600 -add_delay [get_ports scan_en]
+set_input_delay {*}$hclk_edge -max $hclk_scan_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_edge -min 0 -add_delay [get_ports scan_en]

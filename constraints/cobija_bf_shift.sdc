@@ -1,3 +1,7 @@
+# Scan shift mode at 100 MHz for the 1.2 GHz grade (release 2.0). The crossings keep the specification's bound of
+# one compute period, which applies in every mode: 833 ps in this grade.
+set compute_period 833
+
 # CLOCKS
 set clk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -12,16 +16,16 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # CROSSINGS
 set clk_registers [all_registers -clock clk]
 # A path from a register or memory on clk to the fabric clock ends in a synchronizer or in a field that is held until
-# a synchronized handshake samples it, so it gets one compute period (943 ps) to settle, as in functional mode. The
+# a synchronized handshake samples it, so it gets one compute period (compute_period above) to settle, as in functional mode. The
 # bound starts at registers, so that scan_en, which changes only while the shift clocks stand still, is timed
 # against both clocks.
-set_max_delay 943 -ignore_clock_latency -from $clk_registers -to [get_clocks hclk]
+set_max_delay $compute_period -ignore_clock_latency -from $clk_registers -to [get_clocks hclk]
 # No hold check on these paths, because the synchronizers take any arrival.
 set_false_path -hold -from $clk_registers -to [get_clocks hclk]
 
 set hclk_registers [all_registers -clock hclk]
 # A path from a fabric register to clk is bounded in the same way, for the same reason.
-set_max_delay 943 -ignore_clock_latency -from $hclk_registers -to [get_clocks clk]
+set_max_delay $compute_period -ignore_clock_latency -from $hclk_registers -to [get_clocks clk]
 # No hold check on these paths either.
 set_false_path -hold -from $hclk_registers -to [get_clocks clk]
 
