@@ -5,6 +5,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN := cobija_bf
+# Sign-off configuration of the release that HEAD builds: 2.0, the 1.2 GHz grade.
+CONFIG := signoff/$(DESIGN)_1200.toml
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD := build/flow
 export SYNTH_NETLIST := build/synth/$(DESIGN).v
@@ -31,7 +33,8 @@ endef
 
 $(STAMPS)/synth: $(RTL) $(SDC) tools/synth.tcl FORCE
 	$(stamp)
-$(STAMPS)/floorplan: $(SYNTH_NETLIST) $(SDC) $(SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl FORCE
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) $(SDC) $(SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+		views/1.1/cobija_bf.lef FORCE
 	$(stamp)
 $(STAMPS)/pdn: $(FLOW_BUILD)/1_floorplan.odb $(SDC) $(SETTINGS) flow/pdn.tcl FORCE
 	$(stamp)
@@ -92,8 +95,8 @@ reports: utilization slice_report
 SIGNOFF ?= signoff
 CI_OUT := build/signoff
 
-.PHONY: ci ci_function ci_eco_function ci_equivalence ci_early ci_floorplan
-CI_STEPS := ci_function ci_eco_function ci_equivalence ci_early ci_floorplan
+.PHONY: ci ci_function ci_equivalence ci_early ci_floorplan
+CI_STEPS := ci_function ci_equivalence ci_early ci_floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -104,12 +107,7 @@ ci:
 	test $$failed -eq 0
 
 ci_function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j 8
-
-# The same function checks on the patched copy of ECO 1 (release 1.1).
-ci_eco_function: eco_src
-	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants \
-		--out $(CI_OUT)/ci_eco_function -j 8
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j 8
 
 $(FLOW_BUILD)/6_scan_stitch.v: $(FLOW_BUILD)/6_scan_stitch.odb
 	@test -f $@
@@ -118,7 +116,7 @@ ci_equivalence: $(FLOW_BUILD)/6_scan_stitch.odb
 	$(EQUIV_CMD) $(FLOW_BUILD)/6_scan_stitch.v
 
 ci_early: $(FLOW_BUILD)/6_scan_stitch.odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/6_scan_stitch.def --out $(CI_OUT)/ci_early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/6_scan_stitch.def --out $(CI_OUT)/ci_early
 
 ci_floorplan: $(FLOW_BUILD)/6_scan_stitch.odb
 	python3 scripts/check_floorplan.py --require-chains $(FLOW_BUILD)/6_scan_stitch.def
@@ -133,16 +131,22 @@ ci_floorplan: $(FLOW_BUILD)/6_scan_stitch.odb
 # SIGNOFF_ARGS=--release applies the release bars.
 .PHONY: signoff slice_report_final
 SIGNOFF_ARGS ?=
-signoff: gds handoff pictures eco_handoff
-	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) || status=$$?; \
-		$(MAKE) own_checks || status=1; \
-		$(MAKE) eco_signoff || status=1; exit $$status
+signoff: gds handoff pictures
+	status=0; $(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=$$?; \
+		$(MAKE) own_checks || status=1; exit $$status
 
-.PHONY: own_checks
+.PHONY: own_checks slvt_cases
 own_checks: scan_shift_final x_after_reset_final slice_report_final gate_checks abstract_check gds_check \
-	liberty_check
+	liberty_check slvt_cases
 	python3 scripts/slvt_share.py $(FLOW_BUILD)/final.def
 	python3 scripts/check_floorplan.py --require-chains $(FLOW_BUILD)/6_scan_stitch.def
+
+# The SLVT checks on bad inputs: the netlist check on a netlist two-thirds SLVT, and the flow's stage check on
+# the clock-tree database with a limit of 1%.
+slvt_cases: $(FLOW_BUILD)/8_cts.odb
+	! python3 scripts/slvt_share.py tests/cases/bad_slvt/netlist.v
+	SLVT_CASE_DB=$(FLOW_BUILD)/8_cts.odb SLVT_CASE_LIMIT=1 $(PNR_CMD) flow/slvt_case.tcl 2>&1 \
+		| tee $(FLOW_BUILD)/slvt_case.log
 
 slice_report_final: $(FLOW_BUILD)/final.odb
 	SLICE_DB=$(FLOW_BUILD)/final.odb $(PNR_CMD) flow/report_slices.tcl 2>&1 | tee $(FLOW_BUILD)/slices_final.rpt
@@ -154,4 +158,3 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/pictures.mk
-include eco/eco.mk

@@ -154,3 +154,32 @@ proc check_taps {tap_master limit} {
         error "$faults row(s) beyond the tap distance"
     }
 }
+
+# SLVT SHARE
+# The limit binds after repair, which is where SLVT cells come from: each stage that repairs reads the share of
+# the standard cells (taps, decaps and fillers aside) and stops the run above the limit.
+proc slvt_share {} {
+    set counts [dict create L 0 R 0 SL 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+            continue
+        }
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+            dict incr counts $flavour
+        }
+    }
+    set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+    if {$total == 0} {
+        error "slvt_share: no standard cells in the block"
+    }
+    return [list [expr {100.0 * [dict get $counts SL] / $total}] [dict get $counts SL] $total]
+}
+
+proc check_slvt_share {stage limit} {
+    lassign [slvt_share] share slvt total
+    puts [format "%s: SLVT %.1f%% of %d cells (%d), limit %g%%" $stage $share $total $slvt $limit]
+    if {$share > $limit} {
+        error [format "%s leaves SLVT at %.1f%% of the cells, above the limit of %g%%" $stage $share $limit]
+    }
+}

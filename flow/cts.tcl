@@ -177,6 +177,7 @@ report_clock_latency -digits 1
 set hold_margin 8
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+check_slvt_share "repair after the clock tree" $slvt_limit
 detailed_placement
 check_placement
 global_connect

@@ -29,6 +29,8 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+check_slvt_share "port buffers and electrical repair" $slvt_limit
+
 # LEGAL SITES
 detailed_placement
 improve_placement

@@ -64,6 +64,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+check_slvt_share "repair on the routed layout" $slvt_limit
 detailed_placement
 check_placement
 

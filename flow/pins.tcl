@@ -33,6 +33,54 @@ proc track {layer value} {
     return [expr {($origin + $index * $step) / double($dbu)}]
 }
 
+# PINS FIXED WITH CHIP INTEGRATION
+# Where pin_source names an abstract, every signal pin takes the layer and shape that it has there, so that the
+# block keeps the pins of that release. Otherwise the pins are derived as below.
+proc pins_from_abstract {path} {
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    set shapes [dict create]
+    foreach {all name body} [regexp -all -inline {PIN (\S+)\n(.*?)\n  END \1\n} $text] {
+        if {[regexp {USE (POWER|GROUND)} $body]} {
+            continue
+        }
+        set rects [regexp -all -inline {LAYER (\S+) ;\s+RECT (\S+) (\S+) (\S+) (\S+) ;} $body]
+        if {[llength $rects] != 6} {
+            error "pins_from_abstract: pin $name in $path has [expr {[llength $rects] / 6}] shapes, not one"
+        }
+        dict set shapes $name [lrange $rects 1 end]
+    }
+    if {[dict size $shapes] == 0} {
+        error "pins_from_abstract: no signal pins in $path"
+    }
+    return $shapes
+}
+
+if {[info exists pin_source] && $pin_source ne ""} {
+    set shapes [pins_from_abstract $pin_source]
+    set placed 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $shapes $name]} {
+            error "port $name has no pin in $pin_source"
+        }
+        lassign [dict get $shapes $name] layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        dict unset shapes $name
+        incr placed
+    }
+    if {[dict size $shapes] > 0} {
+        error "pins in $pin_source without a port: [dict keys $shapes]"
+    }
+    puts "pins: $placed placed as in $pin_source"
+    return
+}
+
 # DETECTION PINS
 # Both edges of the notch, left of the CFAR detector; the west edge only where no macro
 # stands flush behind it, since its obstruction would close the pins' layer.

@@ -38,6 +38,8 @@ odb::dbBlockage_destroy $west_blockage
 estimate_parasitics -placement
 repair_design
 
+check_slvt_share "placement repair" $slvt_limit
+
 # LEGAL SITES
 detailed_placement
 check_placement

@@ -49,6 +49,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/9_route.congestion.rpt
 check_placement
+check_slvt_share "repair on global routes" $slvt_limit
 
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
@@ -59,8 +60,8 @@ foreach corner {slow fast} {
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build/9_route.grt_timing.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $build/9_route.grt_timing.rpt
 
-# Detailed routing waits for timing within a tenth of the compute period.
-set setup_floor [expr {-0.10 * [get_property [get_clocks clk] period]}]
+# Detailed routing waits for timing within 5% of the compute period.
+set setup_floor [expr {-0.05 * [get_property [get_clocks clk] period]}]
 if {[worst_slack -max] < $setup_floor} {
     error "setup misses by more than [expr {-$setup_floor}] ps on global routes, see $build/9_route.grt_timing.rpt"
 }

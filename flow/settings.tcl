@@ -48,6 +48,8 @@ set chbuf_offset 16.2           ;# det_in logic between S1 and the channel buffe
 set chbuf_gap 1.08              ;# abutted, the two channel buffers left an M4 spacing violation at the seam
 
 # PINS
+# The pins are fixed with chip integration: the 1.2 GHz grade keeps release 1.1's, read from its abstract.
+set pin_source views/1.1/cobija_bf.lef
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_depth 0.3               ;# pin length into the die
@@ -109,6 +111,8 @@ set calibration_drop 11.88      ;# the calibration lane takes the rows of lane 0
 
 # PLACEMENT
 set routing_layers M2-M7
+# Most SLVT cells a stage may leave after its repair, in percent of the standard cells: the specification's cap.
+set slvt_limit 32
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*}
 set place_density 0.62
 set west_strip_density 20       ;# percent of the strip beside S0 open to the placer

@@ -1,4 +1,5 @@
-include = ["signoff/cobija_bf.limits.toml", "signoff/cobija_bf.power.toml"]
+# RELEASE 2.0: the 1.2 GHz grade (clk at 833 ps in func), with release 1.1's function.
+include = ["signoff/cobija_bf_1200.limits.toml", "signoff/cobija_bf.power.toml"]
 design = "design.json"
 
 [files]
@@ -21,16 +22,17 @@ name = "fakeram_256x64"
 name = "fakeram_256x128"
 
 # RELEASE VIEWS
+# The abstract is release 1.1's, so that chip integration takes the grade as a drop-in.
 [[rebuilt]]
-committed = "views/cobija_bf.lef"
+committed = "views/1.1/cobija_bf.lef"
 built = "build/handoff/cobija_bf.lef"
 
 [[rebuilt]]
-committed = "views/cobija_bf_slow.lib"
+committed = "views/2.0/cobija_bf_slow.lib"
 built = "build/handoff/cobija_bf_slow.lib"
 
 [[rebuilt]]
-committed = "views/cobija_bf_fast.lib"
+committed = "views/2.0/cobija_bf_fast.lib"
 built = "build/handoff/cobija_bf_fast.lib"
 
 [[inserted]]
@@ -41,8 +43,8 @@ reason = "scan flops are swapped in and chained by location after placement"
 
 [[allow]]
 what = "constant_output"
-names = ["pk_tdata[22]", "pk_tdata[23]", "pk_tdata[28]", "pk_tdata[29]", "pk_tdata[30]", "pk_tdata[31]", "pk_tdata[50]", "pk_tdata[51]", "pk_tdata[52]", "pk_tdata[53]", "pk_tdata[54]", "pk_tdata[55]", "pk_tdata[57]", "pk_tdata[58]", "pk_tdata[59]", "pk_tdata[60]", "pk_tdata[61]", "pk_tdata[62]", "pk_tdata[63]"]
-reason = "reserved fields of the peak beat, zero by the interface note"
+names = ["pk_tdata[22]", "pk_tdata[23]", "pk_tdata[28]", "pk_tdata[29]", "pk_tdata[30]", "pk_tdata[31]", "pk_tdata[50]", "pk_tdata[51]", "pk_tdata[52]", "pk_tdata[53]", "pk_tdata[54]", "pk_tdata[55]", "pk_tdata[58]", "pk_tdata[59]", "pk_tdata[60]", "pk_tdata[61]", "pk_tdata[62]", "pk_tdata[63]"]
+reason = "reserved fields of the peak beat, zero by the interface note; pk_tdata[57] carries CLIPPED"
 
 [[allow]]
 what = "unread_input"
