@@ -133,11 +133,21 @@ ci_floorplan: $(FLOW_BUILD)/6_scan_stitch.odb
 SIGNOFF_ARGS ?=
 signoff: gds handoff pictures
 	status=0; $(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=$$?; \
-		$(MAKE) own_checks || status=1; exit $$status
+		$(MAKE) own_checks || status=1; \
+		$(MAKE) timing_classes || status=1; exit $$status
+
+# Setup slack by path class from the whole sign-off's timing table at SS in func, and the script's
+# bad case, a table with a row it cannot read.
+SIGNOFF_OUT := build/signoff/$(notdir $(basename $(CONFIG)))
+.PHONY: timing_classes
+timing_classes:
+	@mkdir -p $(CHECKS_OUT)
+	python3 scripts/path_classes.py $(SIGNOFF_OUT)/timing/func/SS/sta.tsv --under 0.030 | tee $(CHECKS_OUT)/timing_classes.txt
+	! python3 scripts/path_classes.py tests/cases/bad_timing/sta.tsv
 
 .PHONY: own_checks slvt_cases
 own_checks: scan_shift_final x_after_reset_final slice_report_final gate_checks abstract_check gds_check \
-	liberty_check slvt_cases
+	liberty_check slvt_cases slvt_report
 	python3 scripts/slvt_share.py $(FLOW_BUILD)/final.def
 	python3 scripts/check_floorplan.py --require-chains $(FLOW_BUILD)/6_scan_stitch.def
 

@@ -1,6 +1,7 @@
 # GATE-LEVEL CHECKS
 # Scan shift through the eight chains and unknown outputs after reset, on the stitched, final and
-# synthesized netlists, and the feed points of the supply grid. Included by the Makefile.
+# synthesized netlists, the feed points of the supply grid and the SLVT report of the routed block.
+# Included by the Makefile.
 
 CHECKS_OUT := build/checks
 GATE_SIM = env SIM_CMD="$(SIM_CMD)" THREADS=$(THREADS) $(CURDIR)/tools/gate_sim.sh
@@ -10,7 +11,7 @@ BAD_SCAN := broken_hop stopped_gate inverted_clock
 POWER_DEF ?= $(FLOW_BUILD)/6_scan_stitch.def
 
 .PHONY: gate_checks scan_shift scan_shift_final scan_shift_cases x_after_reset x_after_reset_final \
-	x_after_reset_cases power_sources power_sources_check
+	x_after_reset_cases power_sources power_sources_check slvt_report
 
 gate_checks: scan_shift scan_shift_cases x_after_reset x_after_reset_cases power_sources_check
 
@@ -61,3 +62,9 @@ power_sources_check: $(POWER_DEF)
 	@mkdir -p $(CHECKS_OUT)
 	python3 scripts/feed_points.py $< --out $(CHECKS_OUT)/power.toml
 	diff <(tail -n +2 signoff/$(DESIGN).power.toml) <(tail -n +2 $(CHECKS_OUT)/power.toml)
+
+# SLVT REPORT
+# Share of SLVT cells by unit and setup slack through them, at the slow corner with the hand-off parasitics.
+slvt_report: $(FLOW_BUILD)/final.odb $(HANDOFF)/$(DESIGN)_slow.spef
+	SLVT_DB=$< SLVT_SPEF=$(word 2,$^) SLVT_REPORT=$(FLOW_BUILD)/slvt.rpt $(PNR_CMD) flow/report_slvt.tcl 2>&1 \
+		| tee $(FLOW_BUILD)/slvt.log

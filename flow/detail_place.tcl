@@ -34,6 +34,50 @@ check_slvt_share "port buffers and electrical repair" $slvt_limit
 # LEGAL SITES
 detailed_placement
 improve_placement
+
+# OUTPUT BUFFERS AT THEIR PINS
+# The buffers of outputs whose register stands deep in the block drift up to 24 um from their pins, and the
+# timing views then lose that wire's delay (scan_out, 10 ps). A buffer more than 5 um from its pin goes next to
+# it, inside the core, and stays there. Moving every output's buffer, the far ones among them, changed the
+# repair after the clock tree enough to take SLVT past the limit (run 15).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        error "output [$bterm getName] has no port buffer"
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$driver getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$distance <= 5 * $dbu} {
+        continue
+    }
+    set width [[$driver getMaster] getWidth]
+    set height [[$driver getMaster] getHeight]
+    $driver setLocation [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}] \
+        [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    lappend moved $driver
+    puts [format "output %s: buffer %.1f um from its pin, moved" [$bterm getName] [expr {$distance / double($dbu)}]]
+}
+if {[llength $moved] > 0} {
+    detailed_placement
+    foreach buffer $moved {
+        $buffer setPlacementStatus FIRM
+    }
+}
 check_placement
 check_macros
 global_connect

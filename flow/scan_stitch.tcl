@@ -156,6 +156,7 @@ if {$loose > 0} {
 check_supplies 1
 check_constraints $build/6_scan_stitch.setup.rpt
 estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build/6_scan_stitch.timing.rpt
 report_wns -digits 3
 report_tns -digits 3
 write_db $build/6_scan_stitch.odb

@@ -4,8 +4,9 @@
 Every setup and output-setup endpoint is put in one class by its start and end point, and the
 table gives each class's endpoint count and worst slack. With --period NS, a second column moves
 each compute-clock path to that compute period: every check that the compute clock captures, every
-output budget on it and every crossing bounded at one compute period loses the difference, and
-fabric-clock paths keep their slack. That is an estimate: it keeps every delay of the layout read.
+output budget in ps on it and every crossing bounded at one compute period loses the difference,
+the scan ports, whose budget is 30% of the period, lose 70% of it, and fabric-clock paths keep
+their slack. That is an estimate: it keeps every delay of the layout read.
 
     path_classes.py SIGNOFF_OUT/timing/func/SS/sta.tsv [--period 0.833] [--under NS]
 
@@ -18,8 +19,8 @@ import sys
 CLASSES = [
     # name, test on (start, end, start clock, end clock, kind); the first that matches wins
     ("crossing (max delay, one compute period)", lambda s, e, sc, ec, k: sc and ec and sc != ec),
-    ("det_t* input to det_in", lambda s, e, sc, ec, k: s.startswith("det_t")),
-    ("pk_tready to pk_out", lambda s, e, sc, ec, k: s.startswith("pk_tready")),
+    ("det_t* inputs", lambda s, e, sc, ec, k: s.startswith("det_t")),
+    ("pk_tready input", lambda s, e, sc, ec, k: s.startswith("pk_tready")),
     ("scan_in* inputs", lambda s, e, sc, ec, k: s.startswith("scan_in")),
     ("rst_n (max delay)", lambda s, e, sc, ec, k: s == "rst_n"),
     ("AHB inputs", lambda s, e, sc, ec, k: re.match(r"h[a-z]", s) is not None and "/" not in s),
@@ -39,6 +40,10 @@ CLASSES = [
     ("other lane registers", lambda s, e, sc, ec, k: "u_lane." in e),
     ("fabric clock, inside", lambda s, e, sc, ec, k: sc == "hclk" and ec == "hclk"),
 ]
+
+
+# The scan ports' budget is a share of the period, so their paths keep the rest of it.
+SCAN_SHARE_KEPT = 0.70
 
 
 def unit_of(pin):
@@ -93,6 +98,8 @@ def main():
             start_clock = "clk"
         if output:
             end_clock = "hclk" if end.startswith(("h", "scan_out[7]")) else "clk"
+        if end_clock is None and not output:
+            end_clock = start_clock     # clock gates: the enable is checked on the clock of its launch
         kind = "output" if output else "setup"
         name = None
         for label, test in CLASSES:
@@ -102,6 +109,8 @@ def main():
         if name is None:
             name = "compute clock: " + unit_of(end)
         moved = slack - delta if (end_clock == "clk" or name.startswith("crossing")) else slack
+        if name.startswith("scan_") and end_clock == "clk":
+            moved = slack - SCAN_SHARE_KEPT * delta
         row = rows.setdefault(name, [0, None, None, 0])
         row[0] += 1
         row[1] = slack if row[1] is None else min(row[1], slack)
