@@ -8,10 +8,14 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # Settings of the router in use that OpenROAD has no command for, if the tools folder gives any.
 export PNR_SETTINGS ?= $(wildcard tools/pnr_settings.tcl)
 
-# ECO=1 makes the scripted repair on the routed layout the last stage. ECO_SPEF_SLOW and
-# ECO_SPEF_FAST may name sign-off's parasitics for it; else it extracts its own.
-ECO ?= 0
+# ECO=1 makes the scripted repair on the routed layout the last stage. It times the layout on
+# parasitics that OpenROAD extracts from the finished DEF, as sign-off does, since the router's own
+# extraction read hold at the memory inputs about 3 ps better than sign-off (run 16). ECO_SPEF_SLOW
+# and ECO_SPEF_FAST may name other files, one a corner.
+ECO ?= 1
 FINAL_STAGE := $(if $(filter 1,$(ECO)),11_eco,10_finish)
+ECO_SPEF_SLOW ?= $(FLOW_BUILD)/10_finish.extracted.spef
+ECO_SPEF_FAST ?= $(FLOW_BUILD)/10_finish.extracted.spef
 export ECO_SPEF_SLOW ECO_SPEF_FAST
 
 .PHONY: detail_place cts route finish eco final gds layout clock_report
@@ -43,6 +47,10 @@ $(FLOW_BUILD)/10_finish.odb $(FLOW_BUILD)/10_finish.def $(FLOW_BUILD)/10_finish.
 
 $(FLOW_BUILD)/11_eco.odb $(FLOW_BUILD)/11_eco.def $(FLOW_BUILD)/11_eco.v &: $(STAMPS)/eco
 	$(PNR_CMD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/11_eco.log
+
+$(FLOW_BUILD)/10_finish.extracted.spef: $(FLOW_BUILD)/10_finish.def flow/extract.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl \
+		2>&1 | tee $(FLOW_BUILD)/10_finish.extract.log
 
 # FINAL VIEWS
 # Sign-off reads final.def and final.gds; they are copies of the last stage's views. The stamp

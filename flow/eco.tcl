@@ -25,7 +25,8 @@ if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
 
 # PARASITICS
 # Sign-off's own extraction where it is given, one file a corner, else the router's.
-if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
+if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne "" && [info exists ::env(ECO_SPEF_FAST)]
+        && $::env(ECO_SPEF_FAST) ne ""} {
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)
 } else {
