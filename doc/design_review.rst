@@ -7,7 +7,13 @@ views, and was fixed in the plan where a fix is given. A second reading of the p
 to 14. Release 1.1's change, the CLIPPED bit of the peak beat made by an ECO on the routed
 layout, was given to a reviewer of the same kind with the requirements and the plan. Rows 15 to
 21 are its findings, and rows 22 to 28 the cases that it worked through and found to hold, each
-with the run that covers it. Run 10 is the ECO's run record.
+with the run that covers it. Run 10 is the ECO's run record, and the ECO's files and make
+targets (eco/, ``make eco_mask_probe``) stand at commit 1dd49f7.
+
+The plan of release 2.0, the 1.2 GHz grade, was read twice. The grade's plan review gave rows 29
+to 33, each fixed before the layout. A fresh reviewer then had the requirements, the change
+request for the grade and the plan with its budget by path class, and gave rows 34 to 41. Runs
+12 to 15 are the grade's run records.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +217,104 @@ with the run that covers it. Run 10 is the ECO's run record.
      - none
      - Plan, FFT and Clipped flag; interface, AHB outcomes.
      - Runs 1 to 11 on the patched design
+   * - 29
+     - The shift SDC bounds two crossings with set_max_delay 943 ps, and the grade's max delay
+       of 833 ps applies in every mode, so sign-off's sdc check fails in shift. The crossings
+       themselves take about 714 ps.
+     - high
+     - The shift SDC bounds its crossings at one compute period of 833 ps (compute_period).
+     - Sign-off's sdc and slack in mode shift, runs 14 and 15 (crossings +200.8 ps at SS in
+       shift)
+   * - 30
+     - With tb/ locked, a list in signoff/pending as well turns every run into an error, so a
+       missed target listed there would stop every sign-off.
+     - high
+     - Every open item of the project goes in tb/pending, and signoff/pending is not created.
+     - Sign-off's lock and the verdict of runs 14 and 15
+   * - 31
+     - Releases 1.0 and 1.1 lack the bench and limits that are locked now, so rebuilding them
+       from their commits beside today's lock fails lock.
+     - medium
+     - They are rebuilt in a clone with no lock beside it, and their lock stands as judged at
+       their release (runs 09 and 11). The README gives the commands.
+     - A clone of 1dd49f7 with no lock beside it passes sign-off's lock, design and bench (run
+       15 record)
+   * - 32
+     - The SLVT cap cannot bind at placement: release 1.0 read 4.8% after scan stitching and
+       21.7% after routing, and every path under 110 ps at 943 ps is repaired at 833 ps.
+     - high
+     - Each repair stage reads the share and stops the run above 32% (flow/checks.tcl,
+       check_slvt_share).
+     - Shares per stage in runs 12 to 14 (5.7, 6.3, 12.2 and 15.5%); ``make slvt_cases`` shows
+       the stop
+   * - 33
+     - The functional SDC writes the scan ports' 30% as 283 ps, 34% of 833 ps, and the flow
+       times scan_en into about 8,500 enable pins at the compute period. scan_out closed at
+       only +21 to +29 ps at 943 ps in the flow's view.
+     - medium
+     - Shares of the period are derived from the period (250 and 600 ps). The flow's SDC bounds
+       scan_en at two compute periods. The plan budgets scan_out and scan_en.
+     - Sign-off's sdc check; scan_out +263.1 ps and scan_in +302.3 ps at SS in func (run 14);
+       run 13 compares the flow with and without the bound
+   * - 34
+     - The planned fixes of det_t* and pk_tready, moving the hold buffer to the short branch
+       and splitting the enable, are moves that the flow's repair does not make: hold buffers
+       stay on the D net after the write mux.
+     - medium
+     - The plan names the fix that the repair makes, sizing and SLVT on the enable decode and
+       the port buffers, with its cost in pk_out and det_in, and names detection_toggle in the
+       pk_tready class.
+     - Run 14: det_t* +34.8 ps and pk_tready +20.3 ps at SS, hold met at FF; SLVT by unit
+       (pk_out 20.1%, det_in 5.3%)
+   * - 35
+     - The SLVT cost is not estimated, and the router's repair resizes the whole design: in the
+       first 833 ps layout 4,958 SLVT cells (55%) sit on paths with 100 ps or more of slack.
+     - medium
+     - The plan states the measured shares per stage and that the share cannot be planned per
+       class. ``make slvt_report`` gives the share by unit and the slack through every SLVT
+       cell. A pass that swaps SLVT cells back on paths with large slack was not made, since
+       the share stays at half the cap.
+     - SLVT report of runs 14 and 15
+   * - 36
+     - The CLIPPED registers are scan flops in 2.0, so chains 0, 2 and 4 hold 1,217 flops. A
+       chain inverts at every hop, so these return a bit inverted where the 1.1 notes say true,
+       and a tester set up for 1.1 miscompares.
+     - high
+     - The integration notes give release 2.0's chain table with lengths and polarity, and the
+       plan lists the scan chains as changed. The chip regenerates its patterns for the new
+       netlist.
+     - Scan shift check on 2.0's final netlist (own checks, run 15), against the notes' table
+   * - 37
+     - The plan's reasons for the scan_en bound and the scan_out margin are not those of the
+       runs it cites, and scan ports lose 77 ps with the period, not 110 ps.
+     - low
+     - The plan gives run 03's cause for scan_out (a long wire, cured by port buffers) and
+       keeps the bound for scan_en being quasi-static. scripts/path_classes.py moves the scan
+       ports by 70% of the period change. The stitch stage writes its worst paths.
+     - Run 13 (the bound's effect on SLVT and cells); the stitch stage's path report
+   * - 38
+     - Hold into the memories' inputs rests on the typical-only SRAM view and is the thinnest
+       class, but the plan names only scan hops.
+     - low
+     - The plan names the memory-input hold class and marks it as an estimate.
+     - Run 14: worst FF hold +6.7 ps at u_tapmem3 wd_in[3]
+   * - 39
+     - The budget table leaves out memory inputs and several units, and one class is misnamed.
+     - low
+     - The table lists all 32 classes that the script prints. The class is named pk_tready
+       input.
+     - Plan, Budget by path class, from path_classes.py on run 11
+   * - 40
+     - The specification still gives 943 ps where verification reads it (plan, interface,
+       integration notes), and bounds rst_n in shift, where the shift SDC holds it by case
+       analysis.
+     - low
+     - Grade columns or notes in the plan's clocks and budget tables, the interface's clk row
+       and the integration notes; the rst_n row corrected.
+     - doc/plan.rst, doc/interface.rst, doc/integration.rst
+   * - 41
+     - Power, IR drop and the chip's feed are not planned at the grade's SRAM powers.
+     - low
+     - The plan gives about 69 mW and about 1.8% as estimates, and lists power and feed among
+       the changes.
+     - Sign-off's power and ir in run 14, against 1.1's

@@ -86,6 +86,89 @@ abstract and timing views are committed in views/1.1/. For the chip this changes
 The other sections hold for both releases. Their figures come from release 1.0's run, and run
 10 gives the same sign-off slacks for 1.1.
 
+Release 2.0
+-----------
+
+Release 2.0 is the block's 1.2 GHz grade: the compute clock at 833 ps, release 1.1's function, and
+a new layout in the same outline. ``make handoff`` at HEAD writes its views into build/handoff/,
+and its two timing views are committed in views/2.0/. Figures in this section come from the
+release run of 2.0 (README), whose layout equals that of run 16.
+
+The chip keeps:
+
+- The abstract. It is release 1.1's byte for byte (views/1.1/cobija_bf.lef): outline, notch,
+  obstructions, every pin with its layer and shape, and the M7 supply straps. The flow places the
+  pins from that file, and sign-off holds the abstract that it builds equal to it. The chip's
+  floorplan, pin connections and grid stay as they are.
+- The supply feed. With the M8 straps of each net 40 um apart, as for 1.x, the worst static drop
+  is 1.76% on VSS (12.4 mV), against 1.57% in 1.x, with the grade's SRAM powers.
+- The port budgets in ps (330, 520 and 1,000 ps), the reset rules, the AHB map and ID, which still
+  reads 0xCB0F_0005. Software cannot tell 2.0 from 1.1, so the chip's own identification must
+  say which grade it holds.
+- The slice-placement script and its settings.
+
+The chip changes:
+
+- The clock. clk is constrained at 833 ps in functional mode. The crossings keep their bound of
+  one compute period, now 833 ps, in both modes, and rst_n keeps a maximum delay of 833 ps. The
+  scan ports' functional budget is 30% of the period, 250 ps on clk.
+- The timing views, views/2.0/cobija_bf_slow.lib and cobija_bf_fast.lib, with the same derate
+  rule as 1.x: the chip derates the block's instance by 1.05 late and 0.95 early on the delay
+  arcs. ``make liberty_check`` finds every arc within 1.1 ps (SS) and 0.7 ps (FF) of the block's
+  own timing, over 1,272 arcs at each corner.
+- The clock insertion. The tree is new, and the chip's tree should reach the block's clock pins
+  earlier than its own registers by about the mean below (port check of the release run):
+
+  =====  ======  ==========================  ==========================
+  Clock  Corner  Registers from the pin      View's clock tree arcs
+  =====  ======  ==========================  ==========================
+  clk    SS      168.5 to 224.7 ps, mean     168.6 to 224.9 ps
+                 193.8 ps
+  hclk   SS      66.3 to 85.7 ps, mean       66.5 to 85.9 ps
+                 73.8 ps
+  clk    FF      100.6 to 142.1 ps, mean     100.5 to 143.7 ps
+                 118.5 ps
+  hclk   FF      40.6 to 50.3 ps, mean       40.7 to 50.4 ps
+                 45.4 ps
+  =====  ======  ==========================  ==========================
+
+- Some clock-to-output arcs, in ps (rise, maximum):
+
+  ============  =====  =====
+  Port          SS     FF
+  ============  =====  =====
+  pk_tdata[0]   365.5  210.1
+  pk_tdata[56]  387.4  217.6
+  pk_tdata[57]  408.8  227.5
+  det_tready    463.6  262.1
+  hrdata[0]     453.4  231.9
+  scan_out[2]   412.9  225.3
+  ============  =====  =====
+
+- Power. At the workload's activity and 833 ps the block draws 68.8 mW at the typical corner,
+  against 61.1 mW for 1.1. 58.8 mW of it is counted for the memories, with the grade's 3.4 mW for
+  each 256x64 SRAM and 5.7 mW for each 256x128 SRAM. Leakage is 1.2 mW. The figure is an estimate,
+  as for 1.x.
+- The scan chains. The flow stitches them afresh, and the three CLIPPED registers, which 1.1's
+  ECO kept off the chains, are on them. The protocol is unchanged, but lengths and polarity differ
+  from 1.x, and the chip must regenerate its patterns for the new netlist:
+
+  =====  =====  =====  ======================================
+  Chain  Clock  Flops  A bit shifted in leaves
+  =====  =====  =====  ======================================
+  0      clk    1,217  inverted
+  1      clk    1,216  true
+  2      clk    1,217  inverted
+  3      clk    1,216  true
+  4      clk    1,217  inverted
+  5      clk    1,216  true
+  6      clk    1,216  true
+  7      hclk   143    inverted
+  =====  =====  =====  ======================================
+
+  The scan shift check on the final netlist reads these lengths and polarities.
+- The layout inside the outline: 57,547 placed cells, 12.2% of them SLVT.
+
 Outline and keep-outs
 ---------------------
 
@@ -149,7 +232,7 @@ drop analysis with its own points (scripts/feed_points.py --pitch and --offset w
 Clocks
 ------
 
-clk (943 ps) and hclk (2 ns) are asynchronous. The port budgets count from the mean arrival of
+clk (943 ps, or 833 ps in release 2.0) and hclk (2 ns) are asynchronous. The port budgets count from the mean arrival of
 each clock at the block's registers. The timing views carry the insertion delay as clock tree
 arcs, so the chip's tree should reach the block's clock pins earlier than its own registers by
 about the mean below. Figures are from the port check of run 09, from the clock pin with
@@ -284,6 +367,7 @@ Resets
 Scan
 ~~~~
 
+The chains below are those of releases 1.0 and 1.1. Release 2.0's differ (Release 2.0, above).
 Eight chains run from scan_in[i] to scan_out[i]: chains 0 to 6 on clk with 1,216 flops each and
 chain 7 on hclk with 143. The scan flops have only an inverted output, so a chain inverts at
 every hop. A bit shifted in leaves inverted once for every flop it passed: chains 0 to 6 return

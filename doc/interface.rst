@@ -11,7 +11,7 @@ Ports
 =================  ====  =====  =====  ========================================================
 Port               Dir   Bits   Clock  Use
 =================  ====  =====  =====  ========================================================
-clk                in    1             compute clock, 943 ps
+clk                in    1             compute clock, 943 ps (833 ps in release 2.0)
 rst_n              in    1      clk    compute reset, active low, sampled on clk
 det_tvalid         in    1      clk    detection input, AXI4-Stream
 det_tready         out   1      clk

@@ -6,7 +6,8 @@ detection the CFAR detector streams the 192-channel vector of one range and Dopp
 the block. The block corrects antenna coupling with a banded calibration matrix, maps the
 calibrated channels of the 12 x 16 virtual array onto a 32 x 4 uniform grid, runs a zero-padded
 64 x 16 azimuth-elevation FFT, and returns up to four angle peaks with fractional offsets in both
-axes. It is one flat ASAP7 hard macro, `cobija_bf`, closed at 943 ps on the compute clock.
+axes. It is one flat ASAP7 hard macro, `cobija_bf`, in two speed grades: 943 ps on the compute
+clock (releases 1.0 and 1.1) and 833 ps (release 2.0, the 1.2 GHz grade).
 
 This note is the specification. Port timing, registers and the outcome of every contention case
 are in the interface note. Sizes and margins are derived at the end.
@@ -312,8 +313,10 @@ packet has left and its own packet carries 0. A D2 calibrating meanwhile keeps i
 until D1's packet is loaded.
 
 The three registers are clocked by clk without a clock gate, as pk_out's other registers are, so
-each one loads in the cycle of its strobe. pk_out's register drives the pin through the port
-buffer that bit 57 had in release 1.0, so the port's path is a flop, an inverter and that buffer.
+each one loads in the cycle of its strobe. In release 1.1 pk_out's register drives the pin
+through the port buffer that bit 57 had in release 1.0, so the port's path is a flop, an inverter
+and that buffer. Release 2.0 synthesizes the flag with the rest, so the path is a flop and the
+port buffer that the flow gives every output.
 
 A compute reset clears gather's flag and returns det_ctrl and pk_out to idle, so the detections
 in flight give no packet. The next detection clears the flag again at its group 0 and sets it
@@ -326,7 +329,7 @@ Clocks, resets and modes
 ========  ======  ==========  ========  =======================
 Clock     Port    func        shift     Uncertainty setup/hold
 ========  ======  ==========  ========  =======================
-clk       clk     0.943 ns    10 ns     30 ps / 8 ps
+clk       clk     0.943 ns    10 ns     30 ps / 8 ps   (0.833 ns in the 1.2 GHz grade)
 hclk      hclk    2.0 ns      10 ns     50 ps / 8 ps
 ========  ======  ==========  ========  =======================
 
@@ -378,7 +381,8 @@ Eight scan chains are stitched by location after global placement, chains 0 to 6
 chain 7 on hclk. The reset synchronizer and the first stage of every synchronizer stay off the
 chains. The three CLIPPED registers of release 1.1 are added by an ECO on the routed layout and
 stay off the chains too, so their fan-in cones are not tested by scan. The chains, and the scan
-test of every other register, are those of release 1.0.
+test of every other register, are those of release 1.0. Release 2.0 is stitched afresh with the
+three registers on the chains, so its chains differ from 1.1's (The 1.2 GHz grade, below).
 
 Floorplan
 ---------
@@ -478,11 +482,166 @@ the clock and reset. The west edge holds the 99 AHB pins and 17 scan pins over 1
 Timing budgets
 ~~~~~~~~~~~~~~
 
-========================  ======  =====================================================
-Path                      Budget  What is left inside the block at 943 ps
-========================  ======  =====================================================
-det_* in and out          330 ps  613 ps to the first flop, less uncertainty and derate
-pk_* in and out           520 ps  423 ps, so every pk output comes from a flop
-h* in and out             1.0 ns  1.0 ns of the 2 ns hclk period
-Crossings                 943 ps  set_max_delay between the clocks, no hold check
-========================  ======  =====================================================
+========================  ======  ================================  ==============================
+Path                      Budget  Left inside the block at 943 ps   At 833 ps (1.2 GHz grade)
+========================  ======  ================================  ==============================
+det_* in and out          330 ps  613 ps to the first flop, less    503 ps, less uncertainty and
+                                  uncertainty and derate            derate
+pk_* in and out           520 ps  423 ps, so every pk output        313 ps
+                                  comes from a flop
+h* in and out             1.0 ns  1.0 ns of the 2 ns hclk period    unchanged
+scan_* in func            30%     660 ps on clk, 1.4 ns on hclk     583 ps on clk, 1.4 ns on hclk
+Crossings and rst_n       943 ps  set_max_delay between the         833 ps, in func and, for the
+                                  clocks, no hold check             crossings, in shift
+========================  ======  ================================  ==============================
+
+The 1.2 GHz grade
+-----------------
+
+Release 2.0 is the block's faster speed grade. The compute clock runs at 833 ps (1.2 GHz) in
+functional mode, and everything else is as in the 1.06 GHz grade. The function is release 1.1's
+bit for bit, and chip integration takes the block as a drop-in for 1.1: same outline, pins,
+obstructions and supply straps.
+
+What changes and what stays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========================  ==================================================================
+Item                         In the 1.2 GHz grade
+===========================  ==================================================================
+clk in func                  833 ps, uncertainty 30 ps setup and 8 ps hold as before
+hclk, shift clocks           unchanged (2.0 ns, and 10 ns for both in shift)
+Crossings                    set_max_delay of one compute period, 833 ps, in func and in shift
+rst_n                        set_max_delay of 833 ps in func; held inactive in shift
+det_*, pk_*, h* budgets      unchanged in ps (330, 520 and 1,000 ps)
+scan_* budgets in func       30% of the clock's period: 250 ps on clk, 600 ps on hclk
+scan_en in the flow          bounded at two compute periods from the port (see below)
+RTL                          release 1.1's, with the same two fixed latencies and schedule
+Outline, notch, macros       unchanged, as are the slice columns and the utilization target
+Pins                         release 1.1's, placed from its abstract (views/1.1/cobija_bf.lef)
+Supply grid and straps       unchanged; the chip's M8 feed stays at 40 um for each net
+Abstract                     equal to release 1.1's, byte for byte
+Timing views                 new, in views/2.0/
+Scan chains                  stitched afresh: the CLIPPED registers join chains 0, 2 and 4
+SRAM power                   the specification's, scaled to 1.2 GHz: 3.4 and 5.7 mW
+===========================  ==================================================================
+
+The SDCs derive every share of a period from the period, so only clk_period in the functional
+SDC and compute_period in the shift SDC name the grade. The flow's SDC leaves scan_en free as
+before, so that the flow repairs the shift paths of gated registers, but bounds it at 1,666 ps
+from the port. scan_en is held at 0 in functional mode, where sign-off sets it by case analysis,
+and in shift it has 70% of 10 ns, so the bound is a design margin and no mode's requirement. It is
+tighter than the fabric clock's own 1,350 ps only where scan_en meets fabric registers, which
+are few and near the west edge.
+
+The scan chains are built by location from the new placement. The three CLIPPED registers of
+release 1.1, which its ECO kept off the chains, are scan flops now, so chains 0, 2 and 4 hold
+1,217 flops and the others 1,216 as before. The chip must take the new chain lengths and
+polarity from the integration notes, and regenerate its patterns for the new netlist as it would
+for any new implementation.
+
+Budget by path class
+~~~~~~~~~~~~~~~~~~~~
+
+The budget starts from release 1.1's sign-off at SS in func (run 11). scripts/path_classes.py
+puts every setup endpoint of sign-off's timing table in one class and moves each compute-clock
+path to 833 ps by the 110 ps that the period loses. Ports with budgets in ps lose the full 110 ps,
+and the scan ports, whose budget is 30% of the period, lose 77 ps. The estimate keeps every delay
+of the 1.1 layout, so it shows which classes the repair must reach, and how far. Slacks are in
+ps, worst first.
+
+=================================================  =========  =========  =========  =======
+Class                                              Endpoints  1.1 slack  At 833 ps  Below 0
+=================================================  =========  =========  =========  =======
+det_t* inputs                                      181        +80.6      -29.4      36
+pk_tready input                                    136        +81.5      -28.5      115
+lane multiplier (operands to products)             1,450      +90.3      -19.7      10
+lane accumulator (products to 40-bit sum)          800        +93.9      -16.1      6
+lane butterfly registers                           531        +95.2      -14.8      16
+u_peak_refine                                      502        +98.1      -11.9      2
+u_bf_core.u_gather                                 1,912      +107.3     -2.7       2
+pk_tdata/pk_tvalid/pk_tlast outputs                64         +113.5     +3.5       0
+u_peak_search                                      6,030      +126.1     +16.1      0
+u_bf_core.u_fft_seq                                2,714      +131.4     +21.4      0
+other lane registers                               913        +172.5     +62.5      0
+memory outputs to registers                        192        +190.5     +80.5      0
+spectrum memory write data (butterfly write-back)  256        +198.0     +88.0      0
+u_tap_access                                       238        +206.4     +96.4      0
+u_bf_core.u_tap_seq                                60         +206.4     +96.4      0
+u_bf_core.u_interp                                 627        +206.9     +96.9      0
+memory inputs (address, data, enables)             464        +222.4     +112.4     0
+crossing (max delay, one compute period)           211        +229.4     +119.4     0
+u_det_ctrl                                         132        +296.0     +186.0     0
+u_bf_core.lanes[4]                                 1          +320.7     +210.7     0
+det_tready output                                  1          +352.9     +242.9     0
+u_bf_core.u_lane_gate                              1          +357.3     +247.3     0
+scan_in* inputs                                    8          +355.0     +278.0     0
+scan_out* outputs                                  8          +388.5     +311.5     0
+u_pk_out                                           254        +467.6     +357.6     0
+u_det_in                                           193        +513.7     +403.7     0
+AHB inputs                                         89         +419.4     +419.4     0
+u_bf_core                                          4          +539.8     +429.8     0
+AHB outputs                                        34         +537.4     +537.4     0
+u_reset_sync                                       1          +663.8     +553.8     0
+rst_n (max delay)                                  1          +693.5     +583.5     0
+fabric clock, inside                               197        +1394.7    +1394.7    0
+=================================================  =========  =========  =========  =======
+
+Hold does not move with the period. At FF release 1.1 had +7.9 ps on scan hops in peak_search.
+The thinnest class that rests on an estimate is hold into the memories' inputs, +14.4 ps at
+chbuf0's wd_in[5] in release 1.0, since the SRAMs have a typical view alone. The flow keeps its
+8 ps hold margin at both corners.
+
+Planned fixes
+~~~~~~~~~~~~~
+
+Every class is fixed where it is lost, by the flow's repair at the new period, with the RTL and
+its latencies unchanged. No exception is added.
+
+- det_t* inputs (-29 ps). det_tvalid's enable decode fans out to the 128 write-data registers of
+  the channel buffer, behind the port buffer, and the capture registers are clocked about 37 ps
+  before the budget's reference register. Hold repair puts its buffers on the D net after the
+  write mux, so they sit on both branches, and the router does not move them to the short
+  branch. The fix is therefore sizing and SLVT on the enable decode and the port buffer.
+- pk_tready input (-28 ps). pk_tready reaches pk_out's beat, rank and count registers and
+  det_ctrl's detection_toggle through a 46-load enable net and the port's hold buffer. The fix is
+  the same: the repair splits the enable and sizes it, with SLVT cells in pk_out.
+- Lane multiplier, accumulator and butterflies (-20 to -15 ps, 32 endpoints below 0). The
+  reduction trees and the 40-bit carry chain are already XOR and majority gates after FAx1 was
+  barred. The repair sizes them and swaps them to SLVT.
+- peak_refine and gather (-12 and -3 ps). Sizing and SLVT on the divider's quotient selection and
+  gather's shift.
+- pk_* outputs (+3.5 ps). pk_tvalid is the reset gate's AND into the port buffer, and every pk
+  data output is a flop and the port buffer. They close as they stand.
+- scan_out (+311 ps in func) is a chain's last flop, the wire to the west edge and a port buffer.
+  In the flow's view at 943 ps it had only +21 to +29 ps in run 03, from a 44 um wire that port
+  buffers then cured, and it is far inside the budget at sign-off.
+- Memory paths (+80 and +112 ps) and the butterfly write-back across both spectrum SRAMs
+  (+88 ps) stay positive with the 10% SRAM derate. Nothing is planned.
+- Crossings keep +119 ps against 833 ps in both modes.
+- Hold at FF is repaired at both corners after the tree and on global routes, with the memory
+  inputs read as the thinnest class.
+
+SLVT, area and power
+~~~~~~~~~~~~~~~~~~~~
+
+The SLVT cap binds after repair, not at placement. Release 1.0 read 4.8% after scan stitching and
+21.7% after routing, and the cap of 32% of about 56,000 cells leaves a headroom of about 5,750
+SLVT cells over release 1.0. The router's repair resizes the whole design and not only the
+failing paths: release 1.0's repair on global routes swapped about 9,600 cells to another
+threshold flavour while the worst slack was positive. The share therefore cannot be planned per
+class, so each repair stage of the flow reads it and stops the run above 32%, and
+``make slvt_report`` gives the share by unit and the slack through every SLVT cell.
+
+Power at the workload rises with the clock, and the SRAM powers of the grade add 3.8 mW. With
+release 1.1's 61.1 mW that gives about 69 mW at 833 ps. The static drop scales about as the power
+does, from 1.57% to about 1.8%, inside the 3% limit with the same 40 um feed. Both figures are
+estimates, since the SRAMs have typical views only and their power is assumed.
+
+Detections take the same 1,648 cycles, which is 1,373 ns at 833 ps against 1,554 ns at 943 ps.
+
+Outcome
+~~~~~~~
+
+Run 14 closed the grade on the first layout with release 1.1's pins. The figures are in the
+README and in runs/14_grade_signoff.rst.

@@ -3,7 +3,10 @@ Run 09: release 1.0
 
 ``make signoff SIGNOFF_ARGS=--release`` ran at commit 518d907 from a clean clone with an empty
 build folder, four threads in the flow and eight in sign-off. It took 40 minutes and exited 0.
-The commit is tagged v1.0.
+This record first said that the commit is tagged v1.0. The tag was made only in the working
+copy where the run was prepared, and the repository carries commits alone, so no tag v1.0 exists.
+The release is named by its commit, 518d907, in the README's release table. The sentence was
+corrected with release 2.0, once the review of release 1.1 found the tag missing.
 
 Since run 08 the hand-off changed, and the layout did not:
 
