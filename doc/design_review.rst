@@ -13,7 +13,7 @@ targets (eco/, ``make eco_mask_probe``) stand at commit 1dd49f7.
 The plan of release 2.0, the 1.2 GHz grade, was read twice. The grade's plan review gave rows 29
 to 33, each fixed before the layout. A fresh reviewer then had the requirements, the change
 request for the grade and the plan with its budget by path class, and gave rows 34 to 41. Runs
-12 to 15 are the grade's run records.
+12 to 18 are the grade's run records.
 
 .. list-table::
    :header-rows: 1
@@ -223,30 +223,30 @@ request for the grade and the plan with its budget by path class, and gave rows 
        themselves take about 714 ps.
      - high
      - The shift SDC bounds its crossings at one compute period of 833 ps (compute_period).
-     - Sign-off's sdc and slack in mode shift, runs 14 and 15 (crossings +200.8 ps at SS in
+     - Sign-off's sdc and slack in mode shift, runs 17 and 18 (crossings +196.9 ps at SS in
        shift)
    * - 30
      - With tb/ locked, a list in signoff/pending as well turns every run into an error, so a
        missed target listed there would stop every sign-off.
      - high
      - Every open item of the project goes in tb/pending, and signoff/pending is not created.
-     - Sign-off's lock and the verdict of runs 14 and 15
+     - Sign-off's lock and the verdict of runs 14, 17 and 18
    * - 31
      - Releases 1.0 and 1.1 lack the bench and limits that are locked now, so rebuilding them
        from their commits beside today's lock fails lock.
      - medium
      - They are rebuilt in a clone with no lock beside it, and their lock stands as judged at
        their release (runs 09 and 11). The README gives the commands.
-     - A clone of 1dd49f7 with no lock beside it passes sign-off's lock, design and bench (run
-       15 record)
+     - A clone of 1dd49f7 with no lock beside it: lock not applicable, design and bench pass
+       (run 18 record)
    * - 32
      - The SLVT cap cannot bind at placement: release 1.0 read 4.8% after scan stitching and
        21.7% after routing, and every path under 110 ps at 943 ps is repaired at 833 ps.
      - high
      - Each repair stage reads the share and stops the run above 32% (flow/checks.tcl,
        check_slvt_share).
-     - Shares per stage in runs 12 to 14 (5.7, 6.3, 12.2 and 15.5%); ``make slvt_cases`` shows
-       the stop
+     - Shares per stage in runs 12 to 17; run 15 stopped at 42.6% after the tree; ``make
+       slvt_cases`` shows the stop on a bad limit
    * - 33
      - The functional SDC writes the scan ports' 30% as 283 ps, 34% of 833 ps, and the flow
        times scan_en into about 8,500 enable pins at the compute period. scan_out closed at
@@ -254,7 +254,7 @@ request for the grade and the plan with its budget by path class, and gave rows 
      - medium
      - Shares of the period are derived from the period (250 and 600 ps). The flow's SDC bounds
        scan_en at two compute periods. The plan budgets scan_out and scan_en.
-     - Sign-off's sdc check; scan_out +263.1 ps and scan_in +302.3 ps at SS in func (run 14);
+     - Sign-off's sdc check; scan_out +307.7 ps and scan_in +318.3 ps at SS in func (run 17);
        run 13 compares the flow with and without the bound
    * - 34
      - The planned fixes of det_t* and pk_tready, moving the hold buffer to the short branch
@@ -264,8 +264,8 @@ request for the grade and the plan with its budget by path class, and gave rows 
      - The plan names the fix that the repair makes, sizing and SLVT on the enable decode and
        the port buffers, with its cost in pk_out and det_in, and names detection_toggle in the
        pk_tready class.
-     - Run 14: det_t* +34.8 ps and pk_tready +20.3 ps at SS, hold met at FF; SLVT by unit
-       (pk_out 20.1%, det_in 5.3%)
+     - Run 17: det_t* +32.9 ps and pk_tready +31.0 ps at SS, hold met at FF; SLVT by unit
+       (pk_out 17.4%, det_in 4.2%)
    * - 35
      - The SLVT cost is not estimated, and the router's repair resizes the whole design: in the
        first 833 ps layout 4,958 SLVT cells (55%) sit on paths with 100 ps or more of slack.
@@ -274,7 +274,7 @@ request for the grade and the plan with its budget by path class, and gave rows 
        class. ``make slvt_report`` gives the share by unit and the slack through every SLVT
        cell. A pass that swaps SLVT cells back on paths with large slack was not made, since
        the share stays at half the cap.
-     - SLVT report of runs 14 and 15
+     - SLVT report of run 17 (3,829 of 7,023 SLVT cells on paths with 100 ps or more)
    * - 36
      - The CLIPPED registers are scan flops in 2.0, so chains 0, 2 and 4 hold 1,217 flops. A
        chain inverts at every hop, so these return a bit inverted where the 1.1 notes say true,
@@ -283,7 +283,8 @@ request for the grade and the plan with its budget by path class, and gave rows 
      - The integration notes give release 2.0's chain table with lengths and polarity, and the
        plan lists the scan chains as changed. The chip regenerates its patterns for the new
        netlist.
-     - Scan shift check on 2.0's final netlist (own checks, run 15), against the notes' table
+     - Scan shift check on 2.0's final netlist (own checks, runs 17 and 18), against the notes'
+       table
    * - 37
      - The plan's reasons for the scan_en bound and the scan_out margin are not those of the
        runs it cites, and scan ports lose 77 ps with the period, not 110 ps.
@@ -297,7 +298,8 @@ request for the grade and the plan with its budget by path class, and gave rows 
        class, but the plan names only scan hops.
      - low
      - The plan names the memory-input hold class and marks it as an estimate.
-     - Run 14: worst FF hold +6.7 ps at u_tapmem3 wd_in[3]
+     - Runs 14 and 16: +6.7 and +4.4 ps into the tap memories at FF; the ECO stage then
+       repaired on sign-off's parasitics, +17.5 ps in run 17
    * - 39
      - The budget table leaves out memory inputs and several units, and one class is misnamed.
      - low
@@ -317,4 +319,4 @@ request for the grade and the plan with its budget by path class, and gave rows 
      - low
      - The plan gives about 69 mW and about 1.8% as estimates, and lists power and feed among
        the changes.
-     - Sign-off's power and ir in run 14, against 1.1's
+     - Sign-off's power and ir in run 17 (68.8 mW, 1.76%), against 1.1's

@@ -92,7 +92,7 @@ Release 2.0
 Release 2.0 is the block's 1.2 GHz grade: the compute clock at 833 ps, release 1.1's function, and
 a new layout in the same outline. ``make handoff`` at HEAD writes its views into build/handoff/,
 and its two timing views are committed in views/2.0/. Figures in this section come from the
-release run of 2.0 (README), whose layout equals that of run 16.
+release run of 2.0 (README), whose layout equals that of run 17.
 
 The chip keeps:
 
@@ -122,7 +122,7 @@ The chip changes:
   =====  ======  ==========================  ==========================
   Clock  Corner  Registers from the pin      View's clock tree arcs
   =====  ======  ==========================  ==========================
-  clk    SS      168.5 to 224.7 ps, mean     168.6 to 224.9 ps
+  clk    SS      168.6 to 224.7 ps, mean     168.6 to 224.9 ps
                  193.8 ps
   hclk   SS      66.3 to 85.7 ps, mean       66.5 to 85.9 ps
                  73.8 ps
@@ -139,7 +139,7 @@ The chip changes:
   ============  =====  =====
   pk_tdata[0]   365.5  210.1
   pk_tdata[56]  387.4  217.6
-  pk_tdata[57]  408.8  227.5
+  pk_tdata[57]  408.7  227.5
   det_tready    463.6  262.1
   hrdata[0]     453.4  231.9
   scan_out[2]   412.9  225.3
@@ -167,7 +167,8 @@ The chip changes:
   =====  =====  =====  ======================================
 
   The scan shift check on the final netlist reads these lengths and polarities.
-- The layout inside the outline: 57,547 placed cells, 12.2% of them SLVT.
+- The layout inside the outline: 57,934 placed cells, 12.1% of them SLVT. The worst setup slack
+  at SS is +31.0 ps and the worst hold at FF +10.5 ps.
 
 Outline and keep-outs
 ---------------------

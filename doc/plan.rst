@@ -643,5 +643,19 @@ Detections take the same 1,648 cycles, which is 1,373 ns at 833 ps against 1,554
 Outcome
 ~~~~~~~
 
-Run 14 closed the grade on the first layout with release 1.1's pins. The figures are in the
-README and in runs/14_grade_signoff.rst.
+The grade closed without an RTL change and without an exception. Run 17 signed off the layout of
+release 2.0 with +31.0 ps of setup at SS and +10.5 ps of hold at FF, and every class of the budget
+above is positive (runs/17_grade_eco.rst gives the table). The port classes and the lanes are
+still the worst, at +31.0 to +36.7 ps. Three changes of the flow came out of the runs:
+
+- The pins are placed from release 1.1's abstract, since the router's pin placer orders them by
+  the netlist (run 12).
+- Output buffers more than 5 um from their pins are moved next to them, since the timing views
+  lost the wire's delay after such a buffer (runs 14 to 16).
+- The ECO stage repairs hold on parasitics that OpenROAD extracts as sign-off does, since the
+  memory inputs' hold was read about 3 ps better by the router's extraction (runs 16 and 17).
+
+The cost, against release 1.1: 2,058 more cells (57,934, +3.7%), 226 um2 more cell area (8,543
+um2), 7.7 mW more at the workload (68.8 mW, of which 6.8 mW in the memories, whose power is assumed), and
+SLVT at 12.1% of the cells against 21.7%, because the scan_en bound spares the repairs about
+4,000 SLVT cells (run 13). The static drop is 1.76%.

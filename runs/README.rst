@@ -13,12 +13,25 @@ Run  Stage reached                         Setup WNS            TNS             
 09   release 1.0, clean checkout           +80.6 ps (sign-off)  0                 +7.9 ps            none (171 soft)  0    8,292 um2; 55,576 cells
 10   ECO 1 (CLIPPED) on 1.0, sign-off      +80.6 ps (sign-off)  0                 +7.9 ps            none (19 soft)   0    8,317 um2; 55,876 cells
 11   releases 1.0 and 1.1, clean checkout  +80.6 ps (sign-off)  0                 +7.9 ps            none (19 soft)   0    8,317 um2; 55,876 cells
+12   833 ps, first layout, timing only     +21.9 ps (sign-off)  0                 +8.3 ps            none             0    56,790 cells
+13   833 ps, scan_en bound or not, flow    +20.8 / +19.8 ps     0                 +7.6 / +8.1 ps     none             0    57,632 / 59,726 cells
+14   833 ps, 1.1's pins, whole sign-off    +20.3 ps (sign-off)  0                 +6.7 ps            none             0    8,505 um2; 57,632 cells
+15   833 ps, every output buffer at pin    stopped at the tree  n/a               n/a                n/a              n/a  SLVT 42.6% after repair
+16   833 ps, far buffers moved, stopped    +29.8 ps (sign-off)  0                 +4.4 ps            none             0    57,547 cells
+17   833 ps, ECO stage, whole sign-off     +31.0 ps (sign-off)  0                 +10.5 ps           none             0    8,543 um2; 57,934 cells
+18   release 2.0, clean checkout           R18_SETUP            0                 R18_HOLD           none             0    R18_AREA
 ===  ====================================  ===================  ================  =================  ===============  ===  =============================
 
 Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04_first_route.rst,
 05_mutation_model.rst, 06_first_signoff.rst, 07_signoff_pass.rst, 08_fixed_outline.rst, 09_release.rst,
-10_eco_clipped.rst, 11_release_1_1.rst. placement.png,
-placement_small.png and routed.png are drawn by ``make pictures`` (flow/picture.py) from the
-final DEF of run 08, which equals that of runs 06, 07 and 09. eco_patch.png is drawn by
-``make eco_picture`` from the ECO's final DEF of run 10 and shows the patch's cells. signoff.csv holds the figures that
-run 07 recorded for release 1.0 (cobija_bf) and run 10 for the ECO (cobija_bf_eco1).
+10_eco_clipped.rst, 11_release_1_1.rst, 12_grade_first_layout.rst, 13_scan_enable_bound.rst,
+14_grade_signoff.rst, 15_all_output_buffers.rst, 16_far_output_buffers.rst, 17_grade_eco.rst,
+18_release_2_0.rst. Runs 12 to 18 are at 833 ps; in runs 12 and 13 the slacks are the flow's own, extracted, except
+where marked sign-off.
+
+placement.png, placement_small.png and routed.png are drawn by ``make pictures`` (flow/picture.py)
+from the final DEF of release 2.0 (run 17, equal to run 18's). Release 1.0's pictures, from the
+final DEF of run 08, stand at commit 518d907. eco_patch.png is drawn by ``make eco_picture`` at
+commit 1dd49f7 from the ECO's final DEF of run 10 and shows the patch's cells. signoff.csv holds
+the figures that run 07 recorded for release 1.0 (cobija_bf), run 10 for the ECO (cobija_bf_eco1)
+and run 17 for release 2.0 (cobija_bf_1200). Excerpts of run 17's worst paths are in its record.

@@ -13,6 +13,20 @@ cobija_bf,setup_slack_ns,0.080561
 cobija_bf,synth_cells,50137
 cobija_bf,timed_endpoints,44657
 cobija_bf,wire_length_um,417666
+cobija_bf_1200,bench_detection_cycles,1648
+cobija_bf_1200,cell_area_um2,8543.09
+cobija_bf_1200,core_area_um2,32256.9
+cobija_bf_1200,die_area_um2,33827.8
+cobija_bf_1200,excepted_endpoints,9504
+cobija_bf_1200,exceptions,15
+cobija_bf_1200,hold_slack_ns,0.010529
+cobija_bf_1200,max_delays_ns,0.833
+cobija_bf_1200,period_ns,0.833
+cobija_bf_1200,power_mw,68.7804
+cobija_bf_1200,setup_slack_ns,0.030953
+cobija_bf_1200,synth_cells,50828
+cobija_bf_1200,timed_endpoints,44674
+cobija_bf_1200,wire_length_um,440715
 cobija_bf_eco1,bench_detection_cycles,1648
 cobija_bf_eco1,cell_area_um2,8317.04
 cobija_bf_eco1,core_area_um2,32256.9
