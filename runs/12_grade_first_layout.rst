@@ -13,9 +13,9 @@ Figure                             Release 1.1         Run 12
 =================================  ==================  ==================
 Placed WNS at SS (placement)       met at 943 ps       met at 833 ps
 Flow, extracted, SS setup          +71.9 ps            +22.2 ps
-Flow, extracted, FF hold           +7.9 ps            +5.9 ps
+Flow, extracted, FF hold           +7.9 ps             +5.9 ps
 Sign-off setup, SS func            +80.6 ps            +21.9 ps
-Sign-off hold, FF                  +7.9 ps            +8.3 ps
+Sign-off hold, FF                  +7.9 ps             +8.3 ps
 Cells                              55,876              56,790
 SLVT share                         21.7%               13.2%
 =================================  ==================  ==================

@@ -19,7 +19,7 @@ Run  Stage reached                         Setup WNS            TNS             
 15   833 ps, every output buffer at pin    stopped at the tree  n/a               n/a                n/a              n/a  SLVT 42.6% after repair
 16   833 ps, far buffers moved, stopped    +29.8 ps (sign-off)  0                 +4.4 ps            none             0    57,547 cells
 17   833 ps, ECO stage, whole sign-off     +31.0 ps (sign-off)  0                 +10.5 ps           none             0    8,543 um2; 57,934 cells
-18   release 2.0, clean checkout           R18_SETUP            0                 R18_HOLD           none             0    R18_AREA
+18   release 2.0, clean checkout           +31.0 ps (sign-off)  0                 +10.5 ps           none             0    8,543 um2; 57,934 cells
 ===  ====================================  ===================  ================  =================  ===============  ===  =============================
 
 Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04_first_route.rst,
