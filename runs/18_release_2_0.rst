@@ -32,9 +32,9 @@ line. ``make timing_classes`` wrote the table of run 17's record again and faile
 Releases 1.0 and 1.1 were not rebuilt in this run. Their rebuild is the command of their release
 runs, 09 and 11, at their commits, in a clone with no lock beside it, since today's lock holds
 the grade's limits and release 1.1's bench, which those commits lack. A clone of 1dd49f7 set up
-that way gave, after ``make eco_src``::
+that way gave, after ``make eco_src``, lock as not applicable, since no lock stands beside the
+clone, and::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 10 s
     PASS  bench        16 of 16 items passed, 52 s
 
