@@ -495,6 +495,94 @@ Crossings and rst_n       943 ps  set_max_delay between the         833 ps, in f
                                   clocks, no hold check             crossings, in shift
 ========================  ======  ================================  ==============================
 
+Verification
+------------
+
+The top-level testbench drives `cobija_bf` through its ports only and compares every packet with
+the model's out.hex (tb/README.rst). Unit benches compare each phase with the model's memory
+images. Sign-off runs the top-level bench on the RTL, on the synthesized and on the final
+netlist, and draws its own mutants. The runs below are added for release 2.1 on release 2.0's
+RTL and layout. No existing run or check is dropped or relaxed.
+
+Resets in every phase
+~~~~~~~~~~~~~~~~~~~~~
+
+Run 9 (compute reset) gains one reset in each state of the table. Each is aimed by a cycle count
+from a port event of the detection being reset, and a probe outside the committed bench confirms
+the state that it hits. rst_n is sampled by two flops, so a pulse takes effect two edges after
+it is seen.
+
+==============================  ===========================================================
+State at the reset              What the reset must undo
+==============================  ===========================================================
+Mid calibration                 half freed early, gather's window and flag, lanes' sums
+Interpolation                   S0 half written, interp's address state
+Azimuth and elevation FFT pass  lanes' group buffers, pass counter, S0/S1 ping-pong
+Peak search                     the peak table half filled, the row buffers
+Refinement by the divider       a division in its recurrence, pk_out partly loaded
+Cycle of pk_load                results, TUSER and CLIPPED moving into pk_out
+pk_tready low with a beat held  a packet on the port, pk_tvalid high
+==============================  ===========================================================
+
+After each reset the bench checks:
+
+- no partial packet. A packet whose first beat was offered before the reset may be cut, because
+  the reset drops pk_tvalid, and no later beat of it may appear;
+- every output at its reset value while rst_n is held (det_tready and pk_tvalid low) and an
+  idle AHB slave;
+- STATUS.COMPUTE_RESET seen and cleared, BUSY and PACKET_ERROR as expected, and the taps and
+  grid map read back over AHB equal to what was loaded;
+- the next detection bit-exact against out.hex, with its own CLIPPED. Case clipped is used so
+  that a clipped detection is reset and a clean one follows, and the reverse.
+
+Run 10 (fabric reset) gains a fabric reset during an AHB tap write and during a tap read in the
+same phases. While a detection runs, memory accesses get ERROR and leave the memory unchanged, so
+after the reset the bench checks the registers' reset values, the running detection's packet,
+DETECTIONS at zero and a read-back of the memory.
+
+A random-reset run places compute resets at random times over at least 30 detections of mixed
+cases. It prints its seed and, for every detection, the expectation (the packet of out.hex with
+its CLIPPED, or dropped because it was in flight at a reset) beside what was seen.
+
+Memory start and group 38
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lanes 2 to 4 of group 38 would calibrate channels 192 to 194, whose taps lie in tap-memory words
+that no AHB address reaches. Their results are neither written nor counted into CLIPPED. The
+memories' simulation models start empty in the bench, so these lanes never saturate there. The
+models gain plusargs that start a memory as a powered-up SRAM does (all ones, or random from a
+printed seed) and a stated back door that loads listed words of named instances at time 0. A new
+case puts full-scale taps into exactly those words and drives large samples into the window of
+group 38, so lanes 2, 3 and 4 saturate while every channel from 0 to 191 stays clean, and CLIPPED
+must stay 0. The hand-made mutants that drop or move the mask are sign-off faults, which the
+bench must catch.
+
+Hand-made mutants
+~~~~~~~~~~~~~~~~~
+
+Two hand-made mutants were argued equivalent to the design in release 1.1: half-up rounding in
+the lane's clamp test, and no reset on gather's flag. Each is closed by an equivalence proof of
+the mutant against the RTL, or by a test that kills it. The first is combinational and is proved
+at the lane. The second is sequential, since gather's flag output differs after the reset, so
+its proof has to hold the unit that copies the flag (det_ctrl) and compares both designs after
+the reset with the mutant's flag starting at any value. The proof script also runs
+non-equivalent controls and fails unless the checker refutes each of them.
+
+Unit bench of the peak units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tb/unit/run_b.sh checks peak_search, peak_refine, srt_div and pk_out against out.hex. CLIPPED on
+bit 57 is set outside these units, so the bench drives pk_out's CLIPPED input from each
+detection's flag in the case, and expects it on every beat. Some detections drive the opposite
+flag, so a pk_out that ignores or holds the input fails.
+
+Test-mode timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off gains the shift mode's timing views at SS and FF, written from the shift SDC on the
+same parasitics as the functional views, one corner per session. The Liberty check compares them
+with sign-off's shift-mode port timing, and bad copies must fail.
+
 The 1.2 GHz grade
 -----------------
 
