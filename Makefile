@@ -134,7 +134,8 @@ SIGNOFF_ARGS ?=
 signoff: gds handoff pictures
 	status=0; $(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=$$?; \
 		$(MAKE) own_checks || status=1; \
-		$(MAKE) timing_classes || status=1; exit $$status
+		$(MAKE) timing_classes || status=1; \
+		$(MAKE) bench_figures || status=1; exit $$status
 
 # Setup slack by path class from the whole sign-off's timing table at SS in func, and the script's
 # bad case, a table with a row it cannot read.
@@ -144,6 +145,14 @@ timing_classes:
 	@mkdir -p $(CHECKS_OUT)
 	python3 scripts/path_classes.py $(SIGNOFF_OUT)/timing/func/SS/sta.tsv --under 0.030 | tee $(CHECKS_OUT)/timing_classes.txt
 	! python3 scripts/path_classes.py tests/cases/bad_timing/sta.tsv
+
+# Coverage and mutant verdicts by unit from the whole sign-off, and the script's bad case, coverage
+# data that do not add up to sign-off's branch count.
+.PHONY: bench_figures
+bench_figures:
+	@mkdir -p $(CHECKS_OUT)
+	python3 scripts/bench_figures.py $(SIGNOFF_OUT) | tee $(CHECKS_OUT)/bench_figures.txt
+	! python3 scripts/bench_figures.py tests/cases/bad_figures
 
 .PHONY: own_checks slvt_cases
 own_checks: scan_shift_final x_after_reset_final slice_report_final gate_checks abstract_check gds_check \
