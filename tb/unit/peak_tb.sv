@@ -63,6 +63,7 @@ module peak_tb;
 
     reg          load = 1'b0;
     reg  [15:0]  load_tuser = 16'd0;
+    reg          load_clipped = 1'b0;
     wire         empty;
     wire         pk_tvalid;
     reg          pk_tready = 1'b0;
@@ -77,6 +78,7 @@ module peak_tb;
         .count     (result_count),
         .results   (results),
         .tuser     (load_tuser),
+        .clipped   (load_clipped),
         .empty     (empty),
         .pk_tvalid (pk_tvalid),
         .pk_tready (pk_tready),
@@ -91,11 +93,15 @@ module peak_tb;
     reg [31:0]  beat_count [0:1023];
     reg [83:0]  expected_beat [0:4095];
     reg [363:0] expected_table [0:1023];
+    reg         case_clipped [0:1023];       // bit 57 of the detection's packet in out.hex
+    reg         driven_clipped [0:1023];     // clipped input at the detection's pk_load
+    reg         expected_clipped [0:4095];   // bit 57 expected on each beat
 
     string  case_folder;
     integer detections;
     integer total_beats;
     integer stall_percent = 0;
+    integer flip = 0;
     integer seed = 1;
     integer check_table = 0;
     integer errors = 0;
@@ -108,6 +114,7 @@ module peak_tb;
     integer received = 0;
     reg     held_valid = 1'b0;
     reg [80:0] held_beat;
+    reg [80:0] expected_now;
 
     always @(negedge clk)
         pk_tready <= ($unsigned($random(seed)) % 100) >= stall_percent;
@@ -125,11 +132,15 @@ module peak_tb;
             if (received >= total_beats) begin
                 errors = errors + 1;
                 $display("ERROR extra beat %h", {pk_tlast, pk_tuser, pk_tdata});
-            end else if ({pk_tlast, pk_tuser, pk_tdata} !== expected_beat[received][80:0]) begin
-                errors = errors + 1;
-                if (errors < 20)
-                    $display("ERROR beat %0d: got %h expected %h", received, {pk_tlast, pk_tuser, pk_tdata},
-                             expected_beat[received][80:0]);
+            end else begin
+                expected_now = {expected_beat[received][80:58], expected_clipped[received],
+                                expected_beat[received][56:0]};
+                if ({pk_tlast, pk_tuser, pk_tdata} !== expected_now) begin
+                    errors = errors + 1;
+                    if (errors < 20)
+                        $display("ERROR beat %0d: got %h expected %h", received, {pk_tlast, pk_tuser, pk_tdata},
+                                 expected_now);
+                end
             end
             received = received + 1;
         end
@@ -145,6 +156,8 @@ module peak_tb;
     integer search_cycles_max = 0;
     integer refine_cycles_max = 0;
     integer timeout;
+    integer beat;
+    string  clipped_flags = "";
 
     initial begin
         if (!$value$plusargs("case=%s", case_folder))
@@ -152,6 +165,9 @@ module peak_tb;
         void'($value$plusargs("stall=%d", stall_percent));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("table=%d", check_table));
+        void'($value$plusargs("flip=%d", flip));
+        if ((flip < 0) | (flip > 2))
+            $fatal(1, "peak_tb: +flip=%0d, expected 0, 1 or 2", flip);
         $readmemh({case_folder, "/config.hex"}, config_words);
         threshold = config_words[0][15:0];
         detections = config_words[1];
@@ -161,6 +177,28 @@ module peak_tb;
         $readmemh({case_folder, "/out.hex"}, expected_beat, 0, total_beats - 1);
         if (check_table != 0)
             $readmemh({case_folder, "/table.hex"}, expected_table, 0, detections - 1);
+
+        // CLIPPED AT THE UNITS' BOUNDARY
+        // Bit 57 is set outside these units (gather and det_ctrl), so the bench drives pk_out's clipped
+        // input at each pk_load with the detection's flag from beat 0 of its packet in out.hex, and
+        // expects that value on bit 57 of every beat. +flip=1 inverts the flag on odd detections and
+        // +flip=2 on all of them, so that clean cases carry a set flag and neighbouring packets differ.
+        first_beat = 0;
+        for (detection = 0; detection < detections; detection = detection + 1) begin
+            case_clipped[detection] = expected_beat[first_beat][57];
+            driven_clipped[detection] = case_clipped[detection] ^ ((flip == 2) | ((flip == 1) & detection[0]));
+            clipped_flags = {clipped_flags, driven_clipped[detection] ? "1" : "0"};
+            for (beat = first_beat; beat < first_beat + beat_count[detection]; beat = beat + 1) begin
+                if (expected_beat[beat][57] !== case_clipped[detection]) begin
+                    errors = errors + 1;
+                    $display("ERROR out.hex beat %0d: CLIPPED differs from beat 0 of its packet", beat);
+                end
+                expected_clipped[beat] = driven_clipped[detection];
+            end
+            first_beat = first_beat + beat_count[detection];
+        end
+        if (first_beat != total_beats)
+            $fatal(1, "peak_tb: count.hex gives %0d beats, config.hex %0d", first_beat, total_beats);
 
         repeat (4) @(posedge clk);
         rst <= 1'b0;
@@ -199,6 +237,10 @@ module peak_tb;
         end
 
         for (detection = 0; detection < detections; detection = detection + 1) begin
+            // The clipped input holds the opposite flag outside the cycle of pk_load, so a pk_out
+            // that samples it at any other time fails.
+            load_clipped = !driven_clipped[detection];
+
             // load the spectrum
             @(negedge clk);
             bench_owns_memory = 1'b1;
@@ -269,9 +311,11 @@ module peak_tb;
             end
 
             load = 1'b1;
+            load_clipped = driven_clipped[detection];
             load_tuser = expected_beat[first_beat][79:64];
             @(negedge clk);
             load = 1'b0;
+            load_clipped = !driven_clipped[detection];
             first_beat = first_beat + beat_count[detection];
         end
 
@@ -285,8 +329,13 @@ module peak_tb;
             errors = errors + 1;
             $display("ERROR %0d beats received, %0d expected", received, total_beats);
         end
-        $display("peak_tb %s: %0d detections, %0d beats, stall %0d%%, search %0d cycles, refine %0d cycles (start to done, worst)",
-                 case_folder, detections, received, stall_percent, search_cycles_max, refine_cycles_max);
+        if (pk_tvalid | !empty) begin
+            errors = errors + 1;
+            $display("ERROR output not empty after the last beat");
+        end
+        $display("peak_tb %s: %0d detections, %0d beats, stall %0d%%, search %0d cycles, refine %0d cycles (start to done, worst), clipped %s (flip %0d)",
+                 case_folder, detections, received, stall_percent, search_cycles_max, refine_cycles_max,
+                 clipped_flags, flip);
         if (errors == 0)
             $display("PASS peak_tb");
         else
