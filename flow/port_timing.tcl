@@ -3,6 +3,7 @@ set_thread_count $threads
 
 # ONE CORNER
 set corner $::env(PORT_CORNER)
+set mode $::env(PORT_MODE)
 set report $::env(PORT_REPORT)
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -31,6 +32,7 @@ proc mark {args} {
 
 close [open $report w]
 mark corner $corner
+mark mode $mode
 mark worst [worst_slack -max] [worst_slack -min]
 
 # CLOCK SINKS
@@ -75,11 +77,17 @@ foreach port [get_ports *] {
             mark memory_pin [get_full_name $pin]
         }
     }
+    # One path a clock, because a view's arc is to one clock pin: the capturing clock of an input, the
+    # launching clock of an output. In shift mode scan_en has arcs to both clocks.
     foreach {option target} $checks {
         foreach side {max min} {
-            mark check $side [string range $option 1 4]
-            report_checks $option $target -path_delay $side -format full_clock_expanded -fields {slew cap} \
-                -digits 4 >> $report
+            foreach clock [all_clocks] {
+                mark check $side [string range $option 1 4] [get_full_name $clock]
+                set ends [expr {$direction eq "input" ? [list $option $target -to $clock] \
+                    : [list -from $clock $option $target]}]
+                report_checks {*}$ends -path_delay $side -format full_clock_expanded -fields {slew cap} \
+                    -digits 4 >> $report
+            }
         }
     }
 }

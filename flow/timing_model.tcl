@@ -3,7 +3,7 @@ set_thread_count $threads
 
 # ONE CORNER
 set corner $::env(MODEL_CORNER)
-set out $::env(MODEL_DIR)
+set view $::env(MODEL_LIB)
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
@@ -21,8 +21,10 @@ if {[info exists ::env(PNR_TIMING)] && $::env(PNR_TIMING) ne ""} {
 
 # PARASITICS AND VIEW
 read_spef $::env(MODEL_SPEF)
-puts [format "%s corner: setup WNS %.1f ps, hold WNS %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+puts [format "%s, %s corner: setup WNS %.1f ps, hold WNS %.1f ps" [file tail $::env(MODEL_SDC)] $corner \
+    [worst_slack -max] [worst_slack -min]]
 
 # The setup and hold arcs come out derated by the SDC, the clock-to-output and clock tree arcs without
-# derates, so the chip derates the block's instance like its own cells.
-write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+# derates, so the chip derates the block's instance like its own cells. The library is named after the
+# file (cobija_bf_slow, cobija_bf_shift_slow), so the two modes of a corner can be told apart.
+write_timing_model -library_name [file rootname [file tail $view]] $view

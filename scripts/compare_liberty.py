@@ -141,6 +141,7 @@ class View:
         cells = library.find("cell")
         if len(cells) != 1:
             raise CheckError(f"{path}: expected one cell, found {len(cells)}")
+        self.cell = cells[0].args[0] if cells[0].args else ""
         self.pins = {pin.args[0]: pin for pin in cells[0].find("pin")}
         for bus in cells[0].find("bus"):
             for pin in bus.find("pin"):
@@ -256,7 +257,7 @@ class Report:
         self.ports = {}
         self.clocks = {}        # clock: port
         self.sinks = []         # (pin, clock, memory, early, late)
-        self.corner = None
+        self.corner = self.mode = None
         port = key = None
         block = []
         ended = False
@@ -277,7 +278,9 @@ class Report:
                 port = words[1]
                 self.ports[port] = {"direction": words[2], "net": [], "memory": [], "checks": {}, "arrival": {}}
             elif words[0] == "check":
-                key = (words[1], words[2])
+                if len(words) != 4:
+                    raise CheckError(f"{path}: check mark without side, edge and clock: {line}")
+                key = (words[1], words[2], words[3])
             elif words[0] == "arrival":
                 sides = (("max", "rise"), ("max", "fall"), ("min", "rise"), ("min", "fall"))
                 self.ports[port]["arrival"] = dict(zip(sides, (float(value) for value in words[1:5])))
@@ -291,12 +294,20 @@ class Report:
                 ended = True
             elif words[0] == "corner":
                 self.corner = words[1]
+            elif words[0] == "mode":
+                self.mode = words[1]
             elif words[0] not in ("worst", "close"):
                 raise CheckError(f"{path}: unknown mark: {line}")
         if not ended:
             raise CheckError(f"{path}: the report stops before its end mark")
         if not self.clocks or not self.sinks or not self.ports:
             raise CheckError(f"{path}: no clocks, clock sinks or ports")
+        if self.corner is None or self.mode is None:
+            raise CheckError(f"{path}: no corner or mode")
+        for name, port in self.ports.items():
+            for (_, _, clock) in port["checks"]:
+                if clock not in self.clocks:
+                    raise CheckError(f"{path}: {name} is checked against {clock}, which is no clock of the report")
         for name, port in self.ports.items():
             port["load"] = port["capacitance"] = None
             for line in port["net"]:
@@ -376,15 +387,19 @@ def structure(view, report):
         elif "max_capacitance" not in pin.attributes:
             problems.append(f"{name}: output without max_capacitance")
         for side in ("max", "min"):
-            groups = {path.group for (other, _), path in port["checks"].items() if other == side and path is not None}
-            for group in groups - {"path delay"}:
-                clock_port = report.clocks.get(group)
-                if clock_port is None or len(view.arc(name, port["direction"], side, clock_port)) != 1:
-                    problems.append(f"{name}: no single {arc_name(port['direction'], side)} arc to {clock_port or group}")
-            if groups:
-                continue
-            for clock_port in clock_ports:
-                for _ in view.arc(name, port["direction"], side, clock_port):
+            for clock, clock_port in sorted(report.clocks.items()):
+                paths = [path for (other, _, target), path in port["checks"].items()
+                         if other == side and target == clock and path is not None]
+                arcs = view.arc(name, port["direction"], side, clock_port)
+                timed = [path for path in paths if not path.exception]
+                for path in timed:
+                    if port["direction"] == "input" and path.group != clock:
+                        problems.append(f"{name}: {side} path to {clock} reported in group {path.group}")
+                if timed and len(arcs) != 1:
+                    problems.append(f"{name}: no single {arc_name(port['direction'], side)} arc to {clock_port}")
+                if paths:
+                    continue
+                for _ in arcs:
                     problems.append(f"{name}: {arc_name(port['direction'], side)} arc to {clock_port} where the "
                                     f"block has no {side} path")
     return problems
@@ -396,10 +411,10 @@ def figures(view, report, arc_derate):
         port = report.ports[name]
         if name in report.clock_ports():
             continue
-        for (side, edge), path in sorted(port["checks"].items()):
+        for (side, edge, clock), path in sorted(port["checks"].items()):
             if path is None or path.exception or path.group not in report.clocks:
                 continue
-            clock_port = report.clocks[path.group]
+            clock_port = report.clocks[clock]
             arcs = view.arc(name, port["direction"], side, clock_port)
             if len(arcs) != 1:
                 continue
@@ -416,8 +431,8 @@ def figures(view, report, arc_derate):
                 table = view.table(arcs[0], f"cell_{edge}")
                 liberty = table.lookup(input_net_transition=clock_slew, total_output_net_capacitance=port["load"])
                 liberty *= arc_derate[0 if side == "max" else 1]
-            rows.append({"port": name, "arc": arc_name(port["direction"], side), "edge": edge, "liberty": liberty,
-                         "timing": figure, "difference": liberty - figure, "slack": path.slack,
+            rows.append({"port": name, "arc": arc_name(port["direction"], side), "edge": edge, "clock": clock,
+                         "liberty": liberty, "timing": figure, "difference": liberty - figure, "slack": path.slack,
                          "endpoint": path.endpoint() if port["direction"] == "input" else name})
     return rows
 
@@ -461,10 +476,11 @@ def signoff_paths(paths, rows, report):
             figure, mark, _, _ = printed.check_figure(printed.start, report.clocks[printed.group])
             arc = "setup" if printed.kind == "max" else "hold"
             edge = "rise" if mark == "^" else "fall"
-            own = [row for row in rows if (row["port"], row["arc"], row["edge"]) == (printed.start, arc, edge)]
+            own = [row for row in rows
+                   if (row["port"], row["arc"], row["edge"], row["clock"]) == (printed.start, arc, edge, printed.group)]
             if len(own) != 1:
-                raise CheckError(f"{path}: {printed.start} {arc} {edge} is not in the report")
-            found.append((printed.start, arc, edge, printed.endpoint(), figure, own[0]))
+                raise CheckError(f"{path}: {printed.start} {arc} {edge} to {printed.group} is not in the report")
+            found.append((printed.start, arc, edge, printed.endpoint(), figure, printed.slack, own[0]))
     return found
 
 
@@ -473,8 +489,11 @@ def check(liberty, report_path, arc_derate, signoff, out):
         view = View(liberty)
         report = Report(report_path)
         problems = structure(view, report)
-        if not view.name.endswith(f"_{report.corner}"):
-            problems.append(f"the view is library {view.name}, the report of the {report.corner} corner")
+        # cobija_bf_slow for the functional mode, cobija_bf_shift_slow for shift
+        library = "_".join([view.cell] + ([] if report.mode == "func" else [report.mode]) + [report.corner])
+        if view.name != library:
+            problems.append(f"the view is library {view.name}, the report of the {report.mode} mode at the "
+                            f"{report.corner} corner wants {library}")
         rows = figures(view, report, arc_derate)
         clocks = latencies(view, report, arc_derate)
         printed = signoff_paths(signoff, rows, report)
@@ -492,29 +511,31 @@ def check(liberty, report_path, arc_derate, signoff, out):
     print(f"memory pins in the ports' cones: {' '.join(memory) or 'none'}")
     for row in rows:
         if abs(row["difference"]) > TOLERANCE:
-            problems.append(f"{row['port']}: {row['arc']} {row['edge']} {row['liberty']:.1f} ps in the view, "
-                            f"{row['timing']:.1f} ps in the timing")
+            problems.append(f"{row['port']}: {row['arc']} {row['edge']} to {row['clock']} {row['liberty']:.1f} ps in "
+                            f"the view, {row['timing']:.1f} ps in the timing")
     if signoff and not printed:
         problems.append("sign-off's reports print no path from an input port")
-    for port, arc, edge, endpoint, figure, own in printed:
+    for port, arc, edge, endpoint, figure, slack, own in printed:
         same = endpoint == own["endpoint"]
-        print(f"sign-off {port} {arc} {edge} to {endpoint}: {figure:.1f} ps; report {own['timing']:.1f} ps"
-              f"{'' if same else ' to ' + own['endpoint']}; view {own['liberty']:.1f} ps")
+        print(f"sign-off {port} {arc} {edge} to {endpoint}: {figure:.1f} ps, slack {slack:.1f} ps; report "
+              f"{own['timing']:.1f} ps, slack {own['slack']:.1f} ps{'' if same else ' to ' + own['endpoint']}; "
+              f"view {own['liberty']:.1f} ps")
         if same and abs(figure - own["timing"]) > TOLERANCE:
             problems.append(f"{port}: {arc} {edge} {figure:.1f} ps at sign-off, {own['timing']:.1f} ps in the report")
 
     if out:
         with open(out, "w") as handle:
-            handle.write("port\tarc\tedge\tliberty_ps\ttiming_ps\tdifference_ps\tslack_ps\tendpoint\n")
+            handle.write("port\tarc\tedge\tclock\tliberty_ps\ttiming_ps\tdifference_ps\tslack_ps\tendpoint\n")
             for row in rows:
-                handle.write(f"{row['port']}\t{row['arc']}\t{row['edge']}\t{row['liberty']:.2f}\t{row['timing']:.2f}\t"
-                             f"{row['difference']:.2f}\t{row['slack']:.2f}\t{row['endpoint']}\n")
+                handle.write(f"{row['port']}\t{row['arc']}\t{row['edge']}\t{row['clock']}\t{row['liberty']:.2f}\t"
+                             f"{row['timing']:.2f}\t{row['difference']:.2f}\t{row['slack']:.2f}\t{row['endpoint']}\n")
     groups = {}
     for row in rows:
-        groups.setdefault((re.sub(r"\[[0-9]+\]$", "", row["port"]), row["arc"]), []).append(row["difference"])
-    print(f"{'ports':<12} {'arc':<20} {'arcs':>5} {'least':>8} {'most':>8}   view less timing, ps")
-    for (name, arc), values in sorted(groups.items()):
-        print(f"{name:<12} {arc:<20} {len(values):>5} {min(values):>8.1f} {max(values):>8.1f}")
+        key = (re.sub(r"\[[0-9]+\]$", "", row["port"]), row["arc"], row["clock"])
+        groups.setdefault(key, []).append(row["difference"])
+    print(f"{'ports':<12} {'arc':<20} {'clock':<6} {'arcs':>5} {'least':>8} {'most':>8}   view less timing, ps")
+    for (name, arc, clock), values in sorted(groups.items()):
+        print(f"{name:<12} {arc:<20} {clock:<6} {len(values):>5} {min(values):>8.1f} {max(values):>8.1f}")
     for clock in clocks:
         memories = "" if clock["memory_late"] is None else f", memories to {clock['memory_late']:.1f}"
         print(f"clock {clock['clock']}: {clock['registers']} registers {clock['early']:.1f} to {clock['late']:.1f} ps "
