@@ -63,15 +63,15 @@
       "+test=workload +case=workload +case_root=tests/cases/",
       "+test=stream +case=random +repeat=4 +stall_in=1 +stall_out=1 +case_root=tests/cases/",
       "+test=stream +case=saturation,targets +stall_out=1 +case_root=tests/cases/",
-      "+test=stream +case=flat,plateau,halfbin,ties,wrap,threshold +case_root=tests/cases/",
+      "+test=stream +case=flat,plateau,halfbin,ties,wrap,threshold,hidden +sram_preload=tests/cases/hidden/preload.txt +case_root=tests/cases/",
       "+test=stream +case=workload +repeat=2 +stall_in=1 +stall_out=2 +case_root=tests/cases/",
       "+test=malformed +case=targets +case_root=tests/cases/",
-      "+test=ahb +case=targets +case_root=tests/cases/",
+      "+test=ahb +case=targets +sram_fill=random +sram_seed=21 +case_root=tests/cases/",
       "+test=control +case=workload +case_root=tests/cases/",
-      "+test=compute_reset +case=workload +case_root=tests/cases/",
+      "+test=compute_reset +case=workload,clipped +sram_fill=ones +case_root=tests/cases/",
       "+test=fabric_reset +case=workload +case_root=tests/cases/",
       "+test=soak +case=workload +repeat=3 +stall_in=1 +stall_out=1 +case_root=tests/cases/",
-      "+test=clipped +case=clipped +case_root=tests/cases/"
+      "+test=reset_random,clipped +case=clipped,workload +seed=1 +case_root=tests/cases/"
     ]
   },
   "spec": "doc/plan.rst",

@@ -400,6 +400,80 @@ def case_clipped():
         assert (detection.beats[0] & ~model.CLIPPED == model.EMPTY_BEAT) == (count is None)
 
 
+# Group 38 holds channels 190 and 191 in lanes 0 and 1. Lanes 2, 3 and 4 calibrate nothing
+# there: tap memories 2 and 3 stay disabled, and the lanes take whatever those memories give
+# while disabled (lane 4 from memory 2), with samples 189..191 and zeros beyond. The preload sets
+# that data, and the words the lanes address, to -32768 at every tap, so each lane gives -2 times
+# the sum of its samples.
+HIDDEN_TAP = (-32768, 0)
+HIDDEN_LANES = (2, 3, 4)
+HIDDEN_WORDS = {2: (152, 153, 154, 155, 244, 245, 246, 247), 3: (152, 153, 154, 155)}
+HIDDEN_GAIN_CHANNEL = 188
+
+# (saturated lanes and parts, clipped channel and part, sample settings, targets in the scene)
+BOTH_PARTS = {2: [0, 1], 3: [0, 1], 4: [0, 1]}
+HIDDEN_DETECTIONS = [
+    ({2: [0]}, None, {189: (20000, 3000), 190: (5000, -7000), 191: (-5000, 7000)}, 2),
+    ({3: [1]}, None, {189: (-8000, 19000), 190: (3000, -24000), 191: (6000, 4000)}, 1),
+    ({4: [0]}, None, {189: (2000, -4000), 190: (16000, 1000), 191: (-17000, 2000)}, 3),
+    (BOTH_PARTS, None, {189: (20000, -20000), 190: (20000, -20000), 191: (20000, -20000)}, 2),
+    (BOTH_PARTS, (188, 1),
+     {188: (3000, -20000), 189: (-18000, 18000), 190: (-18000, 18000), 191: (-18000, 18000)}, 4),
+    (BOTH_PARTS, None,
+     {188: (-16384, 16383), 189: (-32768, 32767), 190: (-32768, 32767), 191: (-32768, 32767)}, 1),
+]
+
+
+def hidden_lane_parts(samples):
+    """Parts that saturate in lanes 2..4 of group 38 under the preload, as lane -> [parts]."""
+    saturated = {}
+    hr, hi = HIDDEN_TAP
+    for lane in HIDDEN_LANES:
+        acc = [0, 0]
+        for source in range(5 * 38 + lane - 3, model.CHANNELS):
+            xr, xi = samples[source]
+            acc[0] += hr * xr - hi * xi
+            acc[1] += hr * xi + hi * xr
+        rounded = [model.rne(value, 14) for value in acc]
+        parts = [part for part in (0, 1) if model.sat16(rounded[part]) != rounded[part]]
+        if parts:
+            saturated[lane] = parts
+    return saturated
+
+
+def case_hidden():
+    rng = random.Random(12012)
+    taps = identity_taps()
+    taps[HIDDEN_GAIN_CHANNEL][3] = (32767, 0)
+    detections = []
+    for index, (_, _, settings, count) in enumerate(HIDDEN_DETECTIONS):
+        samples = scene_samples(rng, random_scene(rng, count), 40, grid_position)
+        if HIDDEN_GAIN_CHANNEL not in settings:
+            samples[HIDDEN_GAIN_CHANNEL] = (samples[HIDDEN_GAIN_CHANNEL][0] // 2,
+                                            samples[HIDDEN_GAIN_CHANNEL][1] // 2)
+        for channel, point in settings.items():
+            samples[channel] = point
+        detections.append((0xC000 + index, samples))
+    results = write_case("hidden", 200, taps, copy_grid(), detections)
+
+    value = model.pack(HIDDEN_TAP) * 0x1_0000_0001
+    with open(os.path.join(CASES, "hidden", "preload.txt"), "w") as handle:
+        handle.write(model.HEADER + "\n")
+        for memory in sorted(HIDDEN_WORDS):
+            handle.write("u_tapmem%d.u_macro idle %016x\n" % (memory, value))
+        for memory, words in sorted(HIDDEN_WORDS.items()):
+            for word in words:
+                handle.write("u_tapmem%d.u_macro %d %016x\n" % (memory, word, value))
+
+    for (lanes, clipped, _, _), (tuser, samples), (_, detection) in zip(HIDDEN_DETECTIONS,
+                                                                         detections, results):
+        expected = [] if clipped is None else [clipped]
+        assert detection.counters.clipped_parts == expected, \
+            "%04x saturates %s" % (tuser, detection.counters.clipped_parts)
+        assert hidden_lane_parts(samples) == lanes, \
+            "%04x: lanes 2..4 of group 38 saturate %s" % (tuser, hidden_lane_parts(samples))
+        print("    %04x: lanes 2..4 of group 38 saturate %s" % (tuser, lanes))
+
 ALL_CASES = {
     "random": case_random,
     "targets": case_targets,
@@ -412,6 +486,7 @@ ALL_CASES = {
     "wrap": case_wrap,
     "threshold": case_threshold,
     "clipped": case_clipped,
+    "hidden": case_hidden,
 }
 
 

@@ -387,9 +387,10 @@ def test_scenes():
 
 def test_case_folders():
     root = gen_cases.CASES
-    # bad_* folders hold the bad inputs of other checks, not vectors
+    # bad_* folders hold the bad inputs of other checks, faults/ and mutants/ hold RTL patches
     names = sorted(n for n in os.listdir(root)
-                   if os.path.isdir(os.path.join(root, n)) and not n.startswith("bad_")) \
+                   if os.path.isdir(os.path.join(root, n)) and not n.startswith("bad_")
+                   and n not in ("faults", "mutants")) \
         if os.path.isdir(root) else []
     check("case folders exist", len(names) > 0)
     for name in names:

@@ -15,11 +15,15 @@ sdc = ["constraints/cobija_bf_func.sdc"]
 name = "shift"
 sdc = ["constraints/cobija_bf_shift.sdc"]
 
+# The project's memory models behave as the kit's (plain write, unknown read data while ce_in is low)
+# and also take the stated power-up starts and preload of the bench (tb/README.rst).
 [[macro]]
 name = "fakeram_256x64"
+model = "tb/models/fakeram_256x64.v"
 
 [[macro]]
 name = "fakeram_256x128"
+model = "tb/models/fakeram_256x128.v"
 
 # RELEASE VIEWS
 # The abstract is release 1.1's, so that chip integration takes the grade as a drop-in.
@@ -82,3 +86,21 @@ reason = "held request fields, never reset and stable from before the request ri
 scheme = "qualified"
 from = ["u_tap_access.read_data", "u_tap_access.response_error"]
 reason = "held response, written before the acknowledge rises and stable until the next request; the hclk side reads it only on the synchronized acknowledge"
+
+# FAULTS
+# Hand-made mutants that the bench must catch. Both mask mutants of gather are tied to run 4, which
+# saturates lanes 2 to 4 of group 38 by the preload of case hidden; other runs catch them only
+# through whatever a simulator makes of a disabled memory's read data.
+[[fault]]
+patch = "tests/cases/faults/gather_mask_dropped.patch"
+fails = "bench:run/test=stream,case=flat,plateau,halfbin,ties,wrap,threshold,hidden,sram_preload=preload.txt,case_root="
+
+[[fault]]
+patch = "tests/cases/faults/gather_mask_moved.patch"
+fails = "bench:run/test=stream,case=flat,plateau,halfbin,ties,wrap,threshold,hidden,sram_preload=preload.txt,case_root="
+
+[[fault]]
+name = "pk_out_sticky_clipped"
+patch = "tests/cases/faults/pk_out_sticky_clipped.patch"
+command = "bash tb/unit/run_b.sh"
+says = "MISS: peak_tb"

@@ -153,6 +153,7 @@ module ahb_master #(
     logic       phase_transfer = 1'b0;
     logic       phase_idle = 1'b0;
     int         cycles_out_of_reset = 0;
+    logic       hresetn_before = 1'b1;
 
     task automatic protocol_error(input string message);
         protocol_errors++;
@@ -186,6 +187,9 @@ module ahb_master #(
     // BUS PROCESS
     always @(negedge hclk) begin
         // the rising edge that has just passed
+        if (!hresetn_before && (sampled_hreadyout !== 1'b1 || sampled_hresp !== 1'b0))
+            protocol_error($sformatf("hreadyout %b, hresp %b after an edge in the fabric reset", sampled_hreadyout, sampled_hresp));
+        hresetn_before = sampled_hresetn;
         if (!sampled_hresetn) begin
             cycles_out_of_reset = 0;
             phase_transfer = 1'b0;

@@ -9,6 +9,7 @@ module cobija_bf_tb;
     localparam int TAP_WORDS = 1536;
     localparam int GRID_WORDS = 128;
     localparam int DETECTION_LIMIT = 2200;
+    localparam int LATENCY_MIN = 1600;         // last input beat to pk_tvalid, fixed phases alone
 
     localparam logic [15:0] CTRL = 16'h0000;
     localparam logic [15:0] THRESHOLD = 16'h0004;
@@ -29,6 +30,13 @@ module cobija_bf_tb;
     localparam int SINK_RANDOM = 1;
     localparam int SINK_SLOW = 2;
     localparam int SINK_STOP = 3;
+    localparam int SINK_SEEDED = 4;
+
+    localparam int RESULT_PENDING = 0;
+    localparam int RESULT_PACKET = 1;
+    localparam int RESULT_DROPPED = 2;
+    localparam int RESULT_CUT = 3;
+    localparam int RESULT_CANCELLED = 4;
 
     // CLOCKS AND RESETS
     logic clk = 1'b0;
@@ -39,6 +47,9 @@ module cobija_bf_tb;
     wire  hresetn;
     real  clk_period_ns = 0.943;
     real  hclk_period_ns = 2.0;
+    int   clk_period_ps = 943;
+    int   hclk_period_ps = 2000;
+    localparam int HCLK_OFFSET_PS = 300;
 
     // PORTS
     logic         det_tvalid = 1'b0;
@@ -168,6 +179,7 @@ module cobija_bf_tb;
         if (!$value$plusargs("period_ns=%f", clk_period_ns))
             clk_period_ns = 0.943;
         period_ps = $rtoi(clk_period_ns * 1000.0 + 0.5);
+        clk_period_ps = period_ps;
         high_ps = period_ps / 2;
         forever begin
             #((period_ps - high_ps - 10) / 1000.0);
@@ -185,7 +197,8 @@ module cobija_bf_tb;
         if (!$value$plusargs("hclk_period_ns=%f", hclk_period_ns))
             hclk_period_ns = 2.0;
         period_ps = $rtoi(hclk_period_ns * 1000.0 + 0.5);
-        #0.3;
+        hclk_period_ps = period_ps;
+        #(HCLK_OFFSET_PS / 1000.0);
         forever begin
             #((period_ps - period_ps / 2 - 10) / 1000.0);
             hclk_sample = 1'b1;
@@ -207,6 +220,26 @@ module cobija_bf_tb;
         fatal($sformatf("watchdog: run not finished after %0.1f us", watchdog_us));
     end
 
+    // EDGE RECORDS
+    // Counted at the sample pulse, so a process woken by the edge itself sees its own number.
+    // The clocks run from fixed delays, so edge n of each lies at a known time.
+    longint clk_edges = 0;
+    longint hclk_edges = 0;
+
+    always @(posedge clk_sample)
+        clk_edges++;
+
+    always @(posedge hclk_sample)
+        hclk_edges++;
+
+    function automatic longint clk_edge_time(input longint edge_number);
+        return (clk_period_ps - clk_period_ps / 2) + (edge_number - 1) * clk_period_ps;
+    endfunction
+
+    function automatic longint hclk_edge_time(input longint edge_number);
+        return HCLK_OFFSET_PS + (hclk_period_ps - hclk_period_ps / 2) + (edge_number - 1) * hclk_period_ps;
+    endfunction
+
     // PORT SAMPLES
     logic         sampled_rst_n = 1'b0;
     logic         sampled_det_tvalid = 1'b0;
@@ -218,9 +251,38 @@ module cobija_bf_tb;
     logic         sampled_pk_tlast = 1'b0;
 
     // COMPUTE RESET CONTROL
-    int   reset_low_cycles = 0;
-    logic reset_hold = 1'b1;
-    int   reset_drops = 0;
+    int     reset_low_cycles = 0;
+    logic   reset_hold = 1'b1;
+    int     reset_drops = 0;
+    longint reset_act_edge = 0;        // first edge at which the synchronized reset acts
+    int     reset_act_length = 3;
+    longint reset_release_edge = 0;    // first edge that sampled rst_n high again
+    logic   ready_after_reset = 1'b1;
+
+    // SEEDED RANDOM STREAMS
+    // xorshift32, kept apart from the simulator's own random numbers
+    int          seed = 1;
+    logic [31:0] test_random_state = 32'h1;
+    logic [31:0] sink_random_state = 32'h2;
+
+    function automatic logic [31:0] xorshift(input logic [31:0] state);
+        logic [31:0] value;
+        value = state;
+        value = value ^ (value << 13);
+        value = value ^ (value >> 17);
+        value = value ^ (value << 5);
+        return value;
+    endfunction
+
+    function automatic int test_draw(input int range);
+        test_random_state = xorshift(test_random_state);
+        return int'(test_random_state % range);
+    endfunction
+
+    function automatic int sink_draw(input int range);
+        sink_random_state = xorshift(sink_random_state);
+        return int'(sink_random_state % range);
+    endfunction
 
     // CASE VECTORS
     string        test_name = "stream";
@@ -239,6 +301,8 @@ module cobija_bf_tb;
     int           case_detections = 0;
     int           case_beats = 0;
     logic [15:0]  case_threshold = 16'h0100;
+    longint       latency [0:MAX_DETECTIONS-1];   // last input beat to pk_tvalid, from an idle engine
+    int           readback_part = 0;
 
     // what the tap memories hold, as far as the bench has written them
     logic [31:0]  loaded_taps [0:TAP_WORDS-1];
@@ -307,6 +371,14 @@ module cobija_bf_tb;
     // INPUT DRIVER
     // One entry a detection: kind, parameter (short: beats sent, long: extra beats), and
     // whether its packet is expected to be the EMPTY beat.
+    int   send_result [0:MAX_SENDS-1];
+    int   send_beats_seen [0:MAX_SENDS-1];
+    logic send_clipped_seen [0:MAX_SENDS-1];
+    logic send_mismatch [0:MAX_SENDS-1];
+    longint send_valid_cycle [0:MAX_SENDS-1];   // clk cycle at which pk_tvalid rose for its packet
+    longint send_reset_cycle [0:MAX_SENDS-1];
+    longint send_end_cycle [0:MAX_SENDS-1];     // clk cycle of its last beat out
+    logic report_sends = 1'b0;
     int   send_detection [0:MAX_SENDS-1];
     int   send_kind [0:MAX_SENDS-1];
     int   send_parameter [0:MAX_SENDS-1];
@@ -324,6 +396,9 @@ module cobija_bf_tb;
     logic previous_det_tready = 1'b0;
     logic previous_det_accept = 1'b0;
     logic ready_rule_reported = 1'b0;
+    int   drives_started = 0;
+    int   hold_entry = -1;              // this entry's last beat waits for hold_until
+    longint hold_until = 0;
 
     task automatic enqueue(input int detection, input int kind = KIND_NORMAL, input int parameter_value = 0,
                            input logic empty = 1'b0);
@@ -333,6 +408,10 @@ module cobija_bf_tb;
         send_kind[send_count] = kind;
         send_parameter[send_count] = parameter_value;
         send_empty[send_count] = empty;
+        send_result[send_count] = RESULT_PENDING;
+        send_beats_seen[send_count] = 0;
+        send_mismatch[send_count] = 1'b0;
+        send_valid_cycle[send_count] = 0;
         send_count++;
     endtask
 
@@ -359,6 +438,8 @@ module cobija_bf_tb;
     // SCOREBOARD
     int     expect_detection [0:MAX_SENDS-1];
     logic   expect_empty [0:MAX_SENDS-1];
+    int     expect_send [0:MAX_SENDS-1];
+    longint expect_done [0:MAX_SENDS-1];   // clk cycle of its last input beat
     int     expect_count = 0;
     int     expect_next = 0;
     int     expect_beat = 0;
@@ -373,6 +454,8 @@ module cobija_bf_tb;
     int     packets_started = 0;
     int     sink_mode = SINK_STOP;
     int     sink_stall = 0;
+    int     sink_beats = 0;                // beats the stopped sink still takes
+    logic   pk_valid_before = 1'b0;
     logic   check_enable = 1'b0;
     logic   pk_valid_seen = 1'b0;
 
@@ -407,15 +490,66 @@ module cobija_bf_tb;
         return -1;
     endfunction
 
+    function automatic string expectation(input int entry);
+        int detection;
+        logic [83:0] word;
+        detection = send_detection[entry];
+        word = out_words[out_first[detection]];
+        if (send_empty[entry])
+            return $sformatf("%s detection %0d TUSER %04h: EMPTY beat, CLIPPED %0b", case_name, detection,
+                             detection_tuser[detection], detection_clipped(detection));
+        return $sformatf("%s detection %0d TUSER %04h: %0d beats, CLIPPED %0b, beat 0 %016h", case_name, detection,
+                         detection_tuser[detection], count_words[detection], detection_clipped(detection), word[63:0]);
+    endfunction
+
+    task automatic report_send(input int entry);
+        string seen;
+        string verdict;
+        if (!report_sends)
+            return;
+        verdict = "match";
+        if (send_mismatch[entry])
+            verdict = "MISMATCH";
+        case (send_result[entry])
+            RESULT_PACKET: seen = $sformatf("expected that packet, seen %0d beats, CLIPPED %0b, %s, last beat at clk cycle %0d",
+                                            send_beats_seen[entry], send_clipped_seen[entry], verdict, send_end_cycle[entry]);
+            RESULT_DROPPED: seen = $sformatf("expected dropped (in flight at the compute reset of clk cycle %0d), seen no beat",
+                                             send_reset_cycle[entry]);
+            RESULT_CUT: seen = $sformatf("expected dropped (its packet was offered before the compute reset of clk cycle %0d), seen %0d beats (%s), then none",
+                                         send_reset_cycle[entry], send_beats_seen[entry], verdict);
+            default: seen = $sformatf("not sent (compute reset of clk cycle %0d came first)", send_reset_cycle[entry]);
+        endcase
+        $display("entry %0d, %s: %s", entry, expectation(entry), seen);
+    endtask
+
+    // Called at the second edge that samples rst_n low, the last edge before the synchronized
+    // reset acts, so beats taken at the first two edges still count.
     task automatic drop_pending();
         int count;
+        int first;
         count = 0;
         for (int i = expect_next; i < expect_count; i++) begin
             dropped[expect_detection[i]] = 1'b1;
+            send_result[expect_send[i]] = (i == expect_next && packet_open) ? RESULT_CUT : RESULT_DROPPED;
+            send_reset_cycle[expect_send[i]] = clk_cycle - 1;
+            report_send(expect_send[i]);
             count++;
         end
-        if (drive_active || send_next < send_count)
+        if (packet_open)
+            $display("compute reset cuts the packet of detection %0d after %0d beats", packet_detection, expect_beat);
+        first = send_next;
+        if (drive_active) begin
+            send_result[send_next] = RESULT_DROPPED;
+            send_reset_cycle[send_next] = clk_cycle - 1;
+            report_send(send_next);
+            first++;
             count++;
+        end
+        for (int i = first; i < send_count; i++) begin
+            send_result[i] = RESULT_CANCELLED;
+            send_reset_cycle[i] = clk_cycle - 1;
+            report_send(i);
+        end
         expect_next = expect_count;
         expect_beat = 0;
         packet_open = 1'b0;
@@ -424,7 +558,7 @@ module cobija_bf_tb;
         dropped_pending = 1'b1;
         reset_drops++;
         if (count > 0)
-            $display("compute reset at clk cycle %0d drops %0d detections", clk_cycle, count);
+            $display("compute reset first sampled at clk cycle %0d drops %0d detections", clk_cycle - 1, count);
     endtask
 
     task automatic take_beat();
@@ -463,6 +597,10 @@ module cobija_bf_tb;
             packet_detection = detection;
             packet_empty = packet_rogue ? 1'b0 : expect_empty[expect_next];
         end
+        if (!packet_rogue) begin
+            send_beats_seen[expect_send[expect_next]]++;
+            send_clipped_seen[expect_send[expect_next]] = sampled_pk_tdata[CLIPPED_BIT];
+        end
 
         if (!packet_rogue) begin
             if (packet_empty) begin
@@ -479,6 +617,8 @@ module cobija_bf_tb;
             end else begin
                 if (sampled_pk_tuser !== detection_tuser[packet_detection])
                     fail($sformatf("packet TUSER changed within the packet: %04h, then %04h", detection_tuser[packet_detection], sampled_pk_tuser));
+                if (sampled_pk_tdata !== expected_data || sampled_pk_tlast !== expected_last)
+                    send_mismatch[expect_send[expect_next]] = 1'b1;
                 if (sampled_pk_tdata !== expected_data)
                     fail($sformatf("TUSER %04h beat %0d: got %s, expected %s", sampled_pk_tuser, expect_beat, describe(sampled_pk_tdata), describe(expected_data)));
                 if (sampled_pk_tlast !== expected_last)
@@ -491,6 +631,9 @@ module cobija_bf_tb;
             packet_open = 1'b0;
             expect_beat = 0;
             if (!packet_rogue) begin
+                send_result[expect_send[expect_next]] = RESULT_PACKET;
+                send_end_cycle[expect_send[expect_next]] = clk_cycle;
+                report_send(expect_send[expect_next]);
                 expect_next++;
                 packets_done++;
                 packets_since_fabric_reset++;
@@ -527,20 +670,43 @@ module cobija_bf_tb;
 
         // compute reset at the pin
         if (!sampled_rst_n) begin
-            if (rst_history[1])
-                drop_pending();
             guard = 4;
         end else if (guard > 0) begin
             guard--;
         end
+        if (rst_history[1:0] == 2'b01) begin
+            reset_release_edge = clk_cycle;
+            ready_after_reset = 1'b0;
+        end
 
         // port checks
+        // The synchronized reset acts from the second edge after rst_n is sampled low, and
+        // pk_out's beat count clears one edge later.
         if (check_enable) begin
-            if (rst_history[2:1] == 2'b00) begin
+            if (!rst_history[2]) begin
                 if (sampled_det_tready !== 1'b0)
                     fail($sformatf("det_tready is %b while the compute side is in reset", sampled_det_tready));
                 if (sampled_pk_tvalid !== 1'b0)
                     fail($sformatf("pk_tvalid is %b while the compute side is in reset", sampled_pk_tvalid));
+            end
+            if (!rst_history[3] && sampled_pk_tlast !== 1'b0)
+                fail($sformatf("pk_tlast is %b after the compute reset acted", sampled_pk_tlast));
+            if (!ready_after_reset) begin
+                if (!sampled_rst_n || sampled_det_tready === 1'b1)
+                    ready_after_reset = 1'b1;
+                else if (clk_cycle >= reset_release_edge + 3) begin
+                    fail("det_tready not high within three cycles after the compute reset");
+                    ready_after_reset = 1'b1;
+                end
+            end
+            if (sampled_rst_n && guard == 0 && sampled_pk_tvalid === 1'b1 && !pk_valid_before) begin
+                if (expect_next >= expect_count)
+                    fail($sformatf("pk_tvalid rose with no detection pending (TUSER %04h)", sampled_pk_tuser));
+                else if (clk_cycle - expect_done[expect_next] < LATENCY_MIN)
+                    fail($sformatf("pk_tvalid rose %0d cycles after the last input beat of TUSER %04h, below %0d",
+                                   clk_cycle - expect_done[expect_next], detection_tuser[expect_detection[expect_next]], LATENCY_MIN));
+                else if (send_valid_cycle[expect_send[expect_next]] == 0)
+                    send_valid_cycle[expect_send[expect_next]] = clk_cycle;
             end
             if (sampled_rst_n && guard == 0) begin
                 if ($isunknown(sampled_det_tready) || $isunknown(sampled_pk_tvalid))
@@ -565,6 +731,9 @@ module cobija_bf_tb;
             if (sampled_pk_tvalid === 1'b1 && sampled_pk_tready)
                 take_beat();
         end
+        if (rst_history[2:1] == 2'b10)
+            drop_pending();
+        pk_valid_before = (sampled_pk_tvalid === 1'b1);
         previous_pk_tvalid = (sampled_pk_tvalid === 1'b1) && sampled_rst_n && guard == 0;
         previous_pk_tready = sampled_pk_tready;
         previous_pk_tdata = sampled_pk_tdata;
@@ -587,6 +756,8 @@ module cobija_bf_tb;
                 if (drive_beat == 47 && send_kind[send_next] != KIND_SHORT) begin
                     expect_detection[expect_count] = send_detection[send_next];
                     expect_empty[expect_count] = send_empty[send_next];
+                    expect_send[expect_count] = send_next;
+                    expect_done[expect_count] = clk_cycle;
                     expect_count++;
                 end
                 drive_beat++;
@@ -606,6 +777,7 @@ module cobija_bf_tb;
                 if (!drive_active && send_next < send_count && !input_hold) begin
                     drive_active = 1'b1;
                     drive_beat = 0;
+                    drives_started++;
                     case (send_kind[send_next])
                         KIND_SHORT: drive_length = send_parameter[send_next];
                         KIND_LONG: drive_length = 48 + send_parameter[send_next];
@@ -614,6 +786,8 @@ module cobija_bf_tb;
                 end
                 if (drive_gap > 0) begin
                     drive_gap--;
+                    det_tvalid = 1'b0;
+                end else if (drive_active && send_next == hold_entry && drive_beat == drive_length - 1 && clk_cycle + 1 < hold_until) begin
                     det_tvalid = 1'b0;
                 end else if (drive_active) begin
                     logic [147:0] word;
@@ -629,9 +803,22 @@ module cobija_bf_tb;
         end
 
         // output sink
+        if (sampled_pk_tvalid === 1'b1 && sampled_pk_tready && sink_beats > 0)
+            sink_beats--;
         case (sink_mode)
             SINK_ALWAYS: pk_tready = 1'b1;
-            SINK_STOP: pk_tready = 1'b0;
+            SINK_STOP: pk_tready = (sink_beats > 0);
+            SINK_SEEDED: begin
+                if (sink_stall > 0) begin
+                    sink_stall--;
+                    pk_tready = 1'b0;
+                end else if (sink_draw(100) < 3) begin
+                    sink_stall = 10 + sink_draw(291);
+                    pk_tready = 1'b0;
+                end else begin
+                    pk_tready = (sink_draw(100) < 60);
+                end
+            end
             SINK_RANDOM: begin
                 if (sink_stall > 0) begin
                     sink_stall--;
@@ -657,6 +844,13 @@ module cobija_bf_tb;
         endcase
 
         // compute reset for the next edge
+        if (reset_act_edge != 0 && clk_cycle + 3 == reset_act_edge) begin
+            reset_low_cycles = reset_act_length;
+            reset_act_edge = 0;
+        end else if (reset_act_edge != 0 && clk_cycle + 3 > reset_act_edge) begin
+            fail($sformatf("compute reset aimed at edge %0d, which has passed", reset_act_edge));
+            reset_act_edge = 0;
+        end
         if (reset_low_cycles > 0) begin
             rst_n = 1'b0;
             reset_low_cycles--;
@@ -824,6 +1018,14 @@ module cobija_bf_tb;
 
     task automatic program_case(input string name);
         logic [31:0] data;
+        // TUSER values and timings belong to a case
+        if (name != case_name) begin
+            foreach (dropped[d])
+                dropped[d] = 1'b0;
+            dropped_pending = 1'b0;
+            foreach (latency[d])
+                latency[d] = 0;
+        end
         load_case(name);
         reg_read(STATUS, data);
         if (data[0])
@@ -861,6 +1063,398 @@ module cobija_bf_tb;
             fail("pk_tvalid high after the last expected packet");
         reg_expect(STATUS, 32'h0000_0005, {29'h0, packet_error, 2'b00}, "STATUS at the end");
         reg_expect(DETECTIONS, 32'h0000_FFFF, packets_since_fabric_reset, "DETECTIONS at the end");
+    endtask
+
+    // PHASE RESETS
+    // A reset is aimed at the edge where it first acts, counted from the last input beat of its
+    // detection or back from the pk_tvalid that an identical earlier run of that detection
+    // gave. The RTL repeats a detection cycle for cycle when it starts from an idle engine.
+    localparam int AIM_INPUT = 0;
+    localparam int AIM_OUTPUT = 1;
+    localparam int AIM_MARGIN_PS = 100;
+    localparam longint HOLD_FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+    task automatic note_latency(input int entry);
+        int detection;
+        detection = send_detection[entry];
+        if (send_result[entry] != RESULT_PACKET || send_valid_cycle[entry] == 0)
+            fatal($sformatf("no packet to time for entry %0d", entry));
+        if (latency[detection] != 0 && latency[detection] != send_valid_cycle[entry] - send_done_cycle[entry])
+            fail($sformatf("detection %0d took %0d cycles to pk_tvalid, %0d before", detection,
+                           send_valid_cycle[entry] - send_done_cycle[entry], latency[detection]));
+        latency[detection] = send_valid_cycle[entry] - send_done_cycle[entry];
+    endtask
+
+    task automatic send_alone(input int detection, input string what);
+        int entry;
+        wait_drained({what, ": before a lone detection"});
+        entry = send_count;
+        enqueue(detection);
+        wait_drained(what);
+        note_latency(entry);
+    endtask
+
+    task automatic ensure_latency(input int detection);
+        if (latency[detection] == 0) begin
+            send_alone(detection, "timing run");
+            $display("detection %0d of case %s: %0d cycles from its last input beat to pk_tvalid", detection, case_name,
+                     latency[detection]);
+        end
+    endtask
+
+    task automatic wait_input_done(input int entry, input string what);
+        longint limit;
+        limit = clk_cycle + 20000;
+        while (send_next <= entry && clk_cycle < limit)
+            @(posedge clk);
+        if (send_next <= entry)
+            fatal($sformatf("%s: detection input not taken", what));
+    endtask
+
+    task automatic wait_hclk_edge(input longint edge_number);
+        if (hclk_edges >= edge_number)
+            fail($sformatf("hclk edge %0d aimed at has passed", edge_number));
+        while (hclk_edges < edge_number)
+            @(posedge hclk);
+    endtask
+
+    // One eighth of the taps and grid map a call, in turn, so eight calls read every word.
+    task automatic verify_memory_part(input string what);
+        int mismatches;
+        int longest;
+        u_ahb.clear();
+        for (int i = readback_part; i < TAP_WORDS + GRID_WORDS; i += 8)
+            if (i < TAP_WORDS)
+                u_ahb.push(tap_address(i), 1'b0, loaded_taps[i]);
+            else
+                u_ahb.push(grid_address(i - TAP_WORDS), 1'b0, loaded_grid[i - TAP_WORDS]);
+        u_ahb.run();
+        check_memory_waits(what, longest);
+        mismatches = 0;
+        for (int i = 0; i < u_ahb.count; i++)
+            if (u_ahb.result_error[i] || u_ahb.result_rdata[i] !== u_ahb.command_wdata[i]) begin
+                mismatches++;
+                if (mismatches <= 5)
+                    fail($sformatf("%s: 0x%04h reads %08h with %s, expected %08h", what, u_ahb.command_address[i],
+                                   u_ahb.result_rdata[i], response_name(u_ahb.result_error[i]), u_ahb.command_wdata[i]));
+            end
+        readback_part = (readback_part + 1) % 8;
+    endtask
+
+    // what the fabric must see after every compute reset
+    task automatic after_compute_reset(input string what, input logic readback = 1'b1);
+        logic [31:0] data;
+        logic seen;
+        while (reset_low_cycles > 0 || !rst_n)
+            @(negedge clk);
+        seen = 1'b0;
+        for (int i = 0; i < 20 && !seen; i++) begin
+            reg_read(STATUS, data);
+            seen = data[1];
+        end
+        if (!seen)
+            fail({"STATUS.COMPUTE_RESET not seen after the compute reset ", what});
+        status_wait(32'h2, 32'h0, 100, {"COMPUTE_RESET clearing after the compute reset ", what});
+        reg_expect(STATUS, 32'h7, 32'h0, {"BUSY and PACKET_ERROR after the compute reset ", what});
+        reg_expect(CTRL, 32'h1, 32'h1, {"CTRL after the compute reset ", what});
+        reg_expect(THRESHOLD, 32'hFFFF, case_threshold, {"THRESHOLD after the compute reset ", what});
+        reg_expect(DETECTIONS, 32'hFFFF, packets_since_fabric_reset, {"DETECTIONS after the compute reset ", what});
+        if (readback)
+            verify_memory_part({"readback after the compute reset ", what});
+    endtask
+
+    // Aims a fabric reset into the clk cycle that ends cycles_after edges after the held last
+    // beat of the entry is taken. The beat waits until an hclk edge falls inside that cycle.
+    task automatic aim_last_beat(input int entry, input longint cycles_after, output longint beat_edge,
+                                 output longint fabric_edge);
+        longint limit;
+        longint candidate;
+        longint window_start;
+        longint window_end;
+        longint edge_number;
+        logic found;
+        limit = clk_cycle + 4000;
+        while (!(drive_active && send_next == entry && drive_beat == drive_length - 1) && clk_cycle < limit)
+            @(posedge clk);
+        if (!(drive_active && send_next == entry && drive_beat == drive_length - 1))
+            fatal("the last input beat was never held");
+
+        // det_tready toggles while the beat waits
+        candidate = (sampled_det_tready === 1'b1) ? clk_edges + 2 : clk_edges + 1;
+        found = 1'b0;
+        edge_number = 0;
+        for (int i = 0; i < 64 && !found; i++) begin
+            window_start = clk_edge_time(candidate + cycles_after - 1) + AIM_MARGIN_PS;
+            window_end = clk_edge_time(candidate + cycles_after) - AIM_MARGIN_PS;
+            edge_number = (window_start - hclk_edge_time(1) + hclk_period_ps - 1) / hclk_period_ps + 1;
+            if (hclk_edge_time(edge_number) <= window_end)
+                found = 1'b1;
+            else
+                candidate += 2;
+        end
+        if (!found)
+            fatal("no hclk edge found for the fabric reset");
+        beat_edge = candidate;
+        fabric_edge = edge_number;
+        hold_until = candidate;
+    endtask
+
+    task automatic phase_fabric_reset(input string state, input int detection, input int follower, input int anchor,
+                                      input int offset, input logic write, input int lead, input logic hold_output);
+        int entry;
+        int word;
+        longint beat_edge;
+        longint fabric_edge;
+        logic [31:0] data;
+        logic error;
+        string access;
+        longint cycles;
+        if (anchor == AIM_OUTPUT)
+            ensure_latency(detection);
+        cycles = offset + ((anchor == AIM_OUTPUT) ? latency[detection] : 0);
+        wait_drained({state, ": before the fabric reset"});
+        sink_mode = hold_output ? SINK_STOP : SINK_ALWAYS;
+        entry = send_count;
+        hold_entry = entry;
+        hold_until = HOLD_FOREVER;
+        enqueue(detection);
+        if (follower >= 0)
+            enqueue(follower);
+        aim_last_beat(entry, cycles, beat_edge, fabric_edge);
+        wait_input_done(entry, state);
+        hold_entry = -1;
+        if (send_done_cycle[entry] != beat_edge)
+            fail($sformatf("%s: last input beat taken at clk edge %0d, aimed at %0d", state, send_done_cycle[entry], beat_edge));
+
+        // the access starts lead hclk cycles before the reset and is cut by it
+        word = (8 * (detection + 3) + 5 * lead) % TAP_WORDS;
+        access = "read";
+        if (write)
+            access = "write";
+        fork
+            begin
+                wait_hclk_edge(fabric_edge - lead - 1);
+                if (write)
+                    u_ahb.write(tap_address(word), ~loaded_taps[word], error);
+                else
+                    u_ahb.read(tap_address(word), data, error);
+            end
+            begin
+                wait_hclk_edge(fabric_edge - 1);
+                u_ahb.fabric_reset(2);
+            end
+        join
+        packets_since_fabric_reset = 0;
+        $display("%s: fabric reset sampled at %0.3f ns, inside the clk cycle that ends at edge %0d, %0d after the last input beat of detection %0d, %0d hclk cycles into a tap %s",
+                 state, hclk_edge_time(fabric_edge) / 1000.0, beat_edge + cycles, cycles, detection, lead, access);
+
+        // registers at their reset values in the first accesses, the engine still busy
+        u_ahb.clear();
+        u_ahb.push(CTRL, 1'b0, 32'h0);
+        u_ahb.push(THRESHOLD, 1'b0, 32'h0);
+        u_ahb.push(DETECTIONS, 1'b0, 32'h0);
+        u_ahb.push(STATUS, 1'b0, 32'h0);
+        u_ahb.push(ID, 1'b0, 32'h0);
+        u_ahb.run();
+        for (int i = 0; i < 5; i++)
+            if (u_ahb.result_error[i])
+                fail($sformatf("%s: read of 0x%04h after the fabric reset got ERROR", state, u_ahb.command_address[i]));
+        if (u_ahb.result_rdata[0][0] !== 1'b0 || u_ahb.result_rdata[1] !== 32'h0100 || u_ahb.result_rdata[2] !== 32'h0
+            || u_ahb.result_rdata[3][2:0] !== 3'b001 || u_ahb.result_rdata[4] !== id_value)
+            fail($sformatf("%s: after the fabric reset CTRL %08h THRESHOLD %08h DETECTIONS %08h STATUS %08h ID %08h", state,
+                           u_ahb.result_rdata[0], u_ahb.result_rdata[1], u_ahb.result_rdata[2], u_ahb.result_rdata[3],
+                           u_ahb.result_rdata[4]));
+
+        // the running detections finish with their packets, then the memory must be as loaded
+        reg_write(THRESHOLD, {16'h0, case_threshold});
+        reg_write(CTRL, 32'h1);
+        sink_mode = SINK_ALWAYS;
+        wait_drained({state, ": detections running at the fabric reset"});
+        reg_expect(tap_address(word), 32'hFFFF_FFFF, loaded_taps[word], {state, ": tap word after a fabric reset during its ", access});
+        verify_memory_part({state, ": readback after the fabric reset"});
+        reg_expect(DETECTIONS, 32'hFFFF, packets_since_fabric_reset, {state, ": DETECTIONS after the fabric reset"});
+    endtask
+
+    // Resets aimed at each state of a detection of case clipped. Each reset detection is
+    // followed by one with the other CLIPPED value, and no detection is sent again right after
+    // a reset that dropped it.
+    localparam int TRIAL_AIMED = 0;
+    localparam int TRIAL_HELD = 1;
+    localparam int TRIAL_CUT = 2;
+
+    task automatic phase_compute_resets(input string name);
+        int clipped [0:MAX_DETECTIONS-1];
+        int clean [0:MAX_DETECTIONS-1];
+        int clipped_count;
+        int clean_count;
+        string trial_state [0:8];
+        int trial_kind [0:8];
+        int trial_anchor [0:8];
+        int trial_offset [0:8];
+        int trial_length [0:8];
+        int trial_sent [0:8][0:4];      // the detection aimed at first, then those behind it
+        int trial_next [0:8][0:2];
+        int detection;
+        int entry;
+        int drops;
+        int beats;
+        int started;
+        longint act;
+        string flag;
+        program_case(name);
+        reg_write(CTRL, 32'h1);
+        clipped_count = 0;
+        clean_count = 0;
+        for (int d = 0; d < case_detections; d++)
+            if (count_words[d] >= 2) begin
+                if (detection_clipped(d)) begin
+                    clipped[clipped_count] = d;
+                    clipped_count++;
+                end else begin
+                    clean[clean_count] = d;
+                    clean_count++;
+                end
+            end
+        if (clipped_count < 5 || clean_count < 3)
+            fatal($sformatf("case %s: the phase resets need five clipped and three clean detections with peaks", name));
+
+        // TRIALS
+        trial_state = '{"mid calibration", "interpolation", "azimuth FFT pass", "elevation FFT pass", "peak search",
+                        "refinement by the divider", "cycle of pk_load", "beat held", "mid-packet"};
+        trial_kind = '{TRIAL_AIMED, TRIAL_AIMED, TRIAL_AIMED, TRIAL_AIMED, TRIAL_AIMED, TRIAL_AIMED, TRIAL_AIMED, TRIAL_HELD, TRIAL_CUT};
+        trial_anchor = '{AIM_INPUT, AIM_OUTPUT, AIM_OUTPUT, AIM_OUTPUT, AIM_OUTPUT, AIM_OUTPUT, AIM_OUTPUT, AIM_INPUT, AIM_OUTPUT};
+        trial_offset = '{160, -1250, -1000, -500, -200, -20, -1, 40, 40};
+        trial_length = '{3, 4, 3, 6, 3, 5, 3, 8, 3};
+        foreach (trial_sent[i, j])
+            trial_sent[i][j] = -1;
+        trial_sent[0][0] = clipped[0];
+        trial_next[0][0] = clean[0];
+        trial_sent[1][0] = clean[0];
+        trial_next[1][0] = clipped[1];
+        trial_sent[2][0] = clipped[1];
+        trial_next[2][0] = clean[1];
+        trial_sent[3][0] = clean[1];
+        trial_next[3][0] = clipped[2];
+        trial_sent[4][0] = clipped[2];
+        trial_sent[4][1] = clean[2];
+        trial_next[4][0] = clean[0];
+        trial_sent[5][0] = clean[1];
+        trial_sent[5][1] = clipped[3];
+        trial_next[5][0] = clipped[4];
+        trial_sent[6][0] = clipped[4];
+        trial_sent[6][1] = clean[0];
+        trial_next[6][0] = clean[1];
+        trial_sent[7][0] = clipped[1];
+        trial_sent[7][1] = clean[2];
+        trial_sent[7][2] = clipped[0];
+        trial_sent[7][3] = clean[1];
+        trial_sent[7][4] = clipped[2];
+        trial_next[7][0] = clean[0];
+        trial_next[7][1] = clipped[3];
+        trial_next[7][2] = clipped[4];
+        trial_sent[8][0] = clean[0];
+        trial_next[8][0] = clipped[0];
+
+        for (int trial = 0; trial < 9; trial++) begin
+            detection = trial_sent[trial][0];
+            if (trial_anchor[trial] == AIM_OUTPUT)
+                ensure_latency(detection);
+            wait_drained({trial_state[trial], ": before the reset"});
+
+            // Beat held: beat 0 waits with pk_tready low, one detection waits to refine behind
+            // it, one runs its core and two fill the channel buffer. Mid-packet: all beats but
+            // the last are taken, and the last waits with pk_tlast high.
+            sink_mode = (trial_kind[trial] == TRIAL_AIMED) ? SINK_ALWAYS : SINK_STOP;
+            sink_beats = (trial_kind[trial] == TRIAL_CUT) ? count_words[detection] - 1 : 0;
+            entry = send_count;
+            for (int i = 0; i < 5; i++)
+                if (trial_sent[trial][i] >= 0)
+                    enqueue(trial_sent[trial][i]);
+            wait_input_done(send_count - 1, trial_state[trial]);
+            if (trial_kind[trial] == TRIAL_HELD) begin
+                if (sampled_pk_tvalid !== 1'b1 || sampled_pk_tuser !== detection_tuser[detection])
+                    fail("beat held: no packet held at the output when both halves filled");
+                act = send_done_cycle[send_count - 1] + trial_offset[trial];
+            end else begin
+                act = send_done_cycle[entry] + trial_offset[trial] + ((trial_anchor[trial] == AIM_OUTPUT) ? latency[detection] : 0);
+            end
+
+            // RESET
+            drops = reset_drops;
+            reset_act_length = trial_length[trial];
+            reset_act_edge = act;
+            while (reset_drops == drops)
+                @(negedge clk);
+            flag = "clean";
+            if (detection_clipped(detection))
+                flag = "clipped";
+            $display("%s: %0d-cycle compute reset acts at clk edge %0d, %0d after the last input beat of %s detection %0d",
+                     trial_state[trial], trial_length[trial], act, act - send_done_cycle[entry], flag, detection);
+            for (int i = entry; i < send_count; i++)
+                if (send_result[i] != ((trial_kind[trial] == TRIAL_CUT) ? RESULT_CUT : RESULT_DROPPED))
+                    fail($sformatf("%s: detection %0d not dropped as expected (%0d beats seen)", trial_state[trial],
+                                   send_detection[i], send_beats_seen[i]));
+            if (trial_kind[trial] == TRIAL_CUT && send_beats_seen[entry] != count_words[detection] - 1)
+                fail($sformatf("mid-packet: %0d beats seen before the reset, expected %0d", send_beats_seen[entry],
+                               count_words[detection] - 1));
+            sink_beats = 0;
+            after_compute_reset(trial_state[trial]);
+
+            // NEXT DETECTIONS
+            // After the beat held both halves must be empty, so ENABLE 0 lets exactly two in.
+            sink_mode = SINK_ALWAYS;
+            if (trial_kind[trial] == TRIAL_HELD)
+                reg_write(CTRL, 32'h0);
+            beats = beats_accepted;
+            started = packets_started;
+            entry = send_count;
+            for (int i = 0; i < ((trial_kind[trial] == TRIAL_HELD) ? 3 : 1); i++)
+                enqueue(trial_next[trial][i]);
+            if (trial_kind[trial] == TRIAL_HELD) begin
+                wait_clk(3000);
+                if (beats_accepted != beats + 96 || packets_started != started)
+                    fail($sformatf("ENABLE 0 after the reset with both halves full: %0d beats taken, %0d packets, expected 96 and none",
+                                   beats_accepted - beats, packets_started - started));
+                reg_expect(STATUS, 32'h1, 32'h0, "BUSY with ENABLE 0 after the reset with both halves full");
+                reg_write(CTRL, 32'h1);
+            end
+            wait_drained({trial_state[trial], ": next detections"});
+            if (trial_kind[trial] == TRIAL_AIMED)
+                note_latency(entry);
+        end
+        end_checks();
+        verify_memories("readback after the resets in every phase");
+    endtask
+
+    // Fabric resets that cut a tap write or read in each state, on the detections of the case
+    task automatic phase_fabric_resets();
+        string state [0:7];
+        int detection [0:7];
+        int follower [0:7];
+        int anchor [0:7];
+        int offset [0:7];
+        int lead [0:7];
+        logic write;
+        string access;
+        if (case_detections < 8)
+            fatal("the phase fabric resets need eight detections");
+        state = '{"mid calibration", "interpolation", "azimuth FFT pass", "elevation FFT pass", "peak search",
+                  "refinement by the divider", "cycle of pk_load", "beat held"};
+        detection = '{0, 1, 2, 3, 0, 1, 2, 3};
+        follower = '{-1, -1, -1, -1, 4, 5, 6, 7};
+        anchor = '{AIM_INPUT, AIM_OUTPUT, AIM_OUTPUT, AIM_OUTPUT, AIM_OUTPUT, AIM_OUTPUT, AIM_OUTPUT, AIM_OUTPUT};
+        offset = '{160, -1250, -1000, -500, -200, -20, -1, 40};
+        lead = '{2, 3, 4, 2, 3, 4, 2, 3};
+        for (int trial = 0; trial < 16; trial++) begin
+            write = (trial < 8);
+            access = ", tap read";
+            if (write)
+                access = ", tap write";
+            phase_fabric_reset({state[trial % 8], access}, detection[trial % 8], follower[trial % 8],
+                               anchor[trial % 8], offset[trial % 8], write, lead[trial % 8], trial % 8 == 7);
+        end
+        end_checks();
+        verify_memories("readback after the fabric resets in every phase");
     endtask
 
     // TESTS
@@ -1352,6 +1946,10 @@ module cobija_bf_tb;
         enqueue(7);
         wait_drained("detection after resets during memory accesses");
         end_checks();
+
+        // a reset in every state of a detection, on the second case
+        if (case_count > 1)
+            run_in_own_process(PROCESS_PHASE_COMPUTE);
     endtask
 
     task automatic test_fabric_reset();
@@ -1434,6 +2032,9 @@ module cobija_bf_tb;
         enqueue(4);
         wait_drained("detection after fabric resets during memory accesses");
         end_checks();
+
+        // a fabric reset during a tap access in every state of a detection
+        run_in_own_process(PROCESS_PHASE_FABRIC);
     endtask
 
     task automatic test_soak();
@@ -1587,6 +2188,117 @@ module cobija_bf_tb;
         end_checks();
     endtask
 
+    // Compute resets at random times over detections of the run's cases in turn. Every choice,
+    // the output stalls included, comes from +seed and not from the simulator's own random
+    // numbers, which gate-level runs reseed, so the test repeats exactly when it runs first.
+    localparam int RANDOM_DETECTIONS = 32;
+
+    function automatic int in_flight();
+        return expect_count - expect_next + send_count - send_next;
+    endfunction
+
+    task automatic test_reset_random();
+        int first_entry;
+        int first_drive;
+        int planned;
+        int resets;
+        int detection;
+        int counts [0:4];
+        longint next_reset;
+        string output_text;
+        void'($value$plusargs("seed=%d", seed));
+        test_random_state = xorshift(32'(seed) * 32'h9E37_79B9 + 32'h0000_0001);
+        sink_random_state = xorshift(test_random_state ^ 32'h5A5A_A5A5);
+        if (test_random_state == 32'h0 || sink_random_state == 32'h0)
+            fatal($sformatf("seed %0d gives a zero random state", seed));
+        $display("reset_random: seed %0d", seed);
+        wait_drained("before the random resets");
+        report_sends = 1'b1;
+        input_stall = 0;
+        first_entry = send_count;
+        first_drive = drives_started;
+        resets = 0;
+        for (int segment = 0; segment < case_count; segment++) begin
+            program_case(case_list[segment]);
+            reg_write(CTRL, 32'h1);
+            // pk_tready stalls in every other case
+            sink_mode = SINK_SEEDED;
+            output_text = "random";
+            if (segment % 2 == 1) begin
+                sink_mode = SINK_ALWAYS;
+                output_text = "always 1";
+            end
+            planned = first_drive + (RANDOM_DETECTIONS * (segment + 1) + case_count - 1) / case_count;
+            $display("reset_random: case %s, %0d detections, pk_tready %s", case_name, planned - drives_started, output_text);
+
+            // resets go on until the last detection of the case is out or dropped
+            next_reset = clk_cycle + 500 + test_draw(4000);
+            while (drives_started < planned || !drained()) begin
+                if (drives_started < planned && in_flight() < 1 + test_draw(3)) begin
+                    detection = test_draw(case_detections);
+                    for (int i = 0; i < case_detections && dropped[detection]; i++)
+                        detection = (detection + 1) % case_detections;
+                    enqueue(detection);
+                end
+                if (clk_cycle >= next_reset) begin
+                    reset_low_cycles = 3 + test_draw(22);
+                    resets++;
+                    after_compute_reset($sformatf("%0d of the random run", resets), 1'b0);
+                    next_reset = clk_cycle + 2500 + test_draw(5000);
+                end
+                wait_clk(1 + test_draw(150));
+            end
+            verify_memory_part({"readback after the random resets on case ", case_name});
+        end
+        foreach (counts[i])
+            counts[i] = 0;
+        for (int i = first_entry; i < send_count; i++)
+            counts[send_result[i]]++;
+        $display("reset_random: seed %0d, %0d compute resets, %0d detections sent: %0d packets, %0d dropped, %0d cut; %0d not sent",
+                 seed, resets, drives_started - first_drive, counts[RESULT_PACKET], counts[RESULT_DROPPED], counts[RESULT_CUT],
+                 counts[RESULT_CANCELLED]);
+        if (counts[RESULT_PENDING] != 0 || counts[RESULT_PACKET] + counts[RESULT_DROPPED] + counts[RESULT_CUT] != drives_started - first_drive)
+            fail("random resets: the outcomes do not add up to the detections sent");
+        report_sends = 1'b0;
+        end_checks();
+    endtask
+
+    // OWN PROCESSES
+    // Every task call is inlined into its process by Verilator, so these tests run in processes
+    // of their own to keep the build of the main process short.
+    localparam int PROCESS_NONE = 0;
+    localparam int PROCESS_PHASE_COMPUTE = 1;
+    localparam int PROCESS_PHASE_FABRIC = 2;
+    localparam int PROCESS_RANDOM = 3;
+    int process_request = PROCESS_NONE;
+
+    task automatic run_in_own_process(input int request);
+        process_request = request;
+        while (process_request != PROCESS_NONE)
+            @(process_request);
+    endtask
+
+    initial begin
+        while (process_request != PROCESS_PHASE_COMPUTE)
+            @(process_request);
+        phase_compute_resets(case_list[1]);
+        process_request = PROCESS_NONE;
+    end
+
+    initial begin
+        while (process_request != PROCESS_PHASE_FABRIC)
+            @(process_request);
+        phase_fabric_resets();
+        process_request = PROCESS_NONE;
+    end
+
+    initial begin
+        while (process_request != PROCESS_RANDOM)
+            @(process_request);
+        test_reset_random();
+        process_request = PROCESS_NONE;
+    end
+
     // MAIN
     initial begin
         string cases;
@@ -1616,18 +2328,27 @@ module cobija_bf_tb;
         startup();
         if ($value$plusargs("stall_out=%d", value))
             sink_mode = value;
-        case (test_name)
-            "workload": test_workload();
-            "stream": test_stream();
-            "malformed": test_malformed();
-            "ahb": test_ahb();
-            "control": test_control();
-            "compute_reset": test_compute_reset();
-            "fabric_reset": test_fabric_reset();
-            "soak": test_soak();
-            "clipped": test_clipped();
-            default: fail({"unknown test ", test_name});
-        endcase
+
+        // tests run in the order given
+        start = 0;
+        for (int i = 0; i <= test_name.len(); i++) begin
+            if (i == test_name.len() || test_name.getc(i) == ",") begin
+                case (test_name.substr(start, i - 1))
+                    "workload": test_workload();
+                    "stream": test_stream();
+                    "malformed": test_malformed();
+                    "ahb": test_ahb();
+                    "control": test_control();
+                    "compute_reset": test_compute_reset();
+                    "fabric_reset": test_fabric_reset();
+                    "soak": test_soak();
+                    "clipped": test_clipped();
+                    "reset_random": run_in_own_process(PROCESS_RANDOM);
+                    default: fail({"unknown test ", test_name.substr(start, i - 1)});
+                endcase
+                start = i + 1;
+            end
+        end
         finish_run();
     end
 

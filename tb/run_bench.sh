@@ -6,15 +6,15 @@ RUNS=(
     "+test=workload +case=workload"
     "+test=stream +case=random +repeat=4 +stall_in=1 +stall_out=1"
     "+test=stream +case=saturation,targets +stall_out=1"
-    "+test=stream +case=flat,plateau,halfbin,ties,wrap,threshold"
+    "+test=stream +case=flat,plateau,halfbin,ties,wrap,threshold,hidden +sram_preload=tests/cases/hidden/preload.txt"
     "+test=stream +case=workload +repeat=2 +stall_in=1 +stall_out=2"
     "+test=malformed +case=targets"
-    "+test=ahb +case=targets"
+    "+test=ahb +case=targets +sram_fill=random +sram_seed=21"
     "+test=control +case=workload"
-    "+test=compute_reset +case=workload"
+    "+test=compute_reset +case=workload,clipped +sram_fill=ones"
     "+test=fabric_reset +case=workload"
     "+test=soak +case=workload +repeat=3 +stall_in=1 +stall_out=1"
-    "+test=clipped +case=clipped"
+    "+test=reset_random,clipped +case=clipped,workload +seed=1"
 )
 PERIOD_NS=0.943
 BUILD=${BENCH_BUILD:-build/bench}
