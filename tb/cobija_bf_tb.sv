@@ -397,8 +397,14 @@ module cobija_bf_tb;
     logic previous_det_accept = 1'b0;
     logic ready_rule_reported = 1'b0;
     int   drives_started = 0;
-    int   hold_entry = -1;              // this entry's last beat waits for hold_until
+    int   hold_entry = -1;              // this entry's held beat waits for hold_until
+    int   hold_beat = -1;               // the beat held, -1 for the last
+    longint held_beat_edge = 0;         // clk edge at which the held beat was taken
     longint hold_until = 0;
+
+    function automatic logic beat_held();
+        return drive_active && send_next == hold_entry && drive_beat == ((hold_beat < 0) ? drive_length - 1 : hold_beat);
+    endfunction
 
     task automatic enqueue(input int detection, input int kind = KIND_NORMAL, input int parameter_value = 0,
                            input logic empty = 1'b0);
@@ -450,11 +456,14 @@ module cobija_bf_tb;
     logic   dropped [0:MAX_DETECTIONS-1];
     logic   dropped_pending = 1'b0;
     int     packets_since_fabric_reset = 0;
+    int     packets_in_fabric_window = 0;  // ended while a fabric reset was in progress
+    int     fabric_window_left = 0;        // hclk edges left of that window
     longint packet_start [0:MAX_SENDS-1];
     int     packets_started = 0;
     int     sink_mode = SINK_STOP;
     int     sink_stall = 0;
     int     sink_beats = 0;                // beats the stopped sink still takes
+    longint sink_open_edge = 0;            // the stopped sink takes every beat from this edge on
     logic   pk_valid_before = 1'b0;
     logic   check_enable = 1'b0;
     logic   pk_valid_seen = 1'b0;
@@ -636,7 +645,10 @@ module cobija_bf_tb;
                 report_send(expect_send[expect_next]);
                 expect_next++;
                 packets_done++;
-                packets_since_fabric_reset++;
+                if (fabric_window_left > 0)
+                    packets_in_fabric_window++;
+                else
+                    packets_since_fabric_reset++;
                 if (dropped_pending) begin
                     foreach (dropped[d])
                         dropped[d] = 1'b0;
@@ -748,11 +760,17 @@ module cobija_bf_tb;
             input_blocked_cycles++;
         if (sampled_rst_n && sampled_pk_tvalid === 1'b1 && !sampled_pk_tready)
             output_stalled_cycles++;
+        // The driver drops det_tvalid once it samples rst_n low. A beat taken at that edge is still
+        // a transfer, which the aimed input errors need to see.
         if (!sampled_rst_n) begin
+            if (accepted && beat_held())
+                held_beat_edge = clk_cycle;
             det_tvalid = 1'b0;
         end else begin
             if (accepted) begin
                 beats_accepted++;
+                if (beat_held())
+                    held_beat_edge = clk_cycle;
                 if (drive_beat == 47 && send_kind[send_next] != KIND_SHORT) begin
                     expect_detection[expect_count] = send_detection[send_next];
                     expect_empty[expect_count] = send_empty[send_next];
@@ -787,7 +805,7 @@ module cobija_bf_tb;
                 if (drive_gap > 0) begin
                     drive_gap--;
                     det_tvalid = 1'b0;
-                end else if (drive_active && send_next == hold_entry && drive_beat == drive_length - 1 && clk_cycle + 1 < hold_until) begin
+                end else if (beat_held() && clk_cycle + 1 < hold_until) begin
                     det_tvalid = 1'b0;
                 end else if (drive_active) begin
                     logic [147:0] word;
@@ -805,6 +823,13 @@ module cobija_bf_tb;
         // output sink
         if (sampled_pk_tvalid === 1'b1 && sampled_pk_tready && sink_beats > 0)
             sink_beats--;
+        if (sink_open_edge != 0 && clk_cycle + 1 == sink_open_edge) begin
+            sink_mode = SINK_ALWAYS;
+            sink_open_edge = 0;
+        end else if (sink_open_edge != 0 && clk_cycle + 1 > sink_open_edge) begin
+            fail($sformatf("output aimed to open at edge %0d, which has passed", sink_open_edge));
+            sink_open_edge = 0;
+        end
         case (sink_mode)
             SINK_ALWAYS: pk_tready = 1'b1;
             SINK_STOP: pk_tready = (sink_beats > 0);
@@ -947,6 +972,33 @@ module cobija_bf_tb;
             fail($sformatf("%s: 0x%04h reads %08h, expected %08h under mask %08h", what, address, data, value, mask));
     endtask
 
+    // DETECTIONS
+    // The count follows the port by a toggle on clk and a synchronizer on hclk, so it is read
+    // DETECTIONS_LAG_HCLK cycles after the last packet. A packet that ends while a fabric reset is
+    // in progress, from the hclk edge that samples hresetn low to the last of the
+    // FABRIC_WINDOW_HCLK edges after it, may or may not be counted.
+    localparam int DETECTIONS_LAG_HCLK = 6;
+    localparam int FABRIC_WINDOW_HCLK = 12;
+
+    always @(posedge hclk) begin
+        if (hresetn !== 1'b1)
+            fabric_window_left = FABRIC_WINDOW_HCLK;
+        else if (fabric_window_left > 0)
+            fabric_window_left--;
+    end
+
+    task automatic detections_expect(input string what);
+        logic [31:0] data;
+        int count;
+        wait_hclk(DETECTIONS_LAG_HCLK);
+        reg_read(DETECTIONS, data);
+        count = int'(data[15:0]);
+        if (data[31:16] !== 16'h0 || count < packets_since_fabric_reset
+            || count > packets_since_fabric_reset + packets_in_fabric_window)
+            fail($sformatf("%s: DETECTIONS reads %08h, expected %0d plus up to %0d packets that ended during a fabric reset",
+                           what, data, packets_since_fabric_reset, packets_in_fabric_window));
+    endtask
+
     task automatic status_wait(input logic [31:0] mask, input logic [31:0] value, input int polls, input string what);
         logic [31:0] data;
         int count;
@@ -962,6 +1014,17 @@ module cobija_bf_tb;
 
     function automatic logic [15:0] tap_address(input int line);
         return TAPS + 16'(4 * line);
+    endfunction
+
+    // first line of the next 64-bit word in the memory that holds the line, for lanes 0 to 3
+    function automatic int next_tap_pair(input int line);
+        int lanes;
+        int channel;
+        lanes = id_value[3:0];
+        channel = line / 8;
+        if (line % 8 < 6)
+            return (line & ~1) + 2;
+        return 8 * (channel + lanes);
     endfunction
 
     function automatic logic [15:0] grid_address(input int entry);
@@ -1062,7 +1125,7 @@ module cobija_bf_tb;
         if (sampled_pk_tvalid === 1'b1)
             fail("pk_tvalid high after the last expected packet");
         reg_expect(STATUS, 32'h0000_0005, {29'h0, packet_error, 2'b00}, "STATUS at the end");
-        reg_expect(DETECTIONS, 32'h0000_FFFF, packets_since_fabric_reset, "DETECTIONS at the end");
+        detections_expect("DETECTIONS at the end");
     endtask
 
     // PHASE RESETS
@@ -1142,7 +1205,7 @@ module cobija_bf_tb;
     endtask
 
     // what the fabric must see after every compute reset
-    task automatic after_compute_reset(input string what, input logic readback = 1'b1);
+    task automatic after_compute_reset(input string what, input logic readback = 1'b1, input logic packet_error = 1'b0);
         logic [31:0] data;
         logic seen;
         while (reset_low_cycles > 0 || !rst_n)
@@ -1155,10 +1218,10 @@ module cobija_bf_tb;
         if (!seen)
             fail({"STATUS.COMPUTE_RESET not seen after the compute reset ", what});
         status_wait(32'h2, 32'h0, 100, {"COMPUTE_RESET clearing after the compute reset ", what});
-        reg_expect(STATUS, 32'h7, 32'h0, {"BUSY and PACKET_ERROR after the compute reset ", what});
+        reg_expect(STATUS, 32'h7, {29'h0, packet_error, 2'b00}, {"BUSY and PACKET_ERROR after the compute reset ", what});
         reg_expect(CTRL, 32'h1, 32'h1, {"CTRL after the compute reset ", what});
         reg_expect(THRESHOLD, 32'hFFFF, case_threshold, {"THRESHOLD after the compute reset ", what});
-        reg_expect(DETECTIONS, 32'hFFFF, packets_since_fabric_reset, {"DETECTIONS after the compute reset ", what});
+        detections_expect({"DETECTIONS after the compute reset ", what});
         if (readback)
             verify_memory_part({"readback after the compute reset ", what});
     endtask
@@ -1174,10 +1237,10 @@ module cobija_bf_tb;
         longint edge_number;
         logic found;
         limit = clk_cycle + 4000;
-        while (!(drive_active && send_next == entry && drive_beat == drive_length - 1) && clk_cycle < limit)
+        while (!(beat_held() && send_next == entry) && clk_cycle < limit)
             @(posedge clk);
-        if (!(drive_active && send_next == entry && drive_beat == drive_length - 1))
-            fatal("the last input beat was never held");
+        if (!(beat_held() && send_next == entry))
+            fatal("the input beat to aim was never held");
 
         // det_tready toggles while the beat waits
         candidate = (sampled_det_tready === 1'b1) ? clk_edges + 2 : clk_edges + 1;
@@ -1198,6 +1261,13 @@ module cobija_bf_tb;
         fabric_edge = edge_number;
         hold_until = candidate;
     endtask
+
+    function automatic string anchor_text(input int anchor, input int detection, input int offset);
+        if (anchor == AIM_OUTPUT)
+            return $sformatf("anchor pk_tvalid of detection %0d alone, %0d cycles after its last input beat, offset %0d", detection,
+                             latency[detection], offset);
+        return $sformatf("anchor the last input beat of detection %0d, offset %0d", detection, offset);
+    endfunction
 
     task automatic phase_fabric_reset(input string state, input int detection, input int follower, input int anchor,
                                       input int offset, input logic write, input int lead, input logic hold_output);
@@ -1245,8 +1315,10 @@ module cobija_bf_tb;
             end
         join
         packets_since_fabric_reset = 0;
+        packets_in_fabric_window = 0;
         $display("%s: fabric reset sampled at %0.3f ns, inside the clk cycle that ends at edge %0d, %0d after the last input beat of detection %0d, %0d hclk cycles into a tap %s",
                  state, hclk_edge_time(fabric_edge) / 1000.0, beat_edge + cycles, cycles, detection, lead, access);
+        $display("%s: %s", state, anchor_text(anchor, detection, offset));
 
         // registers at their reset values in the first accesses, the engine still busy
         u_ahb.clear();
@@ -1270,9 +1342,14 @@ module cobija_bf_tb;
         reg_write(CTRL, 32'h1);
         sink_mode = SINK_ALWAYS;
         wait_drained({state, ": detections running at the fabric reset"});
+
+        // the detection kept running, so its pk_tvalid shows whether the aim held in this trial
+        if (latency[detection] != 0 && send_valid_cycle[entry] != beat_edge + latency[detection])
+            fail($sformatf("%s: pk_tvalid of detection %0d at clk edge %0d, expected %0d as in its lone run", state, detection,
+                           send_valid_cycle[entry], beat_edge + latency[detection]));
         reg_expect(tap_address(word), 32'hFFFF_FFFF, loaded_taps[word], {state, ": tap word after a fabric reset during its ", access});
         verify_memory_part({state, ": readback after the fabric reset"});
-        reg_expect(DETECTIONS, 32'hFFFF, packets_since_fabric_reset, {state, ": DETECTIONS after the fabric reset"});
+        detections_expect({state, ": DETECTIONS after the fabric reset"});
     endtask
 
     // Resets aimed at each state of a detection of case clipped. Each reset detection is
@@ -1390,6 +1467,11 @@ module cobija_bf_tb;
                 flag = "clipped";
             $display("%s: %0d-cycle compute reset acts at clk edge %0d, %0d after the last input beat of %s detection %0d",
                      trial_state[trial], trial_length[trial], act, act - send_done_cycle[entry], flag, detection);
+            if (trial_kind[trial] == TRIAL_HELD)
+                $display("%s: anchor the last input beat of detection %0d at clk edge %0d, offset %0d", trial_state[trial],
+                         trial_sent[trial][4], send_done_cycle[send_count - 1], trial_offset[trial]);
+            else
+                $display("%s: %s", trial_state[trial], anchor_text(trial_anchor[trial], detection, trial_offset[trial]));
             for (int i = entry; i < send_count; i++)
                 if (send_result[i] != ((trial_kind[trial] == TRIAL_CUT) ? RESULT_CUT : RESULT_DROPPED))
                     fail($sformatf("%s: detection %0d not dropped as expected (%0d beats seen)", trial_state[trial],
@@ -1455,6 +1537,342 @@ module cobija_bf_tb;
         end
         end_checks();
         verify_memories("readback after the fabric resets in every phase");
+    endtask
+
+    // COUNTERS AROUND A COMPUTE RESET
+    // Offsets are clk edges counted from the first edge that samples rst_n low. Beats taken up
+    // to offset 1 are real transfers, so a packet that ends there must be counted in DETECTIONS,
+    // and an input packet whose error is found there must set PACKET_ERROR.
+    localparam int COUNTER_OFFSET_FIRST = -4;
+    localparam int COUNTER_OFFSET_LAST = 4;
+    localparam int LAST_TRANSFER_OFFSET = 1;
+    localparam int LAST_INPUT_OFFSET = 0;      // the driver drops det_tvalid after offset 0
+
+    task automatic aim_input_beat(input int entry, input int ahead, output longint beat_edge);
+        longint limit;
+        limit = clk_cycle + 4000;
+        while (!(beat_held() && send_next == entry) && clk_cycle < limit)
+            @(posedge clk);
+        if (!(beat_held() && send_next == entry))
+            fatal("the input beat to aim was never held");
+
+        // det_tready toggles while the beat waits
+        beat_edge = (sampled_det_tready === 1'b1) ? clk_edges + 2 : clk_edges + 1;
+        while (beat_edge < clk_edges + ahead)
+            beat_edge += 2;
+        held_beat_edge = 0;
+        hold_until = beat_edge;
+    endtask
+
+    // A short fabric reset returns DETECTIONS to 0, so a miss does not carry into the next case.
+    task automatic restart_detections();
+        u_ahb.fabric_reset(2);
+        packets_since_fabric_reset = 0;
+        packets_in_fabric_window = 0;
+        reg_write(THRESHOLD, {16'h0, case_threshold});
+        reg_write(CTRL, 32'h1);
+    endtask
+
+    task automatic packet_end_at_reset(input int offset, input int earlier, input int detection);
+        int entry;
+        int drops;
+        longint first_low;
+        longint limit;
+        string what;
+        string outcome;
+        if (count_words[detection] < 2 || earlier == detection)
+            fatal($sformatf("case %s: detection %0d cannot end a packet at a compute reset", case_name, detection));
+        wait_drained("before a packet that ends next to a compute reset");
+        restart_detections();
+
+        // every beat but the last is taken, and the last waits with pk_tlast high
+        sink_mode = SINK_STOP;
+        sink_beats = count_words[detection] - 1;
+        if (earlier >= 0) begin
+            enqueue(earlier);
+            sink_beats += count_words[earlier];
+        end
+        entry = send_count;
+        enqueue(detection);
+        limit = clk_cycle + 8000;
+        while (!(send_next == send_count && expect_next == expect_count - 1 && sink_beats == 0 && sampled_pk_tvalid === 1'b1
+                 && sampled_pk_tlast === 1'b1 && sampled_pk_tuser === detection_tuser[detection]) && clk_cycle < limit)
+            @(posedge clk);
+        if (clk_cycle >= limit)
+            fatal($sformatf("the last beat of detection %0d was never held at the output", detection));
+
+        // RESET
+        first_low = clk_edges + 8;
+        sink_open_edge = first_low + offset;
+        drops = reset_drops;
+        reset_act_length = 3;
+        reset_act_edge = first_low + 2;
+        while (reset_drops == drops || clk_edges <= first_low + COUNTER_OFFSET_LAST)
+            @(posedge clk);
+        what = $sformatf("with pk_tready rising for the last beat of detection %0d at offset %0d, %s", detection, offset,
+                         (earlier >= 0) ? "after another packet" : "as the first packet");
+        outcome = "cut";
+        if (send_result[entry] == RESULT_PACKET)
+            outcome = $sformatf("taken at clk edge %0d", send_end_cycle[entry]);
+        $display("compute reset first sampled at clk edge %0d, pk_tready high from edge %0d (offset %0d): last beat %s",
+                 first_low, first_low + offset, offset, outcome);
+        if (offset <= LAST_TRANSFER_OFFSET && (send_result[entry] != RESULT_PACKET || send_end_cycle[entry] != first_low + offset))
+            fail({"the last beat was not taken ", what});
+        if (offset > LAST_TRANSFER_OFFSET && send_result[entry] != RESULT_CUT)
+            fail({"the packet was not cut ", what});
+        after_compute_reset(what, 1'b0);
+    endtask
+
+    task automatic input_error_at_reset(input int offset, input logic earlier, input logic long_packet, input int detection);
+        int entry;
+        int drops;
+        longint beat_edge;
+        longint first_low;
+        logic expected;
+        string kind;
+        string what;
+        wait_drained("before an input error next to a compute reset");
+        if (earlier) begin
+            enqueue(detection, KIND_SHORT, 1);
+            wait_sent("short packet before the aimed error");
+            wait_clk(40);
+            reg_expect(STATUS, 32'h4, 32'h4, "PACKET_ERROR after a short packet");
+            reg_write(STATUS, 32'h4);
+        end
+        reg_expect(STATUS, 32'h4, 32'h0, "PACKET_ERROR before an input error next to a compute reset");
+
+        // the beat that shows the error waits for its edge: the last of a short packet, or
+        // beat 47 of a long one
+        entry = send_count;
+        hold_entry = entry;
+        hold_beat = long_packet ? 47 : 0;
+        hold_until = HOLD_FOREVER;
+        if (long_packet)
+            enqueue(detection, KIND_LONG, 2);
+        else
+            enqueue(detection, KIND_SHORT, 1);
+        aim_input_beat(entry, 12, beat_edge);
+
+        // RESET
+        first_low = beat_edge - offset;
+        drops = reset_drops;
+        reset_act_length = 3;
+        reset_act_edge = first_low + 2;
+        while (reset_drops == drops)
+            @(posedge clk);
+        hold_entry = -1;
+        hold_beat = -1;
+        kind = long_packet ? "long" : "one-beat";
+        what = $sformatf("with the error of a %s packet due at offset %0d, %s", kind, offset,
+                         earlier ? "after another error" : "as the first error");
+        expected = (offset <= LAST_INPUT_OFFSET);
+        $display("compute reset first sampled at clk edge %0d, %s packet error due at edge %0d (offset %0d): %s",
+                 first_low, kind, beat_edge, offset, (held_beat_edge != 0) ? "beat taken" : "beat not taken");
+        if (expected && held_beat_edge != beat_edge)
+            fail({"the beat with the error was not taken ", what});
+        if (!expected && held_beat_edge != 0)
+            fail({"the beat with the error was taken ", what});
+        after_compute_reset(what, 1'b0, expected);
+        reg_write(STATUS, 32'h4);
+        reg_expect(STATUS, 32'h4, 32'h0, {"PACKET_ERROR after writing 1 ", what});
+    endtask
+
+    // No detection follows one that a reset has dropped, so a stale packet cannot pass for it.
+    task automatic counters_at_compute_reset();
+        int index;
+        index = 0;
+        for (int earlier = 0; earlier < 2; earlier++)
+            for (int offset = COUNTER_OFFSET_FIRST; offset <= COUNTER_OFFSET_LAST; offset++) begin
+                packet_end_at_reset(offset, earlier ? (2 * index + 1) % case_detections : -1, (2 * index) % case_detections);
+                index++;
+            end
+        for (int kind = 0; kind < 4; kind++)
+            for (int offset = COUNTER_OFFSET_FIRST; offset <= COUNTER_OFFSET_LAST; offset++) begin
+                input_error_at_reset(offset, kind % 2, kind >= 2, index % case_detections);
+                index++;
+            end
+        end_checks();
+    endtask
+
+    // FABRIC RESET BEFORE A START
+    // hresetn reaches the compute side through the hclk flop of the reset flag and a two-flop
+    // synchronizer on clk, and ENABLE clears at the clk edge after that. A start at or before the
+    // third clk edge after the hclk edge that first samples hresetn low is therefore still the
+    // current detection, which is at most five clk edges after hresetn falls at both periods.
+    localparam int FABRIC_STOP_EDGES = 3;
+    localparam int START_AFTER_LAST_BEAT = 2;      // an idle engine starts two edges after the last input beat
+    localparam int SWEEP_CYCLES = 10;
+    localparam int FABRIC_HOLD_CYCLES = 2000;
+
+    task automatic fabric_register_check(input string what, input logic [2:0] status_mask, input logic [2:0] status);
+        u_ahb.clear();
+        u_ahb.push(CTRL, 1'b0, 32'h0);
+        u_ahb.push(THRESHOLD, 1'b0, 32'h0);
+        u_ahb.push(DETECTIONS, 1'b0, 32'h0);
+        u_ahb.push(STATUS, 1'b0, 32'h0);
+        u_ahb.push(ID, 1'b0, 32'h0);
+        u_ahb.run();
+        for (int i = 0; i < 5; i++)
+            if (u_ahb.result_error[i])
+                fail($sformatf("%s: read of 0x%04h after the fabric reset got ERROR", what, u_ahb.command_address[i]));
+        if (u_ahb.result_rdata[0][0] !== 1'b0 || u_ahb.result_rdata[1] !== 32'h0100 || u_ahb.result_rdata[2] !== 32'h0
+            || (u_ahb.result_rdata[3][2:0] & status_mask) !== status || u_ahb.result_rdata[4] !== id_value)
+            fail($sformatf("%s: after the fabric reset CTRL %08h THRESHOLD %08h DETECTIONS %08h STATUS %08h ID %08h", what,
+                           u_ahb.result_rdata[0], u_ahb.result_rdata[1], u_ahb.result_rdata[2], u_ahb.result_rdata[3],
+                           u_ahb.result_rdata[4]));
+    endtask
+
+    // One detection runs with THRESHOLD at FFFF and two wait in the channel buffer while hresetn
+    // is held low. Only the running one may give its packet, and the others must wait for
+    // ENABLE and then take the default THRESHOLD.
+    task automatic held_fabric_reset(input int running, input int first, input int second);
+        int entry;
+        int packets;
+        int started;
+        string what;
+        what = "held fabric reset";
+        wait_drained({what, ": before"});
+        reg_write(THRESHOLD, 32'h0000_FFFF);
+        reg_write(CTRL, 32'h1);
+        sink_mode = SINK_ALWAYS;
+        entry = send_count;
+        started = packets_started;
+        enqueue(running, KIND_NORMAL, 0, 1'b1);
+        enqueue(first);
+        enqueue(second);
+        wait_input_done(entry + 2, what);
+        if (packets_started != started || sampled_pk_tvalid === 1'b1)
+            fatal($sformatf("%s: detection %0d gave its packet before both halves filled", what, running));
+
+        // HOLD
+        packets = packets_done;
+        u_ahb.fabric_reset(FABRIC_HOLD_CYCLES);
+        while (hresetn !== 1'b0)
+            @(posedge hclk);
+        $display("%s: hresetn low from %0.3f ns for %0d hclk cycles, detection %0d running, %0d and %0d waiting", what,
+                 $realtime, FABRIC_HOLD_CYCLES, running, first, second);
+        while (hresetn !== 1'b1)
+            @(posedge hclk);
+        packets_since_fabric_reset = 0;
+        packets_in_fabric_window = 0;
+        $display("%s: %0d packets while hresetn was low", what, packets_done - packets);
+        if (send_result[entry] != RESULT_PACKET || packets_done != packets + 1)
+            fail($sformatf("%s: %0d packets while hresetn was low, expected exactly the one of detection %0d", what,
+                           packets_done - packets, running));
+        fabric_register_check(what, 3'b111, 3'b000);
+
+        // nothing starts until ENABLE is written
+        packets = packets_done;
+        wait_clk(2500);
+        if (packets_done != packets || packet_open || send_result[entry + 1] != RESULT_PENDING || send_result[entry + 2] != RESULT_PENDING)
+            fail($sformatf("%s: %0d packets after the reset before ENABLE was written", what, packets_done - packets));
+        reg_expect(STATUS, 32'h1, 32'h0, {what, ": BUSY before ENABLE is written again"});
+        reg_write(CTRL, 32'h1);
+        wait_drained({what, ": detections kept through it"});
+        detections_expect({what, ": DETECTIONS"});
+    endtask
+
+    // Short fabric resets swept over the cycles before the next start. The running detection
+    // gives its packet with THRESHOLD FFFF, and the buffered one waits for ENABLE unless the
+    // compute side could not have seen the reset before it started.
+    task automatic fabric_reset_sweep(input int running, input int buffered);
+        int entry;
+        longint lone_latency;
+        longint running_latency;
+        longint start_offset;
+        longint beat_edge;
+        longint fabric_edge;
+        longint first_edge;
+        longint start_edge;
+        longint limit;
+        logic starts;
+        int packets;
+        string what;
+        wait_drained("before the fabric reset sweep");
+        reg_write(THRESHOLD, 32'h0000_FFFF);
+        reg_write(CTRL, 32'h1);
+        sink_mode = SINK_ALWAYS;
+
+        // ANCHOR
+        // The buffered detection starts when the running one ends its search. Its start is found
+        // from its pk_tvalid in a dry run, less its latency alone at the same THRESHOLD.
+        entry = send_count;
+        enqueue(buffered, KIND_NORMAL, 0, 1'b1);
+        wait_drained("lone detection of the fabric reset sweep");
+        if (send_valid_cycle[entry] == 0)
+            fatal("fabric reset sweep: the lone detection gave no pk_tvalid");
+        lone_latency = send_valid_cycle[entry] - send_done_cycle[entry];
+        entry = send_count;
+        enqueue(running, KIND_NORMAL, 0, 1'b1);
+        enqueue(buffered, KIND_NORMAL, 0, 1'b1);
+        wait_drained("dry run of the fabric reset sweep");
+        if (send_valid_cycle[entry] == 0 || send_valid_cycle[entry + 1] == 0)
+            fatal("fabric reset sweep: the dry run gave no pk_tvalid");
+        running_latency = send_valid_cycle[entry] - send_done_cycle[entry];
+        start_offset = send_valid_cycle[entry + 1] - lone_latency + START_AFTER_LAST_BEAT - send_done_cycle[entry];
+        $display("fabric reset sweep: anchor pk_tvalid of detection %0d behind detection %0d at clk edge %0d, %0d after the last input beat of %0d, and %0d after its own alone, so it starts %0d after the last input beat of %0d",
+                 buffered, running, send_valid_cycle[entry + 1], send_valid_cycle[entry + 1] - send_done_cycle[entry], running,
+                 lone_latency, start_offset, running);
+
+        for (int cycles = SWEEP_CYCLES; cycles >= 0; cycles--) begin
+            wait_drained("before a fabric reset of the sweep");
+            reg_write(THRESHOLD, 32'h0000_FFFF);
+            sink_mode = SINK_STOP;
+            entry = send_count;
+            hold_entry = entry;
+            hold_until = HOLD_FOREVER;
+            enqueue(running, KIND_NORMAL, 0, 1'b1);
+            enqueue(buffered);
+            aim_last_beat(entry, start_offset - cycles, beat_edge, fabric_edge);
+            wait_input_done(entry, "fabric reset sweep");
+            hold_entry = -1;
+            if (send_done_cycle[entry] != beat_edge)
+                fail($sformatf("fabric reset sweep: last input beat taken at clk edge %0d, aimed at %0d", send_done_cycle[entry], beat_edge));
+            first_edge = beat_edge + start_offset - cycles;
+            start_edge = beat_edge + start_offset;
+            starts = (start_edge < first_edge + FABRIC_STOP_EDGES);
+            send_empty[entry + 1] = starts;
+            for (int i = expect_next; i < expect_count; i++)
+                if (expect_send[i] == entry + 1)
+                    expect_empty[i] = starts;
+
+            // RESET
+            // The packet waits until the reset has made its round trip, so that it is counted.
+            wait_hclk_edge(fabric_edge - 1);
+            u_ahb.fabric_reset(4);
+            what = $sformatf("fabric reset %0d cycles before the next start", cycles);
+            fabric_register_check(what, 3'b110, 3'b000);
+            packets_since_fabric_reset = 0;
+            packets_in_fabric_window = 0;
+            packets = packets_done;
+            wait_hclk(20);
+            sink_mode = SINK_ALWAYS;
+            limit = beat_edge + start_offset - START_AFTER_LAST_BEAT + lone_latency + 100;
+            while (clk_cycle < limit)
+                @(posedge clk);
+            $display("%s: hresetn first sampled at %0.3f ns, in the clk cycle that ends at edge %0d; start due at edge %0d, last start allowed at edge %0d; %0d packets before ENABLE",
+                     what, hclk_edge_time(fabric_edge) / 1000.0, first_edge, start_edge, first_edge + FABRIC_STOP_EDGES - 1,
+                     packets_done - packets);
+            if (send_result[entry] != RESULT_PACKET || send_valid_cycle[entry] != beat_edge + running_latency)
+                fail($sformatf("%s: no packet of the running detection with pk_tvalid at clk edge %0d, as in the dry run", what,
+                               beat_edge + running_latency));
+            if (starts && (send_result[entry + 1] != RESULT_PACKET || send_valid_cycle[entry + 1] != start_edge - START_AFTER_LAST_BEAT + lone_latency))
+                fail($sformatf("%s: the buffered detection did not run as the current one", what));
+            if (!starts && (send_result[entry + 1] != RESULT_PENDING || packet_open))
+                fail($sformatf("%s: the buffered detection started before ENABLE was written", what));
+            if (packets_done != packets + 1 + starts)
+                fail($sformatf("%s: %0d packets before ENABLE, expected %0d", what, packets_done - packets, 1 + starts));
+            reg_expect(STATUS, 32'h1, 32'h0, {what, ": BUSY before ENABLE is written again"});
+            reg_write(CTRL, 32'h1);
+            wait_drained(what);
+            detections_expect({what, ": DETECTIONS"});
+        end
+    endtask
+
+    task automatic fabric_resets_before_start();
+        held_fabric_reset(1, 3, 5);
+        fabric_reset_sweep(0, 2);
+        end_checks();
     endtask
 
     // TESTS
@@ -1946,6 +2364,7 @@ module cobija_bf_tb;
         enqueue(7);
         wait_drained("detection after resets during memory accesses");
         end_checks();
+        run_in_own_process(PROCESS_COUNTERS);
 
         // a reset in every state of a detection, on the second case
         if (case_count > 1)
@@ -1980,6 +2399,7 @@ module cobija_bf_tb;
         // pulse, then an access in the first cycle after it
         u_ahb.fabric_reset(4);
         packets_since_fabric_reset = 0;
+        packets_in_fabric_window = 0;
         u_ahb.clear();
         u_ahb.push(CTRL, 1'b0, 32'h0);
         u_ahb.push(THRESHOLD, 1'b0, 32'h0);
@@ -2010,14 +2430,24 @@ module cobija_bf_tb;
         wait_drained("detections kept through the fabric reset");
         end_checks();
 
-        // fabric reset while a memory write waits; the value is the same, so either outcome is right
+        // Fabric resets while a memory write of the complement waits. A write answered OKAY must be
+        // done, and one cut short may or may not be. The other half of the 64-bit word and the
+        // next word of that memory must not change.
         for (int delay = 1; delay < 15; delay += 3) begin
+            int word;
+            int neighbour [0:2];
+            logic cut;
+            logic error;
+            logic [31:0] value;
+            logic [31:0] data;
+            word = 200 + delay;
+            value = ~loaded_taps[word];
             fork
                 begin
-                    logic error;
-                    u_ahb.write(tap_address(200 + delay), loaded_taps[200 + delay], error);
+                    u_ahb.write(tap_address(word), value, error);
+                    cut = u_ahb.abandoned;
                     $display("memory write with a fabric reset %0d hclk cycles after its start: %s", delay,
-                             u_ahb.abandoned ? "cut short" : response_name(error));
+                             cut ? "cut short" : response_name(error));
                 end
                 begin
                     wait_hclk(delay);
@@ -2025,7 +2455,21 @@ module cobija_bf_tb;
                 end
             join
             packets_since_fabric_reset = 0;
-            reg_expect(tap_address(200 + delay), 32'hFFFF_FFFF, loaded_taps[200 + delay], "tap read after a fabric reset during a write");
+            packets_in_fabric_window = 0;
+            reg_read(tap_address(word), data);
+            if (!cut && data !== value)
+                fail($sformatf("tap write answered %s before a fabric reset: reads %08h, expected %08h", response_name(error),
+                               data, value));
+            if (cut && data !== value && data !== loaded_taps[word])
+                fail($sformatf("tap write cut short by a fabric reset: reads %08h, expected %08h or %08h", data,
+                               loaded_taps[word], value));
+            neighbour[0] = word ^ 1;
+            neighbour[1] = next_tap_pair(word);
+            neighbour[2] = neighbour[1] + 1;
+            foreach (neighbour[i])
+                reg_expect(tap_address(neighbour[i]), 32'hFFFF_FFFF, loaded_taps[neighbour[i]],
+                           $sformatf("tap word %0d beside a write cut by a fabric reset", neighbour[i]));
+            reg_write(tap_address(word), loaded_taps[word]);
         end
         reg_write(THRESHOLD, {16'h0, case_threshold});
         reg_write(CTRL, 32'h1);
@@ -2035,6 +2479,7 @@ module cobija_bf_tb;
 
         // a fabric reset during a tap access in every state of a detection
         run_in_own_process(PROCESS_PHASE_FABRIC);
+        run_in_own_process(PROCESS_FABRIC_START);
     endtask
 
     task automatic test_soak();
@@ -2270,6 +2715,8 @@ module cobija_bf_tb;
     localparam int PROCESS_PHASE_COMPUTE = 1;
     localparam int PROCESS_PHASE_FABRIC = 2;
     localparam int PROCESS_RANDOM = 3;
+    localparam int PROCESS_COUNTERS = 4;
+    localparam int PROCESS_FABRIC_START = 5;
     int process_request = PROCESS_NONE;
 
     task automatic run_in_own_process(input int request);
@@ -2296,6 +2743,20 @@ module cobija_bf_tb;
         while (process_request != PROCESS_RANDOM)
             @(process_request);
         test_reset_random();
+        process_request = PROCESS_NONE;
+    end
+
+    initial begin
+        while (process_request != PROCESS_COUNTERS)
+            @(process_request);
+        counters_at_compute_reset();
+        process_request = PROCESS_NONE;
+    end
+
+    initial begin
+        while (process_request != PROCESS_FABRIC_START)
+            @(process_request);
+        fabric_resets_before_start();
         process_request = PROCESS_NONE;
     end
 

@@ -1,5 +1,15 @@
 #!/bin/bash
 set -u
+
+# BENCH_RTL is taken from where the script is called
+RTL=rtl
+if [ -n "${BENCH_RTL:-}" ]; then
+    if ! RTL=$(cd "$BENCH_RTL" 2> /dev/null && pwd); then
+        echo "BENCH_RTL: no folder $BENCH_RTL"
+        echo "0 passed, 1 failed"
+        exit 1
+    fi
+fi
 cd "$(dirname "$0")/.."
 
 RUNS=(
@@ -16,7 +26,7 @@ RUNS=(
     "+test=soak +case=workload +repeat=3 +stall_in=1 +stall_out=1"
     "+test=reset_random,clipped +case=clipped,workload +seed=1"
 )
-PERIOD_NS=0.943
+PERIOD_NS=${BENCH_PERIOD_NS:-0.943}
 BUILD=${BENCH_BUILD:-build/bench}
 MODE=verilator
 SELECTED=()
@@ -39,10 +49,25 @@ if [ ${#SELECTED[@]} -eq 0 ]; then
 fi
 mkdir -p "$BUILD"
 
+# FILE LIST
+FILES=tb/bench.f
+if [ "$RTL" != rtl ]; then
+    FILES="$BUILD/bench.f"
+    sed "s#^rtl/#$RTL/#" tb/bench.f > "$FILES"
+    while read -r file; do
+        if [ ! -f "$file" ]; then
+            echo "$file is missing"
+            echo "0 passed, ${#SELECTED[@]} failed"
+            exit 1
+        fi
+    done < "$FILES"
+    echo "RTL from $RTL"
+fi
+
 # BUILD
 if [ "$MODE" = verilator ]; then
     echo "building in $BUILD/obj"
-    if ! verilator --binary --timing --assert -Wno-fatal -f tb/bench.f --top-module cobija_bf_tb -j 4 \
+    if ! verilator --binary --timing --assert -Wno-fatal -f "$FILES" --top-module cobija_bf_tb -j 4 \
             --Mdir "$BUILD/obj" -o cobija_bf_tb > "$BUILD/build.log" 2>&1; then
         grep -m 20 "%Error" "$BUILD/build.log"
         echo "build failed, see $BUILD/build.log"
@@ -62,6 +87,20 @@ else
         exit 1
     fi
     read -r -a COMMAND <<< "$BENCH_SIMULATOR"
+    if [ "$FILES" != tb/bench.f ]; then
+        found=0
+        for index in "${!COMMAND[@]}"; do
+            if [ "${COMMAND[$index]}" = tb/bench.f ]; then
+                COMMAND[$index]=$FILES
+                found=1
+            fi
+        done
+        if [ $found -eq 0 ]; then
+            echo "BENCH_RTL needs tb/bench.f in the simulator command"
+            echo "0 passed, ${#SELECTED[@]} failed"
+            exit 1
+        fi
+    fi
 fi
 
 # RUNS
