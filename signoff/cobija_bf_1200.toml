@@ -39,15 +39,6 @@ built = "build/handoff/cobija_bf_slow.lib"
 committed = "views/2.0/cobija_bf_fast.lib"
 built = "build/handoff/cobija_bf_fast.lib"
 
-# The scan shift mode's timing views, added in release 2.1.
-[[rebuilt]]
-committed = "views/2.1/cobija_bf_shift_slow.lib"
-built = "build/handoff/cobija_bf_shift_slow.lib"
-
-[[rebuilt]]
-committed = "views/2.1/cobija_bf_shift_fast.lib"
-built = "build/handoff/cobija_bf_shift_fast.lib"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
