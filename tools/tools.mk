@@ -38,6 +38,11 @@ SIM_CMD = $(SIMULATOR) sim
 EQUIV_CMD = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LANES=$(LANES) STAGES=$(SYNTH_DIR)/stages THREADS=$(THREADS) \
             tools/eqcheck.sh
 
+# HAND-MADE MUTANTS
+# $(MUTANT_PROOFS_CMD) [NAME..] proves the mutants of tests/cases/mutants equal to the RTL and sees their controls
+# refuted. MUTANT_CASES names another folder of patches.
+MUTANT_PROOFS_CMD = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) tools/mutant_proofs.sh
+
 # The installed tools must be the versions above.
 .PHONY: tool-versions
 tool-versions:
