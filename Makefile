@@ -158,6 +158,17 @@ bench_figures:
 	python3 scripts/bench_figures.py $(SIGNOFF_OUT) | tee $(CHECKS_OUT)/bench_figures.txt
 	! python3 scripts/bench_figures.py tests/cases/bad_figures
 
+# Equivalence proofs of the hand-made mutants that no run can catch, with their refuted controls,
+# after the script's bad case, half-up rounding in both functions under the name of the equal
+# mutant. The proof of no reset on gather's flag is undecided and fails (tb/pending).
+.PHONY: mutant_proofs
+mutant_proofs:
+	@mkdir -p build/mutant_proofs
+	! MUTANT_CASES=tests/cases/mutants/bad MUTANT_DIR=build/mutant_proofs/bad $(MUTANT_PROOFS_CMD) clamp_half_up \
+		> build/mutant_proofs/bad.log 2>&1
+	grep -q '^FAIL  clamp_half_up' build/mutant_proofs/bad.log
+	$(MUTANT_PROOFS_CMD)
+
 .PHONY: own_checks slvt_cases
 own_checks: scan_shift_final x_after_reset_final slice_report_final gate_checks abstract_check gds_check \
 	liberty_check slvt_cases slvt_report
