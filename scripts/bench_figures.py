@@ -60,7 +60,7 @@ def read_mutants(folder):
     verdicts = collections.defaultdict(collections.Counter)
     with open(name, newline="") as handle:
         for row in csv.DictReader(handle):
-            match = re.match(r"rtl/(\w+)\.v:\d+:", row.get("change", ""))
+            match = re.match(r"(?:\S*/)?rtl/(\w+)\.v:\d+:", row.get("change", ""))
             if not match or not row.get("verdict"):
                 fail(f"{name}: unparsed row {row.get('number')}")
             verdicts[match.group(1)][row["verdict"]] += 1
