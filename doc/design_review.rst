@@ -15,6 +15,11 @@ to 33, each fixed before the layout. A fresh reviewer then had the requirements,
 request for the grade and the plan with its budget by path class, and gave rows 34 to 41. Runs
 12 to 18 are the grade's run records.
 
+Release 2.1's verification plan (the plan's Verification section) went to a fresh reviewer with
+the requirements and the change request. The reviewer worked resets and memory starts through
+each phase and gave rows 42 to 50. Rows 42 and 43 are misses of release 2.0's RTL, fixed in
+release 2.1 by the ECO of runs 19 and 20.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 28 20
@@ -320,3 +325,73 @@ request for the grade and the plan with its budget by path class, and gave rows 
      - The plan gives about 69 mW and about 1.8% as estimates, and lists power and feed among
        the changes.
      - Sign-off's power and ir in run 17 (68.8 mW, 1.76%), against 1.1's
+   * - 42
+     - hresetn held low while a detection runs and others wait in the channel buffer: the compute
+       side keeps ENABLE until the fabric's next push, which cannot launch while hresetn is low,
+       so the engine starts the buffered detections with the old THRESHOLD.
+     - high
+     - eco/fabric_reset.patch clears ENABLE on the clk side while the synchronized fabric reset
+       is high. The interface states that a start up to the third clk edge after the hclk edge
+       that first samples hresetn low is still the current detection.
+     - Run 10, held fabric reset and the sweep of 10 to 0 cycles before a start (fails on 2.0's
+       RTL, passes on 2.1's); the fault fix_enable_kept
+   * - 43
+     - A packet whose last beat is taken in the last cycles before a compute reset acts is not
+       counted in DETECTIONS, and an input error found there does not set PACKET_ERROR: the
+       reset clears the clk side's toggles and the hclk side masks the edges.
+     - medium
+     - The toggles are cleared by the synchronized fabric reset only, and the hclk side masks
+       their edges only during the fabric reset's round trip. The interface states the window in
+       which a packet's count is free.
+     - Run 9, packets and errors at offsets -4 to 4 (19 failures on 2.0's RTL, none on 2.1's);
+       the fault fix_toggle_compute_reset
+   * - 44
+     - The bench counted a beat at the edges that sample rst_n low as lost, though rst_n passes
+       two flops and the port still takes it there.
+     - medium
+     - Beats at the first two edges that sample rst_n low count as transfers, and the port gates
+       are checked from the second edge on (tb/README.rst).
+     - Runs 9, 10 and 12
+   * - 45
+     - The aimed resets rest on cycle counts from a lone run, and one trial could miss its state
+       without any check failing.
+     - medium
+     - Each trial prints its anchor and offset. In run 10 the running detection's pk_tvalid must
+       come at the edge of its lone run, which shows that the aim held. The states were found by
+       a probe outside the bench at both periods, and the counters are swept over offsets.
+     - Runs 9 and 10; tb/README.rst, Resets in every state
+   * - 46
+     - The proof of no reset on gather's flag cannot be made at gather, where the flag differs
+       after the reset. It needs the units that clear and copy the flag, compared after a reset.
+     - medium
+     - The proof is run at the top, in mode reset, with the gather-level mutants as refuted
+       controls (tests/cases/mutants/README.rst). It is undecided within 600 s, as was one at
+       bf_core with det_ctrl within 1,141 s, so the mutant stays listed in tb/pending.
+     - make mutant_proofs (fails on that job)
+   * - 47
+     - The random-reset run printed only a pass count, so a detection dropped for the wrong
+       reason could not be told from one dropped by design.
+     - low
+     - Run 12 prints its seed and each detection's expectation beside what came out.
+     - Run 12
+   * - 48
+     - The fabric resets that cut memory writes wrote the value already in the memory, so a write
+       that was done could not be told from one that was not.
+     - low
+     - The writes carry the complement. A write answered OKAY must be found, and the other half
+       and the next word must not change.
+     - Run 10
+   * - 49
+     - The interface does not say what the memories and pk_out hold at power-up, which a chip
+       bench needs.
+     - low
+     - doc/interface.rst, Resets: the memories start unknown and are loaded before ENABLE, and
+       pk_tdata and pk_tuser have no reset.
+     - Runs 7 and 9 (random and all-ones starts); the four-state check of unknown outputs after
+       reset
+   * - 50
+     - The peak units' bench did not state how bit 57 is driven at their boundary.
+     - low
+     - tb/README.rst states the drive of pk_out's clipped input and the inversions by stall
+       setting.
+     - tb/unit/run_b.sh, 36 runs

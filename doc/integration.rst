@@ -8,9 +8,10 @@ README unless a section names another run.
 Views
 -----
 
-``make handoff`` writes the views below into build/handoff/ from the final database. The abstract
-and the two timing views of the release are also committed in views/, and sign-off holds them
-equal to the ones just built.
+``make handoff`` writes the views below into build/handoff/ from the final database, and ``make
+eco_handoff`` writes those of release 2.1 into build/eco/handoff/. The abstract and the timing
+views of the release are also committed in views/, and sign-off holds them equal to the ones
+just built.
 
 =========================  ==============================================================
 File                       Content
@@ -18,8 +19,10 @@ File                       Content
 cobija_bf.gds              layout with the kit's cells merged in; the memories are empty
                            cells that the chip must fill
 cobija_bf.lef              abstract: the L by obstructions on M1 to M7, pins, M7 straps
-cobija_bf_slow.lib         timing view at SS, 0.63 V, 100 C
-cobija_bf_fast.lib         timing view at FF, 0.77 V, 0 C
+cobija_bf_slow.lib         functional timing view at SS, 0.63 V, 100 C
+cobija_bf_fast.lib         functional timing view at FF, 0.77 V, 0 C
+cobija_bf_shift_slow.lib   scan shift timing view at SS (from release 2.1)
+cobija_bf_shift_fast.lib   scan shift timing view at FF (from release 2.1)
 cobija_bf.v                final netlist with scan
 cobija_bf_slow.spef,       parasitics per corner
 cobija_bf_fast.spef
@@ -170,6 +173,53 @@ The chip changes:
 - The layout inside the outline: 57,934 placed cells, 12.1% of them SLVT. The worst setup slack
   at SS is +31.0 ps and the worst hold at FF +10.5 ps.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's routed layout with one functional ECO, the fabric reset fix of the
+plan (eco/fabric_reset.patch). It changes the next-state logic of 23 registers, DETECTIONS,
+PACKET_ERROR and the compute side's detection and error toggles, and clears ENABLE on the compute
+side while the fabric reset is seen there. The ECO adds 108 cells, moves no start cell and keeps
+every register on its scan flop, so the chains are 2.0's. Figures in this section come from the
+release run of 2.1 (README).
+
+The chip keeps the abstract (views/1.1/cobija_bf.lef, byte for byte), the supply feed, the port
+budgets, the AHB map and ID, and the scan chains and their protocol. Software sees the fix as the
+reset rules of the interface note (Resets), and cannot tell 2.1 from 2.0 by ID.
+
+The chip changes:
+
+- The functional timing views, views/2.1/cobija_bf_slow.lib and cobija_bf_fast.lib, rebuilt from
+  the ECO's database with the same derate rule. ``make eco_own_checks`` finds every arc within
+  1.07 ps (SS) and 0.66 ps (FF) of the block's own timing, over 1,272 arcs at each corner.
+- The scan shift mode's timing views, views/2.1/cobija_bf_shift_slow.lib and
+  cobija_bf_shift_fast.lib, new in 2.1. They are written from constraints/cobija_bf_shift.sdc
+  without its driving cells, with both clocks at 10 ns and scan_en at 1, and hold 1,276 arcs. The
+  Liberty check compares them with the block's own timing in shift mode, within 1.07 ps (SS) and
+  0.66 ps (FF). rst_n and hresetn have no arcs in them, since shift mode holds both high. Some
+  arcs, in ps:
+
+  =====================  ======================  =============  =============
+  Port                   Arc                     SS             FF
+  =====================  ======================  =============  =============
+  scan_en                setup to clk, fall      897.6          436.9
+  scan_en                hold to clk             69.3 to 71.2   54.3 to 63.7
+  scan_en                setup to hclk           268.8 to 270.9 135.4 to 137.0
+  scan_in[0..6]          setup to clk            -42.3 to 18.0  -36.1 to -12.6
+  scan_in[0..6]          hold to clk             54.6 to 108.1  52.6 to 74.3
+  scan_out[0..6]         clock-to-output max     376.7 to 458.0 207.8 to 252.2
+  scan_out[7]            clock-to-output max     304.1 to 310.1 155.5 to 158.0
+  =====================  ======================  =============  =============
+
+  The functional views serve functional timing and the capture cycles of a test, whose paths
+  are the functional ones with scan_en at 0. The shift views serve the shift cycles only.
+  scan_en must still change only while both clocks are stopped (Scan, below), so its setup and
+  hold arcs are given for a chip that times it, not as a budget.
+- Sign-off's printed shift paths start at the clk port's driving cell, which the views leave out,
+  and differed from the views' arcs by about 6 ps on the scan_out ports of release 2.0's layout.
+  The Liberty check compares the views with the block's timing from the same SDC without the
+  driving cells, as for the functional views.
+
 Outline and keep-outs
 ---------------------
 
@@ -274,7 +324,9 @@ switching together unless told otherwise (tools/), which moved AHB and pk_tready
   do not, and no setting of the writer puts it there, so the chip must derate the block's
   instance by 1.05 late and 0.95 early, as it derates its own cells, and leave the block's setup
   and hold checks underated.
-- The views hold the functional mode. Shift timing is in neither.
+- cobija_bf_slow.lib and cobija_bf_fast.lib hold the functional mode. From release 2.1 the
+  shift views hold the scan shift mode (Release 2.1, above). Each pair serves the chip's timing
+  in that mode only.
 - No port's timing cone holds a memory pin, so no setup, hold or clock-to-output arc rests on
   the typical-only memory views. They enter the views only through the load of the memories'
   clock pins on the clock tree.

@@ -11,7 +11,7 @@ Ports
 =================  ====  =====  =====  ========================================================
 Port               Dir   Bits   Clock  Use
 =================  ====  =====  =====  ========================================================
-clk                in    1             compute clock, 943 ps (833 ps in release 2.0)
+clk                in    1             compute clock, 943 ps (833 ps from release 2.0)
 rst_n              in    1      clk    compute reset, active low, sampled on clk
 det_tvalid         in    1      clk    detection input, AXI4-Stream
 det_tready         out   1      clk
@@ -151,6 +151,35 @@ Fabric reset alone                         Registers return to their defaults, a
 
 A memory write of one 32-bit half is done on clk as a read, a merge and a write of the 64-bit
 word. A read returns the addressed half.
+
+Resets
+------
+
+Both resets must be applied at power-up, and each may later be applied alone. The tap and grid
+memories are not cleared by either reset and start with unknown contents, so they are loaded over
+AHB before ENABLE is set. pk_tdata and pk_tuser have no reset and carry no meaning while
+pk_tvalid is low.
+
+The compute reset rst_n is sampled by two flops on clk. It acts from the second edge after the
+first edge that samples it low, so beats taken at that first edge and the next are transfers on
+both streams. A packet whose last beat is taken there is counted in DETECTIONS, and an input
+error found there sets PACKET_ERROR. From the second edge det_tready and pk_tvalid are low, and
+pk_tlast from the third. Every detection in flight is then dropped, and a packet whose first
+beat was taken may be cut. det_tready rises within three cycles after the first edge that samples
+rst_n high. The registers, DETECTIONS and PACKET_ERROR included, and the memories keep their
+contents, and STATUS.COMPUTE_RESET is set until the fabric has seen the reset end.
+
+The fabric reset hresetn returns CTRL, THRESHOLD, DETECTIONS and PACKET_ERROR to their defaults.
+The compute side sees it through a synchronizer and clears ENABLE there. A detection that starts
+at or before the third clk edge after the hclk edge that first samples hresetn low is the current
+detection and ends with the THRESHOLD it started with. That edge comes at most five clk edges
+after hresetn falls, at both clock periods. No later detection starts, however long hresetn is
+held, until ENABLE is written 1.
+
+DETECTIONS and PACKET_ERROR follow the ports through a toggle on clk and a synchronizer on hclk,
+and show a packet or an error within 6 hclk cycles. A packet that ends while a fabric reset is in
+progress, from the hclk edge that samples hresetn low to the twelfth hclk edge after the first
+that samples it high, may or may not be counted. The compute reset does not touch the toggles.
 
 Scan
 ----

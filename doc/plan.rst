@@ -501,16 +501,16 @@ Verification
 The top-level testbench drives `cobija_bf` through its ports only and compares every packet with
 the model's out.hex (tb/README.rst). Unit benches compare each phase with the model's memory
 images. Sign-off runs the top-level bench on the RTL, on the synthesized and on the final
-netlist, and draws its own mutants. The runs below are added for release 2.1 on release 2.0's
-RTL and layout. No existing run or check is dropped or relaxed.
+netlist, and draws its own mutants. The runs below were added for release 2.1 on release 2.0's
+RTL and layout. No existing run or check was dropped or relaxed.
 
 Resets in every phase
 ~~~~~~~~~~~~~~~~~~~~~
 
 Run 9 (compute reset) gains one reset in each state of the table. Each is aimed by a cycle count
 from a port event of the detection being reset, and a probe outside the committed bench confirms
-the state that it hits. rst_n is sampled by two flops, so a pulse takes effect two edges after
-it is seen.
+the state that it hits (tb/README.rst gives the counts and the probe's findings). rst_n is sampled
+by two flops, so beats taken at the first two edges that sample it low are still transfers.
 
 ==============================  ===========================================================
 State at the reset              What the reset must undo
@@ -519,8 +519,8 @@ Mid calibration                 half freed early, gather's window and flag, lane
 Interpolation                   S0 half written, interp's address state
 Azimuth and elevation FFT pass  lanes' group buffers, pass counter, S0/S1 ping-pong
 Peak search                     the peak table half filled, the row buffers
-Refinement by the divider       a division in its recurrence, pk_out partly loaded
-Cycle of pk_load                results, TUSER and CLIPPED moving into pk_out
+Refinement by the divider       a division in its recurrence, results half written
+Cycle of pk_load                results, TUSER and CLIPPED moving into pk_out in one cycle
 pk_tready low with a beat held  a packet on the port, pk_tvalid high
 ==============================  ===========================================================
 
@@ -530,32 +530,47 @@ After each reset the bench checks:
   the reset drops pk_tvalid, and no later beat of it may appear;
 - every output at its reset value while rst_n is held (det_tready and pk_tvalid low) and an
   idle AHB slave;
-- STATUS.COMPUTE_RESET seen and cleared, BUSY and PACKET_ERROR as expected, and the taps and
-  grid map read back over AHB equal to what was loaded;
+- STATUS.COMPUTE_RESET seen and cleared, BUSY and PACKET_ERROR as expected, DETECTIONS
+  unchanged, and the taps and grid map read back over AHB equal to what was loaded;
 - the next detection bit-exact against out.hex, with its own CLIPPED. Case clipped is used so
   that a clipped detection is reset and a clean one follows, and the reverse.
+
+Run 9 then places the reset at offsets -4 to 4 from the last beat of a packet and from the beat
+that shows an input error, where DETECTIONS and PACKET_ERROR must count exactly the transfers
+made before the reset acts.
 
 Run 10 (fabric reset) gains a fabric reset during an AHB tap write and during a tap read in the
 same phases. While a detection runs, memory accesses get ERROR and leave the memory unchanged, so
 after the reset the bench checks the registers' reset values, the running detection's packet,
-DETECTIONS at zero and a read-back of the memory.
+DETECTIONS and a read-back of the memory. A fabric reset held for 2,000 hclk cycles and short
+ones swept over the clk cycles before a start then check that the engine ends its current
+detection and starts no other until ENABLE is written again. The fabric resets that cut memory
+writes write the complement, so a write that was done can be told from one that was not.
 
-A random-reset run places compute resets at random times over at least 30 detections of mixed
-cases. It prints its seed and, for every detection, the expectation (the packet of out.hex with
-its CLIPPED, or dropped because it was in flight at a reset) beside what was seen.
+A random-reset run places compute resets at random times over 32 detections of mixed cases. It
+prints its seed and, for every detection, the expectation (the packet of out.hex with its
+CLIPPED, or dropped because it was in flight at a reset) beside what was seen.
 
 Memory start and group 38
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Lanes 2 to 4 of group 38 would calibrate channels 192 to 194, whose taps lie in tap-memory words
-that no AHB address reaches. Their results are neither written nor counted into CLIPPED. The
-memories' simulation models start empty in the bench, so these lanes never saturate there. The
-models gain plusargs that start a memory as a powered-up SRAM does (all ones, or random from a
-printed seed) and a stated back door that loads listed words of named instances at time 0. A new
-case puts full-scale taps into exactly those words and drives large samples into the window of
-group 38, so lanes 2, 3 and 4 saturate while every channel from 0 to 191 stays clean, and CLIPPED
-must stay 0. The hand-made mutants that drop or move the mask are sign-off faults, which the
-bench must catch.
+Group 38 calibrates channels 190 and 191 in lanes 0 and 1. Lanes 2 to 4 would calibrate
+channels 192 to 194, which do not exist, and gather's mask keeps their results out of the output
+and out of CLIPPED. These lanes read no tap word. Tap memories 2 and 3 stay disabled in group 38,
+and the lanes take what the disabled memories return (lanes 2 and 4 from memory 2, lane 3 from
+memory 3), with samples 189 to 191 and zeros beyond. The kit's memory model makes that data
+unknown. Sign-off's build turns it into one random word per memory, which caught the mask
+mutants by chance, and the bench's own Verilator build reads zero, which never saturates.
+
+The memory models therefore take stated starts, as a powered-up SRAM has: all ones, or random
+from a printed seed, for the array and for the disabled read data. A stated back door loads
+listed words of named instances at time 0. Case hidden sets the disabled read data of tap
+memories 2 and 3 to -32768, so lanes 2, 3 and 4 saturate in group 38 while every channel from 0
+to 191 stays clean. In detections c000 to c002 one lane saturates each, in c003 and c005 all
+three, and c004 also clips channel 188 for real and gives CLIPPED 1. Every other detection must
+give CLIPPED 0. Run 4 streams the case, run 7 starts the memories at random (seed 21) and run 9
+at all ones. The hand-made mutants that drop the mask or move it to another write word are
+sign-off faults, which run 4 must catch.
 
 Hand-made mutants
 ~~~~~~~~~~~~~~~~~
@@ -564,9 +579,13 @@ Two hand-made mutants were argued equivalent to the design in release 1.1: half-
 the lane's clamp test, and no reset on gather's flag. Each is closed by an equivalence proof of
 the mutant against the RTL, or by a test that kills it. The first is combinational and is proved
 at the lane. The second is sequential, since gather's flag output differs after the reset, so
-its proof has to hold the unit that copies the flag (det_ctrl) and compares both designs after
+its proof has to hold the unit that copies the flag (det_ctrl) and compare both designs after
 the reset with the mutant's flag starting at any value. The proof script also runs
 non-equivalent controls and fails unless the checker refutes each of them.
+
+The first is proved equal at the lane, and every control is refuted. The proof of the second is
+undecided at the top within 600 s, and at a level with bf_core and det_ctrl alone within 1,141 s.
+It stays listed in tb/pending, and `make mutant_proofs` fails on it.
 
 Unit bench of the peak units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,6 +601,44 @@ Test-mode timing views
 The hand-off gains the shift mode's timing views at SS and FF, written from the shift SDC on the
 same parasitics as the functional views, one corner per session. The Liberty check compares them
 with sign-off's shift-mode port timing, and bad copies must fail.
+
+Fabric reset fix, release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new runs found two misses in release 2.0's RTL, both in how the two clock domains see each
+other's reset.
+
+- Run 9 lost from DETECTIONS a packet whose last beat was taken from two edges before to one
+  edge after the first edge that samples rst_n low, and lost from PACKET_ERROR an input error
+  shown from three edges before to that edge (19 failures on release 2.0's RTL). The compute
+  reset cleared the clk side's detection and error toggles, and the hclk side masked every
+  toggle edge while it saw the reset, so the edge of that packet or error was lost with the
+  clear.
+- Run 10's held fabric reset let the engine start a buffered detection with the old THRESHOLD.
+  The compute side kept ENABLE until the fabric's next push, which cannot launch while hresetn is
+  low.
+
+The fix (eco/fabric_reset.patch) clears the toggles with the synchronized fabric reset only, so
+the compute reset leaves them alone, and the hclk side masks their edges only while the fabric
+reset makes its round trip. The compute side clears ENABLE while it sees the fabric reset. The
+interface states the window in which a start still counts as the current detection and the one
+in which a packet's count is free. The reference model has no registers, so it is unchanged.
+rtl/ is release 2.0's frozen RTL, so that make rebuilds 2.0's database. The fix is applied to a
+copy and placed by a functional ECO on 2.0's routed layout (eco/), with its own sign-off
+configuration, [frozen] table and goals (signoff/cobija_bf_2_1.toml). The ECO changes 23
+registers' next-state logic (the 16 bits of DETECTIONS, PACKET_ERROR and the clk side's toggle and
+error flags), adds 105 cells of their cones and 3 repair buffers, and moves no start cell.
+
+Outcome of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run 20 signed off the ECO at 833 ps with +30.5 ps of setup at SS and +10.5 ps of hold at FF. No
+start cell moved, 108 cells were added and 279 nets rerouted, within the goals. Every bench run
+passes on the fixed copy, at RTL and on both netlists, and the two faults that take parts of the
+fix back fail runs 9 and 10. Lines and branches are fully covered. Sign-off caught 29 of 30 drawn
+mutants and 18 of 20 in control logic, and run 20's record traces the three survivors. The shift
+views are within 1.07 ps (SS) and 0.66 ps (FF) of the block's own timing. Power (68.8 mW) and drop
+(1.76%) are 2.0's.
 
 The 1.2 GHz grade
 -----------------
