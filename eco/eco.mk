@@ -134,3 +134,16 @@ eco_own_checks: eco_handoff eco_cases $(FECO_BUILD)/4_slices.sites
 eco_signoff: eco_handoff
 	status=0; $(SIGNOFF) run $(FECO_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=$$?; \
 		$(MAKE) eco_own_checks || status=1; exit $$status
+
+# PICTURE
+# The patch's cells over the start layout, from the ECO's final DEF.
+FECO_PICTURE_SOURCE ?= $(FECO_BUILD)/final.def
+.PHONY: eco_picture
+
+eco_picture: eco_gds
+	$(MAKE) --no-print-directory $(FECO_DIR)/pictures/patch.png
+
+$(FECO_DIR)/pictures/patch.png: $(FECO_BUILD)/final.def $(FECO_EDITS) flow/picture.py
+	@mkdir -p $(@D)
+	$(PICTURE_CMD) patch $< --lef $(PICTURE_LEFS) --edits $(FECO_EDITS) --out $@ \
+		--source "$(FECO_PICTURE_SOURCE)" 2>&1 | tee $(@D)/patch.log

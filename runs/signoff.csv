@@ -27,6 +27,20 @@ cobija_bf_1200,setup_slack_ns,0.030953
 cobija_bf_1200,synth_cells,50828
 cobija_bf_1200,timed_endpoints,44674
 cobija_bf_1200,wire_length_um,440715
+cobija_bf_2_1,bench_detection_cycles,1648
+cobija_bf_2_1,cell_area_um2,8546.05
+cobija_bf_2_1,core_area_um2,32256.9
+cobija_bf_2_1,die_area_um2,33827.8
+cobija_bf_2_1,excepted_endpoints,9504
+cobija_bf_2_1,exceptions,15
+cobija_bf_2_1,hold_slack_ns,0.010529
+cobija_bf_2_1,max_delays_ns,0.833
+cobija_bf_2_1,period_ns,0.833
+cobija_bf_2_1,power_mw,68.7884
+cobija_bf_2_1,setup_slack_ns,0.030536
+cobija_bf_2_1,synth_cells,50608
+cobija_bf_2_1,timed_endpoints,44674
+cobija_bf_2_1,wire_length_um,442566
 cobija_bf_eco1,bench_detection_cycles,1648
 cobija_bf_eco1,cell_area_um2,8317.04
 cobija_bf_eco1,core_area_um2,32256.9
