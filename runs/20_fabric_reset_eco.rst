@@ -102,13 +102,27 @@ Coverage and mutants
 Lines 1,014 of 1,014 and branches 557 of 557 were covered, against 100% and 99.8% (554 of 555) in
 run 17. The patch adds two branch points, and lane.v:197 is now reached. Sign-off caught 29 of 30
 mutants over all modules (96.7%, two more proved equivalent) and 18 of 20 in control logic (90%),
-against 29 of 30 and 19 of 20 in run 17. The survivors, traced in tests/cases/mutants/README.rst:
+against 29 of 30 and 19 of 20 in run 17. We traced the three survivors in scratch copies, outside
+the repository, with side-by-side simulations and the equivalence checker:
 
-- fft_seq.v:226, the reset of capture_upper stuck at 0, as in run 17. The register is loaded from
-  busy and phase in every cycle, and both are reset, so it is 0 after one reset cycle.
+- fft_seq.v:226, the reset of capture_upper stuck at 0, as in run 17. The register then takes
+  busy and phase during the reset too, so a reset in a pass, or the power-up, loads upper_1 once
+  more. The next pass presents that word on lane_b at step 2, before it is captured. The
+  butterfly of that step belongs to no group, and its result reaches the write data of both
+  spectrum memories only in two cycles without a write. In bf_core every other port and every
+  word written stayed equal, and the checker refuted the mutant at fft_seq in 8 s. No run at the
+  block's ports can see it.
 - peak_refine.v:78, the load of count_held on start inverted, as in run 17. The register then
-  follows peak_count in every other cycle, and peak_count holds from the end of the search until
-  the refinement that reads it ends.
+  follows peak_count in every other cycle. peak_count holds from the end of a search to the end
+  of the refinement that reads it, since det_ctrl begins a search only when nothing refines, and
+  pk_out reads the count only at pk_load. A proof at a level of det_ctrl, peak_search,
+  peak_refine and pk_out wired as in the top was undecided after 1,127 s, and a control with the
+  load on done was refuted in 81 s.
 - det_ctrl.v:68, new in this draw, bf_cal_done stuck at 0 in the hold term of calibrating.
-  det_ctrl's calibrating then stays high after the first start, and it is read only together with
-  bf_cal_done, which pulses once at the end of every calibration.
+  det_ctrl's calibrating then stays high after the first start, and it is read only together
+  with bf_cal_done, which tap_seq gives once at the end of each calibration. The next start waits
+  for bf_done at the end of the FFT, so the argument needs the whole engine. A proof at bf_core
+  with det_ctrl was undecided after 1,075 s, and a control with calibrating cleared after one
+  cycle was refuted in 132 s.
+
+tb/pending lists the three.

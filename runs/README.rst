@@ -22,13 +22,14 @@ Run  Stage reached                         Setup WNS            TNS             
 18   release 2.0, clean checkout           +31.0 ps (sign-off)  0                 +10.5 ps           none             0    8,543 um2; 57,934 cells
 19   bench, 2.0's RTL and fixed copy       n/a                  n/a               n/a                n/a              n/a  runs 9, 10 fail on 2.0's RTL
 20   ECO 2, fabric reset, whole sign-off   +30.5 ps (sign-off)  0                 +10.5 ps           none             0    8,546 um2; 57,975 cells
+21   releases 2.0, 2.1, clean checkout     +30.5 ps (sign-off)  0                 +10.5 ps           none             0    8,546 um2; 57,975 cells
 ===  ====================================  ===================  ================  =================  ===============  ===  =============================
 
 Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04_first_route.rst,
 05_mutation_model.rst, 06_first_signoff.rst, 07_signoff_pass.rst, 08_fixed_outline.rst, 09_release.rst,
 10_eco_clipped.rst, 11_release_1_1.rst, 12_grade_first_layout.rst, 13_scan_enable_bound.rst,
 14_grade_signoff.rst, 15_all_output_buffers.rst, 16_far_output_buffers.rst, 17_grade_eco.rst,
-18_release_2_0.rst, 19_reset_misses.rst, 20_fabric_reset_eco.rst. Runs 12 to 20 are at
+18_release_2_0.rst, 19_reset_misses.rst, 20_fabric_reset_eco.rst, 21_release_2_1.rst. Runs 12 to 21 are at
 833 ps; in runs 12 and 13 the slacks are the flow's own, extracted, except where marked sign-off.
 
 placement.png, placement_small.png and routed.png are drawn by ``make pictures`` (flow/picture.py)
