@@ -5,10 +5,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN := cobija_bf
-# Sign-off configurations. HEAD builds release 2.0's layout from rtl/ and the flow, and release
-# 2.1, the fabric reset fix by an ECO on that layout (eco/), which it signs off.
-BASE_CONFIG := signoff/$(DESIGN)_1200.toml
-CONFIG := signoff/$(DESIGN)_2_1.toml
+# Sign-off configuration of release 2.2, the layout that the flow builds from rtl/.
+CONFIG := signoff/$(DESIGN)_2_2.toml
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD := build/flow
 export SYNTH_NETLIST := build/synth/$(DESIGN).v
@@ -108,7 +106,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci_function: eco_src
+ci_function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j 8
 
 $(FLOW_BUILD)/6_scan_stitch.v: $(FLOW_BUILD)/6_scan_stitch.odb
@@ -118,7 +116,7 @@ ci_equivalence: $(FLOW_BUILD)/6_scan_stitch.odb
 	$(EQUIV_CMD) $(FLOW_BUILD)/6_scan_stitch.v
 
 ci_early: $(FLOW_BUILD)/6_scan_stitch.odb
-	$(SIGNOFF) run $(BASE_CONFIG) --early $(FLOW_BUILD)/6_scan_stitch.def --out $(CI_OUT)/ci_early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/6_scan_stitch.def --out $(CI_OUT)/ci_early
 
 ci_floorplan: $(FLOW_BUILD)/6_scan_stitch.odb
 	python3 scripts/check_floorplan.py --require-chains $(FLOW_BUILD)/6_scan_stitch.def
@@ -127,17 +125,15 @@ ci_floorplan: $(FLOW_BUILD)/6_scan_stitch.odb
 		tests/cases/bad_floorplan/placed.def > $(FLOW_BUILD)/bad_floorplan.log
 
 # WHOLE SIGN-OFF
-# Every stage to GDS, the hand-off views and the pictures of the start layout, the ECO on it with
-# its views, the whole sign-off of the ECO, then the project's own checks on both layouts: scan
-# shift and unknown outputs after reset on the final netlist, the SLVT share, the slice report on
-# the routed database, and the read-back of the abstract, GDS and timing views.
+# Every stage to GDS, the hand-off views and the pictures, the whole sign-off, then the project's
+# own checks: scan shift and unknown outputs after reset on the final netlist, the SLVT share, the
+# slice report on the routed database, and the read-back of the abstract, GDS and timing views.
 # SIGNOFF_ARGS=--release applies the release bars.
 .PHONY: signoff slice_report_final
 SIGNOFF_ARGS ?=
-signoff: gds handoff pictures eco_handoff
+signoff: gds handoff pictures
 	status=0; $(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=$$?; \
 		$(MAKE) own_checks || status=1; \
-		$(MAKE) eco_own_checks || status=1; \
 		$(MAKE) timing_classes || status=1; \
 		$(MAKE) bench_figures || status=1; exit $$status
 
@@ -192,4 +188,3 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/pictures.mk
-include eco/eco.mk

@@ -285,8 +285,8 @@ module ahb_slave #(
     end
 
     // STATUS
-    // The toggles pass one more flop so that an edge caused by a compute reset arrives
-    // no earlier than the reset flag, which masks it.
+    // The toggles pass one more flop than the fabric reset's acknowledge, so the edge of
+    // their clear arrives while the acknowledge still masks it.
     reg        detection_delayed;
     reg        detection_previous;
     reg        error_delayed;
@@ -303,8 +303,8 @@ module ahb_slave #(
         error_previous <= error_delayed;
     end
 
-    assign detection_event = (detection_delayed != detection_previous) && !reset_seen_sync;
-    assign error_event = (error_delayed != error_previous) && !reset_seen_sync;
+    assign detection_event = (detection_delayed != detection_previous) && !fabric_reset_seen && !fabric_ack_sync;
+    assign error_event = (error_delayed != error_previous) && !fabric_reset_seen && !fabric_ack_sync;
 
     always @(posedge hclk) begin
         if (!hresetn) begin

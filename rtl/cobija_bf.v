@@ -63,6 +63,7 @@ module cobija_bf #(
     wire [31:0] read_data;
     wire        compute_reset_seen;
     wire        fabric_reset_ack;
+    wire        fabric_reset_clk;
     wire        engine_busy;
     wire        detection_toggle;
     wire        error_toggle;
@@ -128,6 +129,7 @@ module cobija_bf #(
         .read_data          (read_data),
         .compute_reset_seen (compute_reset_seen),
         .fabric_reset_ack   (fabric_reset_ack),
+        .fabric_reset_clk   (fabric_reset_clk),
         .engine_busy        (engine_busy),
         .memory_claim       (memory_claim),
         .config_enable      (config_enable),
@@ -166,6 +168,7 @@ module cobija_bf #(
         .chbuf_half   (input_half),
         .chbuf_addr   (input_addr),
         .chbuf_wdata  (input_wdata),
+        .toggle_clear (fabric_reset_clk),
         .error_toggle (error_toggle)
     );
 
@@ -221,6 +224,7 @@ module cobija_bf #(
         .pk_tvalid         (pk_tvalid),
         .pk_tready         (pk_tready),
         .pk_tlast          (pk_tlast),
+        .toggle_clear      (fabric_reset_clk),
         .detection_toggle  (detection_toggle)
     );
 

@@ -35,6 +35,7 @@ module det_ctrl (
     input  wire         pk_tvalid,
     input  wire         pk_tready,
     input  wire         pk_tlast,
+    input  wire         toggle_clear,
     output reg          detection_toggle
 );
 
@@ -131,8 +132,9 @@ module det_ctrl (
     end
 
     // PACKETS SENT
+    // A compute reset leaves the toggle alone, so a packet sent just before it is still counted.
     always @(posedge clk) begin
-        if (rst)
+        if (toggle_clear)
             detection_toggle <= 1'b0;
         else if (pk_tvalid && pk_tready && pk_tlast)
             detection_toggle <= !detection_toggle;

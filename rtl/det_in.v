@@ -19,6 +19,7 @@ module det_in (
     output reg  [7:0]   chbuf_addr,
     output reg  [63:0]  chbuf_wdata,
 
+    input  wire         toggle_clear,
     output reg          error_toggle
 );
 
@@ -105,7 +106,7 @@ module det_in (
     reg [1:0] error_holdoff;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (toggle_clear) begin
             error_pending <= 1'b0;
             error_holdoff <= 2'd0;
             error_toggle <= 1'b0;

@@ -16,6 +16,7 @@ module tap_access (
     output reg  [31:0]  read_data,
     output reg          compute_reset_seen,
     output reg          fabric_reset_ack,
+    output wire         fabric_reset_clk,   // fabric reset seen on clk
 
     input  wire         engine_busy,
     output wire         memory_claim,
@@ -52,6 +53,8 @@ module tap_access (
         .d   (fabric_reset_seen),
         .q   (fabric_reset_sync)
     );
+
+    assign fabric_reset_clk = fabric_reset_sync;
 
     // REQUEST DECODE
     reg  [1:0]  step;           // 1 read issued, 2 read data valid, 3 write issued
@@ -98,6 +101,10 @@ module tap_access (
 
             if (refuse)
                 acknowledge <= 1'b1;
+
+            // A held fabric reset must stop the engine, and its push waits for the reset to end.
+            if (fabric_reset_sync)
+                config_enable <= 1'b0;
 
             // read, merge and write
             if (accept) begin

@@ -1,4 +1,5 @@
-# RELEASE 2.0: the 1.2 GHz grade (clk at 833 ps in func), with release 1.1's function.
+# RELEASE 2.2: release 2.1's function with each memory's clock gated by its access enable, a new layout
+# in the outline, pins and abstract of release 1.1, at the 1.2 GHz grade (clk at 833 ps in func).
 include = ["signoff/cobija_bf_1200.limits.toml", "signoff/cobija_bf.power.toml"]
 design = "design.json"
 
@@ -6,6 +7,40 @@ design = "design.json"
 synth = "build/synth/cobija_bf.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+
+# TARGETS OF THE POWER RELEASE
+# The recovery stage keeps a guard band, so setup and hold must end above the grade's bars.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
+
+[[goal]]
+figure = "power_mw"
+max = 54.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8546.05
+
+# Release 2.1's static drop was 1.7649%.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.764
+
+[[goal]]
+figure = "bench_detection_cycles"
+min = 1648
+max = 1648
+
+# Eight SRAMs: six of 256 x 64 and two of 256 x 128.
+[[goal]]
+figure = "macro_area_um2"
+min = 7022.4
+max = 7022.4
 
 [[mode]]
 name = "func"
@@ -26,18 +61,26 @@ name = "fakeram_256x128"
 model = "tb/models/fakeram_256x128.v"
 
 # RELEASE VIEWS
-# The abstract is release 1.1's, so that chip integration takes the grade as a drop-in.
+# The abstract stays release 1.1's. The timing views of both modes are rebuilt from the layout.
 [[rebuilt]]
 committed = "views/1.1/cobija_bf.lef"
 built = "build/handoff/cobija_bf.lef"
 
 [[rebuilt]]
-committed = "views/2.0/cobija_bf_slow.lib"
+committed = "views/2.2/cobija_bf_slow.lib"
 built = "build/handoff/cobija_bf_slow.lib"
 
 [[rebuilt]]
-committed = "views/2.0/cobija_bf_fast.lib"
+committed = "views/2.2/cobija_bf_fast.lib"
 built = "build/handoff/cobija_bf_fast.lib"
+
+[[rebuilt]]
+committed = "views/2.2/cobija_bf_shift_slow.lib"
+built = "build/handoff/cobija_bf_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/2.2/cobija_bf_shift_fast.lib"
+built = "build/handoff/cobija_bf_shift_fast.lib"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -80,8 +123,9 @@ reason = "held response, written before the acknowledge rises and stable until t
 
 # FAULTS
 # Hand-made mutants that the bench must catch. Both mask mutants of gather are tied to run 4, which
-# saturates lanes 2 to 4 of group 38 by the preload of case hidden; other runs catch them only
-# through whatever a simulator makes of a disabled memory's read data.
+# saturates lanes 2 to 4 of group 38 through the last words that case hidden leaves in tap memories
+# 2 and 3. The two faults of the fabric reset fix take a part of it back, as in release 2.0's RTL,
+# and must fail the runs that found the misses.
 [[fault]]
 patch = "tests/cases/faults/gather_mask_dropped.patch"
 fails = "bench:run/test=stream,case=flat,plateau,halfbin,ties,wrap,threshold,hidden,sram_preload=preload.txt,case_root="
@@ -89,6 +133,14 @@ fails = "bench:run/test=stream,case=flat,plateau,halfbin,ties,wrap,threshold,hid
 [[fault]]
 patch = "tests/cases/faults/gather_mask_moved.patch"
 fails = "bench:run/test=stream,case=flat,plateau,halfbin,ties,wrap,threshold,hidden,sram_preload=preload.txt,case_root="
+
+[[fault]]
+patch = "tests/cases/faults/fix_toggle_compute_reset.patch"
+fails = "bench:run/test=compute_reset,case=workload,clipped,sram_fill=ones,case_root="
+
+[[fault]]
+patch = "tests/cases/faults/fix_enable_kept.patch"
+fails = "bench:run/test=fabric_reset,case=workload,case_root="
 
 [[fault]]
 name = "pk_out_sticky_clipped"
