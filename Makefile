@@ -135,7 +135,8 @@ signoff: gds handoff pictures
 	status=0; $(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=$$?; \
 		$(MAKE) own_checks || status=1; \
 		$(MAKE) timing_classes || status=1; \
-		$(MAKE) bench_figures || status=1; exit $$status
+		$(MAKE) bench_figures || status=1; \
+		$(MAKE) power_report || status=1; exit $$status
 
 # Setup slack by path class from the whole sign-off's timing table at SS in func, and the script's
 # bad case, a table with a row it cannot read.
@@ -153,6 +154,26 @@ bench_figures:
 	@mkdir -p $(CHECKS_OUT)
 	python3 scripts/bench_figures.py $(SIGNOFF_OUT) | tee $(CHECKS_OUT)/bench_figures.txt
 	! python3 scripts/bench_figures.py tests/cases/bad_figures
+
+# Workload power by class from the whole sign-off, with the memories' access counts from the
+# workload run on rtl/ (or POWER_RTL) with scripts/memory_activity.sv bound into the bench, and the
+# script's bad case, a sign-off folder whose classes do not add up to its power_mw.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_RTL ?= rtl
+POWER_BUILD ?= build/power
+POWER_RUN := +test=workload +case=workload +case_root=tests/cases/ +period_ns=0.833
+.PHONY: power_report
+power_report:
+	@mkdir -p $(POWER_BUILD) $(CHECKS_OUT)
+	sed "s#^rtl/#$(POWER_RTL)/#" tb/bench.f > $(POWER_BUILD)/bench.f
+	verilator --binary --timing --assert -Wno-fatal -f $(POWER_BUILD)/bench.f scripts/memory_activity.sv \
+		--top-module cobija_bf_tb -j 4 --Mdir $(POWER_BUILD)/obj -o bench > $(POWER_BUILD)/build.log 2>&1
+	$(POWER_BUILD)/obj/bench +verilator+seed+1 $(POWER_RUN) > $(POWER_BUILD)/workload.log
+	python3 scripts/power_report.py $(POWER_SIGNOFF) --probe $(POWER_BUILD)/workload.log \
+		| tee $(CHECKS_OUT)/power_report.txt
+	! python3 scripts/power_report.py tests/cases/bad_power --probe tests/cases/bad_power/workload.log \
+		> $(POWER_BUILD)/bad_power.log 2>&1
+	grep -q "power_mw is" $(POWER_BUILD)/bad_power.log
 
 # Equivalence proofs of the hand-made mutants that no run can catch, with their refuted controls,
 # after the script's bad case, half-up rounding in both functions under the name of the equal

@@ -1,0 +1,1 @@
+cd . && bench +test=workload +case=workload +case_root=tests/cases/ +period_ns=0.833

@@ -1,0 +1,1 @@
+set ::so::libs [list "macro0.lib" "macro1.lib"]
