@@ -804,3 +804,150 @@ The cost, against release 1.1: 2,058 more cells (57,934, +3.7%), 226 um2 more ce
 um2), 7.7 mW more at the workload (68.8 mW, of which 6.8 mW in the memories, whose power is assumed), and
 SLVT at 12.1% of the cells against 21.7%, because the scan_en bound spares the repairs about
 4,000 SLVT cells (run 13). The static drop is 1.76%.
+
+Power
+-----
+
+Release 2.1 draws 68.8 mW at the workload (run 21). The memories take 58.8 mW of it. Of that,
+31.8 mW is the specification's assumed power and about 27 mW is the memories' clock pins, because
+the kit's views charge 1.345 pJ on each edge of a memory's clk whether ce_in is high or not. Every
+memory is clocked in every cycle, so each one costs about 3.2 mW at 833 ps while it mostly sits
+idle. Release 2.2 stops each memory's clock in the cycles when it is not accessed, and swaps SLVT
+cells back to LVT where the slack allows. The function, the 1,648-cycle schedule, the outline,
+the pins and the abstract stay those of release 2.1.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper gets a clk_gate in front of its macro's clk. The enable is the wrapper's own
+ce, so a memory gets an edge exactly in the cycles in which it is read or written, and in no
+other. The enable already carries every requester, because the muxes in cobija_bf pick ce before
+the wrapper.
+
+=====================  ==========================  ============================================
+Memory                 Gate                        Enabled by (ce at the wrapper)
+=====================  ==========================  ============================================
+u_chbuf0, u_chbuf1     u_chbufN.u_clock_gate       det_in's writes to its half, tap_seq's reads
+                                                   in calibration
+u_tapmem0..3           u_tapmemN.u_clock_gate      tap_seq in calibration, interp's grid map
+                                                   reads, tap_access (AHB reads and writes)
+u_spec0                u_spec0.u_clock_gate        interp's writes, fft_seq's reads and writes
+u_spec1                u_spec1.u_clock_gate        gather's writes, interp's reads, fft_seq,
+                                                   peak_search
+=====================  ==========================  ============================================
+
+The enable is ``ce && !scan_en`` and the gate's test enable is tied low, so scan shift stops every
+memory clock. The shifted state then cannot write the arrays or clock them, the memories keep
+their contents and read data through shift, and the shift mode times no memory path. In capture
+the memories are clocked where the captured state accesses them, as any functional cycle.
+
+Timing of the gates
+~~~~~~~~~~~~~~~~~~~
+
+- Every ce is a register or a two-input mux of registers (tap_seq's enable, interp's map_ce,
+  fft_seq's s0_ce and s1_ce, gather's s1_ce, peak_search's s1_ce, det_in's chbuf_ce, tap_access's
+  tap_ce, selected by registered owners). The ICG latches it while clk is low, so it must settle
+  before the gate's clock edge. The gate stands where release 2.1 had the memory's clock buffer,
+  one level above the leaves, so its clock arrives one leaf buffer (about 25 ps at SS) ahead of
+  the registers that launch ce. The path keeps most of the period: the class of memory inputs,
+  which holds the same ce, had +112 ps in the 1.2 GHz budget. Budget for the class of the gates'
+  enables: at least +50 ps at SS.
+- A memory's clock pin is 25 fF, and the macro view's clock tables end at a slew of 227 ps. An
+  ICGx1 alone would drive it past that, and the tree builder does not buffer a net with one sink.
+  The flow therefore disconnects each gate's clock pin before the tree is built, feeds the gate
+  after the tree from the nearest net one level above the leaves, as release 2.1 fed the
+  memory's BUFx12f, sizes it to ICGx4 and places it beside the macro's clk pin. The slew at each
+  macro pin is reported at SS (8_cts and the final clock report) and must stay inside the table.
+- The gate takes the place of release 2.1's buffer, so a memory's clock arrival stays within a few
+  ps of 2.1's, and hold into the memories' inputs, the thinnest class, does not move. The final
+  clock report gives each memory's insertion delay against 2.1's.
+- Hold at a gate's enable is easy, because the gate is clocked before the registers that launch
+  it.
+
+The table of path classes gains three classes: the gates' enables (budget +50 ps), the memories'
+read-out (memory clock to registers, +80 ps in the 1.2 GHz budget), and the memories' input hold
+(at least the flow's 8 ps margin at FF).
+
+Read data of a stopped memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's model gives unknown or idle read data after an edge with ce low. With the clock stopped
+there is no such edge, and rd_out holds the last word that the memory read, or the word last
+written, until its next access. Every consumer takes rd_out in the cycle after an access of that
+memory, with one planned exception:
+
+===============  ===========================================  =====================================
+Consumer         Takes rd_out                                 When the memory was not accessed
+===============  ===========================================  =====================================
+gather           tap words one cycle after an even-tap        group 38: memories 2 and 3 are not
+                 issue, lane 4's bank word one cycle after    read, and lanes 2 to 4 take their
+                 an odd-tap issue, chbuf only when load_read  last words, masked by written_lanes
+interp           grid map at map_ready, S1 at data_keep       zero is taken instead
+fft_seq          S0 or S1 into the lanes at a_from_read and   after a pass's last group the lanes
+                 b_from_read, S1 into the column buffer       take stale words, and those
+                                                              butterflies are never written
+peak_search      S1 into the magnitude stage on every         in the first cycle and from position
+                 search clock                                 268 on, and those words reach no
+                                                              decision
+tap_access       the addressed memory's word at step 2        never
+===============  ===========================================  =====================================
+
+The bench runs on release 2.1's RTL in the four-state simulator with the kit's unknown read data
+after every disabled edge, and no unknown reached a packet, so none of these stale words reaches
+an output. Assertions in the RTL check both sides. Each wrapper checks that an access never meets a stopped
+clock and that no edge comes without an access, and each consumer checks that it takes rd_out only
+in the cycle after its memory's access, apart from the rows above. Until now the kit's unknown
+data on a disabled edge was what showed such a fault to the bench.
+
+In group 38 lanes 2 and 3 take tap memories 2 and 3's last words, which are those of group 37's
+last even tap, and lane 4 takes memory 2's. Case hidden is changed so that these words saturate
+lanes 2 to 4 without the mask, so that run 4 still catches both mask faults
+(tests/cases/README.rst gives the words).
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+The registers (4.9 mW) and the clock tree (2.4 mW) take 7.3 mW of 2.1's 68.8 mW, and the lanes,
+the gather window, the peak search and the AHB register file are already gated. The memory gates
+alone are predicted to bring the block under the 54 mW target (below), so no other register gets
+a new gate in this release.
+
+Saving by memory
+~~~~~~~~~~~~~~~~
+
+scripts/power_report.py tables release 2.1's power by class from its sign-off, and counts each
+memory's accesses in the workload's simulation (runs/power_2_1.txt). A memory's clock pin then
+costs 1.345 pJ on each edge of its accessed cycles only.
+
+=========  ===================  ========  =====  ========  =========
+Memory     Enabled cycles a     Workload  Now    Gated     Saving
+           detection            duty      mW     mW        mW
+=========  ===================  ========  =====  ========  =========
+u_chbuf0   0 or 399 (its half)  3.4%      3.23   0.11      3.12
+u_chbuf1   0 or 399 (its half)  3.4%      3.23   0.11      3.12
+u_tapmem0  228                  5.7%      3.23   0.18      3.05
+u_tapmem1  228                  5.7%      3.23   0.18      3.05
+u_tapmem2  220                  5.5%      3.23   0.18      3.05
+u_tapmem3  220                  5.5%      3.23   0.18      3.05
+u_spec0    768                  13.1%     3.23   0.42      2.81
+u_spec1    980                  16.7%     3.23   0.54      2.69
+Total                                     25.83  1.90      23.94
+=========  ===================  ========  =====  ========  =========
+
+The workload loads the taps over AHB for its first 33,616 cycles, 71% of its 47,081, and the tap
+memories take 816 to 848 accesses there. The memories' clock pins should therefore fall from 25.8
+to 1.9 mW, and the block from 68.8 to about 45 mW plus the eight gates' own power, against the
+54 mW target. Over detections alone, without the load, the pins would still fall to 6.0 mW.
+
+Leakage and area recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Standard cells leak 0.114 mW at TT in release 2.1, 0.090 mW of it in SLVT cells, and most SLVT
+cells sit on paths with 50 ps or more of slack (review row 35). A flow stage after the ECO stage
+(flow/recover.tcl) swaps SLVT cells back to LVT, where the path keeps a guard band of setup slack at
+SS in both modes and hold at FF keeps the flow's 8 ps margin, timed on parasitics extracted as
+sign-off extracts them. It logs the SLVT share, the leakage and the cell area before and after,
+and a report lists every SLVT cell left on a path with 100 ps or more of setup slack at SS with its
+reason. Targets: leakage of the standard cells at most 0.090 mW, SLVT at most 7% of the cells,
+cell area at most 2.1's 8,546 um2, setup at least +15 ps at SS and hold at least +8 ps at FF at
+sign-off.
