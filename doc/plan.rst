@@ -572,6 +572,12 @@ give CLIPPED 0. Run 4 streams the case, run 7 starts the memories at random (see
 at all ones. The hand-made mutants that drop the mask or move it to another write word are
 sign-off faults, which run 4 must catch.
 
+From release 2.2 on, a disabled memory gets no clock edge (Power, below) and its read data holds
+the last word it read, so the idle word no longer reaches lanes 2 to 4. Case hidden then saturates
+them through tap memories 2 and 3's word 151, the last that group 37 reads
+(tests/cases/README.rst gives its taps and samples). preload.txt stays in run 4 and would still
+saturate the lanes if a memory were clocked in group 38.
+
 Hand-made mutants
 ~~~~~~~~~~~~~~~~~
 
@@ -809,7 +815,7 @@ Power
 -----
 
 Release 2.1 draws 68.8 mW at the workload (run 21). The memories take 58.8 mW of it. Of that,
-31.8 mW is the specification's assumed power and about 27 mW is the memories' clock pins, because
+31.8 mW is the specification's assumed power and 25.8 mW is the memories' clock pins, because
 the kit's views charge 1.345 pJ on each edge of a memory's clk whether ce_in is high or not. Every
 memory is clocked in every cycle, so each one costs about 3.2 mW at 833 ps while it mostly sits
 idle. Release 2.2 stops each memory's clock in the cycles when it is not accessed, and swaps SLVT
@@ -819,34 +825,36 @@ the pins and the abstract stay those of release 2.1.
 Memory clock gates
 ~~~~~~~~~~~~~~~~~~
 
-Each SRAM wrapper gets a clk_gate in front of its macro's clk. The enable is the wrapper's own
+cobija_bf puts a clk_gate in front of each SRAM wrapper's clk. The enable is the memory's own
 ce, so a memory gets an edge exactly in the cycles in which it is read or written, and in no
 other. The enable already carries every requester, because the muxes in cobija_bf pick ce before
-the wrapper.
+the wrapper. The wrappers stay as they were, so the unit benches that use them need no gate.
 
 =====================  ==========================  ============================================
 Memory                 Gate                        Enabled by (ce at the wrapper)
 =====================  ==========================  ============================================
-u_chbuf0, u_chbuf1     u_chbufN.u_clock_gate       det_in's writes to its half, tap_seq's reads
+u_chbuf0, u_chbuf1     u_chbufN_gate               det_in's writes to its half, tap_seq's reads
                                                    in calibration
-u_tapmem0..3           u_tapmemN.u_clock_gate      tap_seq in calibration, interp's grid map
+u_tapmem0..3           u_tapmemN_gate              tap_seq in calibration, interp's grid map
                                                    reads, tap_access (AHB reads and writes)
-u_spec0                u_spec0.u_clock_gate        interp's writes, fft_seq's reads and writes
-u_spec1                u_spec1.u_clock_gate        gather's writes, interp's reads, fft_seq,
+u_spec0                u_spec0_gate                interp's writes, fft_seq's reads and writes
+u_spec1                u_spec1_gate                gather's writes, interp's reads, fft_seq,
                                                    peak_search
 =====================  ==========================  ============================================
 
 The enable is ``ce && !scan_en`` and the gate's test enable is tied low, so scan shift stops every
 memory clock. The shifted state then cannot write the arrays or clock them, the memories keep
-their contents and read data through shift, and the shift mode times no memory path. In capture
-the memories are clocked where the captured state accesses them, as any functional cycle.
+their contents and read data through shift. The shift SDC leaves scan_en free, so the shift mode
+still times the memory paths, at the 10 ns shift clock. In capture the memories are clocked where
+the captured state accesses them, as in any functional cycle, so a scan test can write the arrays
+and the chip must load the taps and the grid map again after it.
 
 Timing of the gates
 ~~~~~~~~~~~~~~~~~~~
 
-- Every ce is a register or a two-input mux of registers (tap_seq's enable, interp's map_ce,
-  fft_seq's s0_ce and s1_ce, gather's s1_ce, peak_search's s1_ce, det_in's chbuf_ce, tap_access's
-  tap_ce, selected by registered owners). The ICG latches it while clk is low, so it must settle
+- Every ce is a register, or a selection among registers by registered owners (tap_seq's
+  enable, interp's map_ce, fft_seq's s0_ce and s1_ce, gather's s1_ce, peak_search's s1_ce,
+  det_in's chbuf_ce and tap_access's tap_ce, up to four ways for S1 and the tap memories). The ICG latches it while clk is low, so it must settle
   before the gate's clock edge. The gate stands where release 2.1 had the memory's clock buffer,
   one level above the leaves, so its clock arrives one leaf buffer (about 25 ps at SS) ahead of
   the registers that launch ce. The path keeps most of the period: the class of memory inputs,
@@ -856,11 +864,14 @@ Timing of the gates
   ICGx1 alone would drive it past that, and the tree builder does not buffer a net with one sink.
   The flow therefore disconnects each gate's clock pin before the tree is built, feeds the gate
   after the tree from the nearest net one level above the leaves, as release 2.1 fed the
-  memory's BUFx12f, sizes it to ICGx4 and places it beside the macro's clk pin. The slew at each
-  macro pin is reported at SS (8_cts and the final clock report) and must stay inside the table.
-- The gate takes the place of release 2.1's buffer, so a memory's clock arrival stays within a few
-  ps of 2.1's, and hold into the memories' inputs, the thinnest class, does not move. The final
-  clock report gives each memory's insertion delay against 2.1's.
+  memory's BUFx12f, sizes it to ICGx8DC and places it beside the macro's clk pin. The slew at each
+  macro pin is reported at SS (the final clock report) and must stay inside the table.
+- The gate takes the place of release 2.1's buffer. An ICGx4 would be about 24 ps slower at SS
+  and 11 ps at FF than the BUFx12f, which would take hold into the memories' inputs at FF under
+  the flow's 8 ps margin. ICGx8DC matches the buffer's delay (about 38 ps at SS and 20 ps at FF)
+  for 0.4 um2 more a gate, so a memory's clock arrival stays near 2.1's and hold into the
+  memories' inputs, the thinnest class, does not move. The final clock report gives each memory's
+  insertion delay, and the run record compares it with 2.1's.
 - Hold at a gate's enable is easy, because the gate is clocked before the registers that launch
   it.
 
@@ -872,8 +883,9 @@ Read data of a stopped memory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The kit's model gives unknown or idle read data after an edge with ce low. With the clock stopped
-there is no such edge, and rd_out holds the last word that the memory read, or the word last
-written, until its next access. Every consumer takes rd_out in the cycle after an access of that
+there is no such edge, and rd_out holds what the last access gave until the next one: the word
+read, or after a write the old contents of the written word. No consumer takes rd_out after a
+write. Every consumer takes rd_out in the cycle after an access of that
 memory, with one planned exception:
 
 ===============  ===========================================  =====================================
@@ -894,9 +906,10 @@ tap_access       the addressed memory's word at step 2        never
 
 The bench runs on release 2.1's RTL in the four-state simulator with the kit's unknown read data
 after every disabled edge, and no unknown reached a packet, so none of these stale words reaches
-an output. Assertions in the RTL check both sides. Each wrapper checks that an access never meets a stopped
+an output. Assertions in the RTL check both sides. cobija_bf checks that an access never meets a stopped
 clock and that no edge comes without an access, and each consumer checks that it takes rd_out only
-in the cycle after its memory's access, apart from the rows above. Until now the kit's unknown
+in the cycle after its memory's access, apart from the rows above (gather's takes are checked in
+bf_core, where the tap memories' enables are seen, and the channel buffer's in cobija_bf). Until now the kit's unknown
 data on a disabled edge was what showed such a fault to the bench.
 
 In group 38 lanes 2 and 3 take tap memories 2 and 3's last words, which are those of group 37's
@@ -944,9 +957,10 @@ Leakage and area recovery
 
 Standard cells leak 0.114 mW at TT in release 2.1, 0.090 mW of it in SLVT cells, and most SLVT
 cells sit on paths with 50 ps or more of slack (review row 35). A flow stage after the ECO stage
-(flow/recover.tcl) swaps SLVT cells back to LVT, where the path keeps a guard band of setup slack at
-SS in both modes and hold at FF keeps the flow's 8 ps margin, timed on parasitics extracted as
-sign-off extracts them. It logs the SLVT share, the leakage and the cell area before and after,
+(flow/recover.tcl) swaps SLVT cells back to LVT, where the path keeps a guard band of 25 ps of
+setup slack at SS in both modes and hold at FF keeps the flow's 8 ps margin, timed on parasitics
+extracted as sign-off extracts them. Sign-off must read +15 ps, and on release 2.0 the flow's
+timing was within 0.1 ps of sign-off's, so 10 ps are left for a new layout. It logs the SLVT share, the leakage and the cell area before and after,
 and a report lists every SLVT cell left on a path with 100 ps or more of setup slack at SS with its
 reason. Targets: leakage of the standard cells at most 0.090 mW, SLVT at most 7% of the cells,
 cell area at most 2.1's 8,546 um2, setup at least +15 ps at SS and hold at least +8 ps at FF at

@@ -401,36 +401,53 @@ def case_clipped():
 
 
 # Group 38 holds channels 190 and 191 in lanes 0 and 1. Lanes 2, 3 and 4 calibrate nothing
-# there: tap memories 2 and 3 stay disabled, and the lanes take whatever those memories give
-# while disabled (lane 4 from memory 2), with samples 189..191 and zeros beyond. The preload sets
-# that data, and the words the lanes address, to -32768 at every tap, so each lane gives -2 times
-# the sum of its samples.
-HIDDEN_TAP = (-32768, 0)
+# there: tap memories 2 and 3 get no clock edge, so their outputs hold the last word they read,
+# word 151 (taps 6 and 7 of channel 187 in memory 2 and of channel 188 in memory 3). Lanes 2 and
+# 4 take memory 2's word and lane 3 memory 3's, the low half on even taps and the high half on
+# odd ones, with samples 189..191 and zeros beyond.
 HIDDEN_LANES = (2, 3, 4)
-HIDDEN_WORDS = {2: (152, 153, 154, 155, 244, 245, 246, 247), 3: (152, 153, 154, 155)}
+HIDDEN_HELD_CHANNEL = {2: 187, 3: 188, 4: 187}
+HIDDEN_FIRST_SAMPLE = 5 * 38 - 3
+
+# Tap 6 of channel 187 is -2, and tap 7 of channel 188 is -2 - j/2, so lanes 3 and 4 (both on
+# x[191]) can saturate apart. Channel 187 sees x[190] at -2, and channel 188's tap 7 meets no
+# sample.
+HIDDEN_TAPS = {(187, 6): (-32768, 0), (188, 7): (-32768, -8192)}
 HIDDEN_GAIN_CHANNEL = 188
+
+# The preload gives -2 at every tap to the idle word and to the words the lanes address, which
+# a memory clocked or read in group 38 would return instead.
+PRELOAD_TAP = (-32768, 0)
+PRELOAD_WORDS = {2: (152, 153, 154, 155, 244, 245, 246, 247), 3: (152, 153, 154, 155)}
 
 # (saturated lanes and parts, clipped channel and part, sample settings, targets in the scene)
 BOTH_PARTS = {2: [0, 1], 3: [0, 1], 4: [0, 1]}
 HIDDEN_DETECTIONS = [
-    ({2: [0]}, None, {189: (20000, 3000), 190: (5000, -7000), 191: (-5000, 7000)}, 2),
-    ({3: [1]}, None, {189: (-8000, 19000), 190: (3000, -24000), 191: (6000, 4000)}, 1),
-    ({4: [0]}, None, {189: (2000, -4000), 190: (16000, 1000), 191: (-17000, 2000)}, 3),
-    (BOTH_PARTS, None, {189: (20000, -20000), 190: (20000, -20000), 191: (20000, -20000)}, 2),
+    ({2: [0]}, None, {189: (20000, 3000), 190: (1500, -2500), 191: (-1000, 2000)}, 2),
+    ({3: [1]}, None, {189: (-9000, -19000), 190: (-2000, 1000), 191: (12000, 16000)}, 1),
+    ({4: [0]}, None, {189: (15000, 4000), 190: (3000, 2000), 191: (-17000, -6000)}, 3),
+    (BOTH_PARTS, None, {189: (20000, -20000), 190: (4000, -4000), 191: (24000, -24000)}, 2),
     (BOTH_PARTS, (188, 1),
-     {188: (3000, -20000), 189: (-18000, 18000), 190: (-18000, 18000), 191: (-18000, 18000)}, 4),
+     {188: (3000, -20000), 189: (-18000, 18000), 190: (-4000, 4000), 191: (-24000, 24000)}, 4),
     (BOTH_PARTS, None,
-     {188: (-16384, 16383), 189: (-32768, 32767), 190: (-32768, 32767), 191: (-32768, 32767)}, 1),
+     {187: (-32768, 32767), 188: (-16384, 16383), 189: (-32768, 32767), 190: (-16384, 16383),
+      191: (-32768, 32767)}, 1),
 ]
 
 
-def hidden_lane_parts(samples):
-    """Parts that saturate in lanes 2..4 of group 38 under the preload, as lane -> [parts]."""
+def hidden_lane_parts(samples, lane_tap):
+    """Parts that saturate in lanes 2..4 of group 38, as lane -> [parts].
+
+    lane_tap(lane, k) is the tap that the lane multiplies at step k.
+    """
     saturated = {}
-    hr, hi = HIDDEN_TAP
     for lane in HIDDEN_LANES:
         acc = [0, 0]
-        for source in range(5 * 38 + lane - 3, model.CHANNELS):
+        for k in range(model.TAPS):
+            source = HIDDEN_FIRST_SAMPLE + lane + k
+            if source >= model.CHANNELS:
+                continue
+            hr, hi = lane_tap(lane, k)
             xr, xi = samples[source]
             acc[0] += hr * xr - hi * xi
             acc[1] += hr * xi + hi * xr
@@ -445,6 +462,8 @@ def case_hidden():
     rng = random.Random(12012)
     taps = identity_taps()
     taps[HIDDEN_GAIN_CHANNEL][3] = (32767, 0)
+    for (channel, k), tap in HIDDEN_TAPS.items():
+        taps[channel][k] = tap
     detections = []
     for index, (_, _, settings, count) in enumerate(HIDDEN_DETECTIONS):
         samples = scene_samples(rng, random_scene(rng, count), 40, grid_position)
@@ -456,23 +475,34 @@ def case_hidden():
         detections.append((0xC000 + index, samples))
     results = write_case("hidden", 200, taps, copy_grid(), detections)
 
-    value = model.pack(HIDDEN_TAP) * 0x1_0000_0001
+    value = model.pack(PRELOAD_TAP) * 0x1_0000_0001
     with open(os.path.join(CASES, "hidden", "preload.txt"), "w") as handle:
         handle.write(model.HEADER + "\n")
-        for memory in sorted(HIDDEN_WORDS):
+        for memory in sorted(PRELOAD_WORDS):
             handle.write("u_tapmem%d.u_macro idle %016x\n" % (memory, value))
-        for memory, words in sorted(HIDDEN_WORDS.items()):
+        for memory, words in sorted(PRELOAD_WORDS.items()):
             for word in words:
                 handle.write("u_tapmem%d.u_macro %d %016x\n" % (memory, word, value))
+
+    def held_tap(lane, k):
+        return taps[HIDDEN_HELD_CHANNEL[lane]][6 + k % 2]
+
+    def preload_tap(lane, k):
+        return PRELOAD_TAP
 
     for (lanes, clipped, _, _), (tuser, samples), (_, detection) in zip(HIDDEN_DETECTIONS,
                                                                          detections, results):
         expected = [] if clipped is None else [clipped]
         assert detection.counters.clipped_parts == expected, \
             "%04x saturates %s" % (tuser, detection.counters.clipped_parts)
-        assert hidden_lane_parts(samples) == lanes, \
-            "%04x: lanes 2..4 of group 38 saturate %s" % (tuser, hidden_lane_parts(samples))
+        held = hidden_lane_parts(samples, held_tap)
+        assert held == lanes, "%04x: lanes 2..4 of group 38 saturate %s" % (tuser, held)
+        if lanes == BOTH_PARTS:
+            preloaded = hidden_lane_parts(samples, preload_tap)
+            assert preloaded == lanes, \
+                "%04x: with the preload's taps lanes 2..4 saturate %s" % (tuser, preloaded)
         print("    %04x: lanes 2..4 of group 38 saturate %s" % (tuser, lanes))
+
 
 ALL_CASES = {
     "random": case_random,

@@ -278,4 +278,16 @@ module bf_core #(
             assert (!s0_ce && !s1_ce && tap_ce == 4'd0 && !chbuf_ce) else $error("bf_core: memory request while idle");
     end
 
+    // A stopped memory holds its last word. Gather takes the four tap words one cycle after an even
+    // tap's issue and lane 4's bank word one cycle after an odd tap's, and only lanes 2 to 4 of
+    // group 38, which hold no channel and are masked, take words that were not read.
+    always @(posedge clk) begin
+        if (!rst && LANES == 5 && $past(issue_valid && !issue_tap[0]))
+            assert ($past(tap_ce[1:0]) == 2'b11 && ($past(tap_ce[3:2]) == 2'b11 || $past(issue_group) == 6'd38))
+                else $error("bf_core: tap words taken without a read");
+        if (!rst && LANES == 5 && $past(issue_valid && issue_tap[0]))
+            assert ($past(tap_ce) == (4'd1 << $past(issue_group[1:0])) || $past(issue_group) == 6'd38)
+                else $error("bf_core: bank word of lane 4 taken without a read");
+    end
+
 endmodule

@@ -228,6 +228,11 @@ module cobija_bf #(
         .detection_toggle  (detection_toggle)
     );
 
+    // MEMORY CLOCKS
+    // Each memory gets an edge only in a cycle in which it is read or written, and none in scan
+    // shift, so that the shifted state neither writes nor clocks the arrays. Between accesses a
+    // memory's read data holds its last word.
+
     // CHANNEL BUFFER
     wire        core_chbuf_ce;
     wire [7:0]  core_chbuf_addr;
@@ -237,18 +242,40 @@ module cobija_bf #(
 
     assign core_chbuf_rdata = chbuf_rdata_half ? chbuf1_rdata : chbuf0_rdata;
 
+    wire chbuf0_ce = chbuf_read_select[0] ? core_chbuf_ce : (input_ce && !input_half);
+    wire chbuf0_clock_enable = chbuf0_ce && !scan_en;
+    wire chbuf0_clk;
+
+    clk_gate u_chbuf0_gate (
+        .clk         (clk),
+        .enable      (chbuf0_clock_enable),
+        .test_enable (1'b0),
+        .gated_clk   (chbuf0_clk)
+    );
+
     sram_256x64 u_chbuf0 (
-        .clk   (clk),
-        .ce    (chbuf_read_select[0] ? core_chbuf_ce : (input_ce && !input_half)),
+        .clk   (chbuf0_clk),
+        .ce    (chbuf0_ce),
         .we    (!chbuf_read_select[0] && input_ce && !input_half),
         .addr  (chbuf_read_select[0] ? core_chbuf_addr : input_addr),
         .wdata (input_wdata),
         .rdata (chbuf0_rdata)
     );
 
+    wire chbuf1_ce = chbuf_read_select[1] ? core_chbuf_ce : (input_ce && input_half);
+    wire chbuf1_clock_enable = chbuf1_ce && !scan_en;
+    wire chbuf1_clk;
+
+    clk_gate u_chbuf1_gate (
+        .clk         (clk),
+        .enable      (chbuf1_clock_enable),
+        .test_enable (1'b0),
+        .gated_clk   (chbuf1_clk)
+    );
+
     sram_256x64 u_chbuf1 (
-        .clk   (clk),
-        .ce    (chbuf_read_select[1] ? core_chbuf_ce : (input_ce && input_half)),
+        .clk   (chbuf1_clk),
+        .ce    (chbuf1_ce),
         .we    (!chbuf_read_select[1] && input_ce && input_half),
         .addr  (chbuf_read_select[1] ? core_chbuf_addr : input_addr),
         .wdata (input_wdata),
@@ -259,36 +286,80 @@ module cobija_bf #(
     wire [3:0]  core_tap_ce;
     wire [31:0] core_tap_addr;
 
+    wire tapmem0_ce = access_active ? access_ce[0] : core_tap_ce[0];
+    wire tapmem0_clock_enable = tapmem0_ce && !scan_en;
+    wire tapmem0_clk;
+
+    clk_gate u_tapmem0_gate (
+        .clk         (clk),
+        .enable      (tapmem0_clock_enable),
+        .test_enable (1'b0),
+        .gated_clk   (tapmem0_clk)
+    );
+
     sram_256x64 u_tapmem0 (
-        .clk   (clk),
-        .ce    (access_active ? access_ce[0] : core_tap_ce[0]),
+        .clk   (tapmem0_clk),
+        .ce    (tapmem0_ce),
         .we    (access_we),
         .addr  (access_active ? access_addr : core_tap_addr[7:0]),
         .wdata (access_wdata),
         .rdata (tap_rdata[63:0])
     );
 
+    wire tapmem1_ce = access_active ? access_ce[1] : core_tap_ce[1];
+    wire tapmem1_clock_enable = tapmem1_ce && !scan_en;
+    wire tapmem1_clk;
+
+    clk_gate u_tapmem1_gate (
+        .clk         (clk),
+        .enable      (tapmem1_clock_enable),
+        .test_enable (1'b0),
+        .gated_clk   (tapmem1_clk)
+    );
+
     sram_256x64 u_tapmem1 (
-        .clk   (clk),
-        .ce    (access_active ? access_ce[1] : core_tap_ce[1]),
+        .clk   (tapmem1_clk),
+        .ce    (tapmem1_ce),
         .we    (access_we),
         .addr  (access_active ? access_addr : core_tap_addr[15:8]),
         .wdata (access_wdata),
         .rdata (tap_rdata[127:64])
     );
 
+    wire tapmem2_ce = access_active ? access_ce[2] : core_tap_ce[2];
+    wire tapmem2_clock_enable = tapmem2_ce && !scan_en;
+    wire tapmem2_clk;
+
+    clk_gate u_tapmem2_gate (
+        .clk         (clk),
+        .enable      (tapmem2_clock_enable),
+        .test_enable (1'b0),
+        .gated_clk   (tapmem2_clk)
+    );
+
     sram_256x64 u_tapmem2 (
-        .clk   (clk),
-        .ce    (access_active ? access_ce[2] : core_tap_ce[2]),
+        .clk   (tapmem2_clk),
+        .ce    (tapmem2_ce),
         .we    (access_we),
         .addr  (access_active ? access_addr : core_tap_addr[23:16]),
         .wdata (access_wdata),
         .rdata (tap_rdata[191:128])
     );
 
+    wire tapmem3_ce = access_active ? access_ce[3] : core_tap_ce[3];
+    wire tapmem3_clock_enable = tapmem3_ce && !scan_en;
+    wire tapmem3_clk;
+
+    clk_gate u_tapmem3_gate (
+        .clk         (clk),
+        .enable      (tapmem3_clock_enable),
+        .test_enable (1'b0),
+        .gated_clk   (tapmem3_clk)
+    );
+
     sram_256x64 u_tapmem3 (
-        .clk   (clk),
-        .ce    (access_active ? access_ce[3] : core_tap_ce[3]),
+        .clk   (tapmem3_clk),
+        .ce    (tapmem3_ce),
         .we    (access_we),
         .addr  (access_active ? access_addr : core_tap_addr[31:24]),
         .wdata (access_wdata),
@@ -309,18 +380,40 @@ module cobija_bf #(
     wire         search_s1_ce;
     wire [7:0]   search_s1_addr;
 
+    wire s0_ce = core_s0_ce;
+    wire s0_clock_enable = s0_ce && !scan_en;
+    wire s0_clk;
+
+    clk_gate u_spec0_gate (
+        .clk         (clk),
+        .enable      (s0_clock_enable),
+        .test_enable (1'b0),
+        .gated_clk   (s0_clk)
+    );
+
     sram_256x128 u_spec0 (
-        .clk   (clk),
-        .ce    (core_s0_ce),
+        .clk   (s0_clk),
+        .ce    (s0_ce),
         .we    (core_s0_we),
         .addr  (core_s0_addr),
         .wdata (core_s0_wdata),
         .rdata (s0_rdata)
     );
 
+    wire s1_ce = search_owns_s1 ? search_s1_ce : core_s1_ce;
+    wire s1_clock_enable = s1_ce && !scan_en;
+    wire s1_clk;
+
+    clk_gate u_spec1_gate (
+        .clk         (clk),
+        .enable      (s1_clock_enable),
+        .test_enable (1'b0),
+        .gated_clk   (s1_clk)
+    );
+
     sram_256x128 u_spec1 (
-        .clk   (clk),
-        .ce    (search_owns_s1 ? search_s1_ce : core_s1_ce),
+        .clk   (s1_clk),
+        .ce    (s1_ce),
         .we    (!search_owns_s1 && core_s1_we),
         .addr  (search_owns_s1 ? search_s1_addr : core_s1_addr),
         .wdata (core_s1_wdata),
@@ -405,6 +498,21 @@ module cobija_bf #(
     );
 
     // CHECKS
+    wire [7:0] memory_ce = {s1_ce, s0_ce, tapmem3_ce, tapmem2_ce, tapmem1_ce, tapmem0_ce, chbuf1_ce, chbuf0_ce};
+    wire [7:0] memory_clock_enable = {s1_clock_enable, s0_clock_enable, tapmem3_clock_enable, tapmem2_clock_enable,
+                                      tapmem1_clock_enable, tapmem0_clock_enable, chbuf1_clock_enable, chbuf0_clock_enable};
+    wire [7:0] memory_clk = {s1_clk, s0_clk, tapmem3_clk, tapmem2_clk, tapmem1_clk, tapmem0_clk, chbuf1_clk, chbuf0_clk};
+
+    // A memory's edge must come with an access, once its enable is known after power-up.
+    genvar m;
+    generate
+        for (m = 0; m < 8; m = m + 1) begin : memory_checks
+            always @(posedge memory_clk[m]) begin
+                assert (memory_ce[m] !== 1'b0 && scan_en !== 1'b1) else $error("cobija_bf: memory %0d clocked without an access", m);
+            end
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (!rst && access_active)
             assert (core_tap_ce == 4'd0) else $error("cobija_bf: tap memory read by the engine during an AHB access");
@@ -412,6 +520,28 @@ module cobija_bf #(
             assert (!core_s1_ce) else $error("cobija_bf: S1 used by the engine during the peak search");
         if (!rst && input_ce)
             assert (!chbuf_read_select[input_half]) else $error("cobija_bf: channel-buffer write to the half being calibrated");
+        if (!rst && !scan_en)
+            assert ((memory_ce & ~memory_clock_enable) == 8'd0)
+                else $error("cobija_bf: memory access with its clock stopped");
+    end
+
+    // Each unit takes read data one cycle after its own request, so every request must reach the
+    // memory through the owner muxes in the cycle it is made.
+    always @(posedge clk) begin
+        if (!rst && search_s1_ce)
+            assert (s1_ce) else $error("cobija_bf: S1 request of the peak search not passed to S1");
+        if (!rst && core_s1_ce)
+            assert (s1_ce) else $error("cobija_bf: S1 request of the engine not passed to S1");
+        if (!rst && core_s0_ce)
+            assert (s0_ce) else $error("cobija_bf: S0 request not passed to S0");
+        if (!rst)
+            assert (((core_tap_ce | access_ce) & ~{tapmem3_ce, tapmem2_ce, tapmem1_ce, tapmem0_ce}) == 4'd0)
+                else $error("cobija_bf: tap memory request not passed to its memory");
+        if (!rst && core_chbuf_ce)
+            assert ((chbuf_read_select[0] && chbuf0_ce) || (chbuf_read_select[1] && chbuf1_ce))
+                else $error("cobija_bf: channel-buffer request not passed to a half");
+        if (!rst && $past(core_chbuf_ce))
+            assert ($past(chbuf_read_select[chbuf_rdata_half])) else $error("cobija_bf: samples taken from a channel-buffer half that was not read");
     end
 
 endmodule

@@ -323,6 +323,11 @@ module fft_seq (
             assert (!busy) else $error("fft_seq: start while running");
         if (!rst && busy)
             assert (!(s0_ce && s1_ce && s0_we == s1_we)) else $error("fft_seq: both memories read or both written");
+        // After a pass's last group the lanes take stale words, and their butterflies are never written.
+        if (!rst && (a_from_read || b_from_read) && $past(group_read, 2))
+            assert (read_from_s1 ? $past(s1_ce && !s1_we) : $past(s0_ce && !s0_we)) else $error("fft_seq: read data taken without a read");
+        if (!rst && column_load != 4'd0)
+            assert ($past(s1_ce && !s1_we)) else $error("fft_seq: column taken without a read");
     end
 
 endmodule

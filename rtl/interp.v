@@ -219,6 +219,9 @@ module interp (
     always @(posedge clk) begin
         if (!rst && start)
             assert (!active) else $error("interp: start while running");
+        // The grid map is taken in the cycle after this one, so it must be read now.
+        if (!rst && active && step[2:0] == 3'd0 && !step[8])
+            assert (map_ce) else $error("interp: grid map taken without a read");
     end
 
 endmodule

@@ -339,6 +339,10 @@ module peak_search (
             assert (!running) else $error("peak_search: start while searching");
         if (!rst & running)
             assert (!(slot0_peak & slot1_peak) & !(slot2_peak & slot3_peak)) else $error("peak_search: neighbouring peaks");
+        // A stopped S1 holds its last word. The words taken in the first cycle and from position 268 on
+        // reach no decision.
+        if (!rst & running & ((position >= 9'd492) | (position <= 9'd267)))
+            assert ($past(s1_ce)) else $error("peak_search: S1 data taken without a read");
     end
 
 endmodule

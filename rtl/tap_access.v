@@ -164,4 +164,11 @@ module tap_access (
         end
     end
 
+    // CHECKS
+    // A stopped memory holds its last word, so read data is taken only right after the read.
+    always @(posedge clk) begin
+        if (!rst && step == 2'd2)
+            assert ($past(tap_ce[request_memory] && !tap_we)) else $error("tap_access: read data taken without a read");
+    end
+
 endmodule

@@ -147,3 +147,19 @@ name = "pk_out_sticky_clipped"
 patch = "tests/cases/faults/pk_out_sticky_clipped.patch"
 command = "bash tb/unit/run_b.sh"
 says = "MISS: peak_tb"
+
+# A memory gate left open changes only power, so the top's checks must show it, and a gate that
+# stops reads must fail the workload.
+[[fault]]
+patch = "tests/cases/faults/memory_gate_open.patch"
+fails = "bench:run/test=workload,case=workload,case_root="
+
+[[fault]]
+patch = "tests/cases/faults/memory_gate_reads_stopped.patch"
+fails = "bench:run/test=workload,case=workload,case_root="
+
+# An owner mux that follows its owner a cycle late loses a request, which the stopped memory's held
+# word would otherwise hide.
+[[fault]]
+patch = "tests/cases/faults/tap_access_late.patch"
+fails = "bench:run/test=workload,case=workload,case_root="
