@@ -25,16 +25,27 @@ if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# MEMORY CLOCK PINS
-# The tree builder puts the memories on a macro tree of their own, which clocks them far from
-# their registers, so their clock pins leave the net now and join the register tree later.
-set memory_clocks {}
+# MEMORY CLOCK GATES
+# Each memory's clock passes a gate of its own. The tree builder would put the gates on a macro tree
+# of their own, which clocks the memories far from their registers, so the gates' clock pins leave
+# the net now and join the register tree later.
+set memory_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        lappend memory_clocks [list $inst [[$pin getNet] getName]]
-        $pin disconnect
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![regexp {^ICG} [[$gate getMaster] getName]]} {
+        error "[$inst getName] is not clocked by a clock gate"
+    }
+    set pin [$gate findITerm CLK]
+    lappend memory_gates [list $gate [[$pin getNet] getName] $inst]
+    $pin disconnect
 }
 
 # CLOCK TREE
@@ -84,9 +95,10 @@ proc clock_root {net} {
     return $net
 }
 
-# A memory's clock pin weighs as much as fifty flops, so each memory gets a buffer of its own at the
-# pin, fed from the nearest net one level above the leaves of its clock's tree. The buffer stands in
-# for a leaf buffer, so the memory is clocked about when its registers are.
+# A memory's clock pin weighs as much as fifty flops. Its gate is fed from the nearest net one
+# level above the leaves of its clock's tree and stands in for a leaf buffer, so the memory is
+# clocked about when its registers are. The gate is sized to drive the pin within the macro view's
+# clock slew table and placed beside the pin.
 set feeders [dict create]
 foreach leaf [leaf_nets] {
     set net [[[lindex $leaf 1] findITerm A] getNet]
@@ -100,11 +112,14 @@ foreach leaf [leaf_nets] {
         dict set feeders [$net getName] [list $net {*}[$driver getLocation]]
     }
 }
-foreach entry $memory_clocks {
-    lassign $entry inst clock_name
+set gate_master [[ord::get_db] findMaster $memory_gate_cell]
+if {$gate_master eq "NULL"} {
+    error "no master $memory_gate_cell"
+}
+foreach entry $memory_gates {
+    lassign $entry gate clock_name inst
     set root [$block findNet $clock_name]
-    set pin [$inst findITerm clk]
-    lassign [$pin getAvgXY] found pin_x pin_y
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 0
     foreach feeder [dict values $feeders] {
@@ -121,11 +136,11 @@ foreach entry $memory_clocks {
     if {$best eq ""} {
         error "no net of the $clock_name tree found for [$inst getName]"
     }
-    $pin connect $best
-    set location [list [expr {($pin_x / double($dbu)) - 2.0}] [expr {$pin_y / double($dbu)}]]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list [$inst getName]/clk] -location $location \
-        -buffer_name memory_clock -net_name memory_clock_net
-    puts [format "%s clock from %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    [$gate findITerm CLK] connect $best
+    $gate swapMaster $gate_master
+    $gate setLocation [expr {$pin_x - round(4.0 * $dbu)}] $pin_y
+    puts [format "%s clocked by %s from %s, %.1f um away" [$inst getName] [$gate getName] [$best getName] \
+        [expr {$best_distance / double($dbu)}]]
 }
 
 # SMALL CLOCKS

@@ -47,3 +47,24 @@ foreach clock {clk hclk} {
     report_clock_skew -setup -clock $clock -digits 1 >> $report
     report_clock_skew -hold -clock $clock -digits 1 >> $report
 }
+
+# MEMORY CLOCK PINS
+# Each memory's clock arrives through its gate, whose slew at the pin must stay inside the macro
+# view's clock tables.
+set stream [open $report a]
+puts $stream "memory clock pins: arrival, slew (ps), gate"
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [get_pins [$inst getName]/clk]
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+        }
+    }
+    puts $stream [format "%-20s %6.1f %6.1f  %s" [$inst getName] [get_property $pin arrival_max_rise] \
+        [get_property $pin slew_max_rise] $gate]
+}
+close $stream

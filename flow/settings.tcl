@@ -116,3 +116,6 @@ set slvt_limit 32
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*}
 set place_density 0.62
 set west_strip_density 20       ;# percent of the strip beside S0 open to the placer
+
+# CLOCK TREE
+set memory_gate_cell ICGx8DC_ASAP7_75t_L ;# drives a memory's clock pin alone, as fast as the leaf buffer it replaces
