@@ -161,6 +161,8 @@ bench_figures:
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)
 POWER_RTL ?= rtl
 POWER_BUILD ?= build/power
+# Release 2.2's target for the standard cells' leakage at the workload, in mW.
+POWER_MAX_LEAKAGE ?= 0.090
 POWER_RUN := +test=workload +case=workload +case_root=tests/cases/ +period_ns=0.833
 .PHONY: power_report
 power_report:
@@ -170,7 +172,7 @@ power_report:
 		--top-module cobija_bf_tb -j 4 --Mdir $(POWER_BUILD)/obj -o bench > $(POWER_BUILD)/build.log 2>&1
 	$(POWER_BUILD)/obj/bench +verilator+seed+1 $(POWER_RUN) > $(POWER_BUILD)/workload.log
 	python3 scripts/power_report.py $(POWER_SIGNOFF) --probe $(POWER_BUILD)/workload.log \
-		| tee $(CHECKS_OUT)/power_report.txt
+		--max-cell-leakage $(POWER_MAX_LEAKAGE) | tee $(CHECKS_OUT)/power_report.txt
 	! python3 scripts/power_report.py tests/cases/bad_power --probe tests/cases/bad_power/workload.log \
 		> $(POWER_BUILD)/bad_power.log 2>&1
 	grep -q "power_mw is" $(POWER_BUILD)/bad_power.log
@@ -186,10 +188,13 @@ mutant_proofs:
 	grep -q '^FAIL  clamp_half_up' build/mutant_proofs/bad.log
 	$(MUTANT_PROOFS_CMD)
 
+# Release 2.2's target for the SLVT share of the final cells, in percent, below the specification's cap.
+SLVT_TARGET ?= 7
 .PHONY: own_checks slvt_cases
 own_checks: scan_shift_final x_after_reset_final slice_report_final gate_checks abstract_check gds_check \
-	liberty_check slvt_cases slvt_report
+	liberty_check slvt_cases slvt_report recover_cases
 	python3 scripts/slvt_share.py $(FLOW_BUILD)/final.def
+	python3 scripts/slvt_share.py --max $(SLVT_TARGET) $(FLOW_BUILD)/final.def
 	python3 scripts/check_floorplan.py --require-chains $(FLOW_BUILD)/6_scan_stitch.def
 
 # The SLVT checks on bad inputs: the netlist check on a netlist two-thirds SLVT, and the flow's stage check on

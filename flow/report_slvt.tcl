@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 set_thread_count $threads
 
-foreach name {SLVT_DB SLVT_SPEF SLVT_REPORT} {
+foreach name {SLVT_DB SLVT_SPEF SLVT_REPORT RECOVER_GUARD RECOVER_HOLD_MARGIN} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "report_slvt: $name is not set"
     }
@@ -10,16 +10,19 @@ foreach name {SLVT_DB SLVT_SPEF SLVT_REPORT} {
 set layout $::env(SLVT_DB)
 set spef $::env(SLVT_SPEF)
 set report $::env(SLVT_REPORT)
-set func_sdc constraints/${design}_func.sdc
+set guard $::env(RECOVER_GUARD)
+set hold_margin $::env(RECOVER_HOLD_MARGIN)
 set logs [file rootname $report]
 file delete $report
 
-# SLOW CORNER
+# LIBRARIES
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-foreach lib $liberty_files {
+set slow_libs $liberty_files
+set fast_libs [lmap lib $liberty_files {string map {_SS_ _FF_} $lib}]
+foreach lib [lsort -unique [concat $slow_libs $fast_libs]] {
     read_liberty $lib
 }
 read_db $layout
@@ -32,7 +35,11 @@ lassign [slvt_share] block_share block_slvt block_cells
 # no load, a loose input), but a net that the SPEF names and the database lacks, or a driver annotated in part,
 # means that the two come from different layouts.
 log_begin $logs.spef.log
-read_spef $spef
+read_spef -name extracted $spef
+foreach mode {func shift} {
+    set_mode ${mode}_slow
+    define_scene ${mode}_slow -mode ${mode}_slow -liberty $slow_libs -spef extracted
+}
 report_parasitic_annotation
 log_end
 set stream [open $logs.spef.log]
@@ -50,13 +57,23 @@ if {$partial > 0} {
 }
 
 # CONSTRAINTS
-read_constraints $func_sdc $logs.sdc.log
-set_propagated_clock [all_clocks]
+# Each mode at SS is a mode of the timer with its own reference for the port budgets, as at sign-off,
+# so that the pin slacks below are the worse of the two modes at SS.
+proc read_mode {mode corner} {
+    set_mode ${mode}_$corner
+    read_constraints constraints/${::design}_$mode.sdc $::logs.${mode}_$corner.sdc.log
+    set_propagated_clock [all_clocks]
+}
+foreach mode {func shift} {
+    read_mode $mode slow
+}
 if {[info exists ::env(PNR_TIMING)] && $::env(PNR_TIMING) ne ""} {
     source $::env(PNR_TIMING)
 }
-if {[catch {worst_slack -max} wns]} {
-    error "report_slvt: timing update failed: $wns"
+foreach mode {func shift} {
+    if {[catch {worst_slack -max -scene ${mode}_slow} wns_$mode]} {
+        error "report_slvt: timing update failed: [set wns_$mode]"
+    }
 }
 
 # UNITS
@@ -88,8 +105,8 @@ proc endpoint_unit {pin} {
 }
 
 # An untimed pin reads INF, so it comes back as an empty slack.
-proc pin_slack {pin} {
-    if {[catch {get_property $pin slack_max} slack]} {
+proc pin_slack {pin {side max}} {
+    if {[catch {get_property $pin slack_$side} slack]} {
         error "report_slvt: no slack for [get_full_name $pin]: $slack"
     }
     if {$slack eq "INF" || ([string is double -strict $slack] && $slack > 1e20)} {
@@ -124,6 +141,8 @@ set on_clock 0
 set untimed 0
 set slvt_cells 0
 set timed_slvt 0
+set roomy {}
+set roomy_slack 100
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || ![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
@@ -191,6 +210,9 @@ foreach cell [get_cells *] {
         if {$slack ne ""} {
             incr timed_slvt
         }
+        if {$slack ne "" && $slack >= $roomy_slack} {
+            lappend roomy [list $cell $slack]
+        }
     }
 }
 
@@ -226,9 +248,12 @@ foreach unit $special {
 }
 
 set lines {}
-lappend lines "SLVT cells of $layout at the slow corner"
-lappend lines "Parasitics $spef ($unannotated drivers without parasitics), constraints $func_sdc"
-lappend lines [format "Clock clk at %g ps, setup WNS %.1f ps" [get_property [get_clocks clk] period] $wns]
+set_mode func_slow
+lappend lines "SLVT cells of $layout at SS, in the func and shift modes"
+lappend lines "Parasitics $spef ($unannotated drivers without parasitics), constraints\
+    constraints/${design}_func.sdc and constraints/${design}_shift.sdc"
+lappend lines [format "Clock clk at %g ps in func, setup WNS %.1f ps in func and %.1f ps in shift" \
+    [get_property [get_clocks clk] period] $wns_func $wns_shift]
 lappend lines ""
 lappend lines [format "The block has %d standard cells, of which %d are SLVT (%s). Taps, fillers and decaps are\
     not counted." $cells $slvt_cells [share $slvt_cells $cells]]
@@ -250,8 +275,8 @@ lappend lines [format $row all $cells $by_name [expr {$cells - $by_name}] $slvt_
 lappend lines ""
 
 lappend lines "SETUP SLACK OF THE SLVT CELLS"
-lappend lines "Worst setup slack through the output pin, in ps. Clock network cells have the slack that the timer\
-    gives their output pin."
+lappend lines "Worst setup slack through the output pin in either mode, in ps. Clock network cells have the slack that\
+    the timer gives their output pin."
 set row "%-22s [string repeat {%8s } [llength $bins]]%8s"
 lappend lines [format $row unit {*}$bins SLVT]
 foreach unit [concat $units all] {
@@ -265,8 +290,135 @@ foreach unit [concat $units all] {
     }
 }
 
+# SLVT CELLS KEPT WITH ROOM
+# Each SLVT cell with 100 ps or more is swapped to its LVT twin on trial, under the rules of the recovery stage
+# (flow/recover.tcl), and swapped back. A cell with no reason to stay SLVT fails the report. FF comes in here
+# for the hold check, as two more modes, so the figures above stay those of SS.
+foreach mode {func shift} {
+    set_mode ${mode}_fast
+    define_scene ${mode}_fast -mode ${mode}_fast -liberty $fast_libs -spef extracted
+    read_mode $mode fast
+}
+
+proc shapes {master} {
+    set found {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend found [list [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+            lappend found [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [lsort $found]
+}
+
+proc kept_reason {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[sta::is_clock $pin]} {
+            return "clock network"
+        }
+    }
+    set master [get_property $cell ref_name]
+    set twin [regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_L]
+    set this [[ord::get_db] findMaster $master]
+    set other [[ord::get_db] findMaster $twin]
+    if {$other eq "NULL" || [$this getWidth] != [$other getWidth] || [$this getHeight] != [$other getHeight]
+            || [shapes $this] ne [shapes $other]} {
+        return "no LVT twin of the same footprint"
+    }
+    set pins [get_pins -of_objects $cell]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+            lappend pins {*}[get_ports -quiet -of_objects $net -filter "direction == input"]
+        }
+    }
+    set setup_before [lmap pin $pins {pin_slack $pin max}]
+    set hold_before [lmap pin $pins {pin_slack $pin min}]
+    if {![replace_cell $cell $twin]} {
+        error "report_slvt: [get_full_name $cell] could not take $twin"
+    }
+    set reason ""
+    foreach pin $pins setup $setup_before hold $hold_before {
+        foreach side {max min} was [list $setup $hold] floor [list $::guard $::hold_margin] {
+            set now [pin_slack $pin $side]
+            set bound [expr {$was ne "" && $was < $floor ? $was - 0.001 : $floor}]
+            if {$reason eq "" && $now ne "" && $now < $bound} {
+                set reason [format "%s: %.1f ps at %s after a swap, %s before" \
+                    [expr {$side eq "max" ? "setup" : "hold"}] $now [get_full_name $pin] \
+                    [expr {$was eq "" ? "untimed" : [format "%.1f ps" $was]}]]
+            }
+        }
+    }
+    if {$reason eq ""} {
+        dict for {key now} [endpoints_under] {
+            if {![dict exists $::under_before $key] || $now < [dict get $::under_before $key] - 0.001} {
+                lassign $key scene endpoint
+                set reason [format "%s: endpoint %s at %.1f ps in %s after a swap" \
+                    [expr {[string match *_slow $scene] ? "setup" : "hold"}] $endpoint $now $scene]
+                break
+            }
+        }
+    }
+    if {![replace_cell $cell $master]} {
+        error "report_slvt: [get_full_name $cell] could not take $master back"
+    }
+    return $reason
+}
+
+# Every endpoint under the guard band at SS, or under the hold margin at FF, with its slack.
+proc endpoints_under {} {
+    set found [dict create]
+    foreach {side scenes margin} [list max {func_slow shift_slow} $::guard min {func_fast shift_fast} $::hold_margin] {
+        foreach scene $scenes {
+            foreach end [find_timing_paths -path_delay $side -scenes $scene -slack_max $margin \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+                set key [list $scene [get_full_name [get_property $end endpoint]]]
+                set slack [get_property $end slack]
+                if {$slack < $margin && (![dict exists $found $key] || $slack < [dict get $found $key])} {
+                    dict set found $key $slack
+                }
+            }
+        }
+    }
+    return $found
+}
+set under_before [endpoints_under]
+
+lappend lines ""
+lappend lines "SLVT CELLS WITH $roomy_slack PS OR MORE"
+lappend lines [format "A cell stays SLVT where its swap to the LVT twin would take setup slack under %g ps or hold slack\
+    under %g ps, or make it worse where it was under that already, at a pin of the cell, at a driver of its inputs or\
+    at an endpoint, in either mode at SS or FF." $guard $hold_margin]
+set row "%-48s %-24s %8s  %s"
+lappend lines [format $row cell master slack reason]
+set unexplained 0
+foreach entry [lsort -real -decreasing -index 1 $roomy] {
+    lassign $entry cell slack
+    set reason [kept_reason $cell]
+    if {$reason eq ""} {
+        set reason "none: the swap keeps every check"
+        incr unexplained
+    }
+    lappend lines [format $row [get_full_name $cell] [get_property $cell ref_name] [format %.1f $slack] $reason]
+}
+lappend lines [format "%d SLVT cell(s) with %d ps or more, %d of them without a reason to stay SLVT" \
+    [llength $roomy] $roomy_slack $unexplained]
+
 set stream [open $report w]
 puts $stream [join $lines \n]
 close $stream
-puts [format "report_slvt: %d of %d cells SLVT (%s), %d of them timed; see %s" $slvt_cells $cells \
-    [share $slvt_cells $cells] $timed_slvt $report]
+puts [format "report_slvt: %d of %d cells SLVT (%s), %d of them timed, %d with %d ps or more; see %s" $slvt_cells \
+    $cells [share $slvt_cells $cells] $timed_slvt [llength $roomy] $roomy_slack $report]
+if {$unexplained > 0} {
+    error "report_slvt: $unexplained SLVT cell(s) with $roomy_slack ps or more of setup slack at SS could go back to\
+        LVT, see $report"
+}

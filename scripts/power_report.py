@@ -211,6 +211,7 @@ def main():
     parser.add_argument("--probe", required=True, help="log of the workload run with scripts/memory_activity.sv")
     parser.add_argument("--limits", default="signoff/cobija_bf_1200.limits.toml",
                         help="limits with the [power] macro_mw that sign-off added")
+    parser.add_argument("--max-cell-leakage", type=float, help="most standard-cell leakage in mW")
     args = parser.parse_args()
 
     figures = read_figures(args.signoff)
@@ -368,6 +369,13 @@ def main():
           f"{figures['power_mw']:.3f} mW ({100 * (now_total - gated_total) / figures['power_mw']:.1f}%). Over "
           f"detections 1 to {phases - 2} alone, the clock pins take {window_now:.3f} mW with the edges of the "
           f"probed RTL and would take {window_gated:.3f} mW with an edge only in cycles with ce high.")
+    cell_leakage = classes["standard-cell leakage, RVT and LVT"] + classes["standard-cell leakage, SLVT"]
+    if args.max_cell_leakage is not None:
+        print()
+        verdict = "within" if cell_leakage <= args.max_cell_leakage else "above"
+        print(f"Standard-cell leakage is {cell_leakage:.4f} mW, {verdict} the target of {args.max_cell_leakage:.3f} mW.")
+        if cell_leakage > args.max_cell_leakage:
+            return 1
     return 0
 
 
