@@ -67,6 +67,10 @@ committed = "views/1.1/cobija_bf.lef"
 built = "build/handoff/cobija_bf.lef"
 
 [[rebuilt]]
+committed = "views/2.2/cobija_bf.lef"
+built = "build/handoff/cobija_bf.lef"
+
+[[rebuilt]]
 committed = "views/2.2/cobija_bf_slow.lib"
 built = "build/handoff/cobija_bf_slow.lib"
 
