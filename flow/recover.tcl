@@ -312,8 +312,8 @@ foreach cell [get_cells *] {
 }
 set candidates [lsort -real -decreasing -index 0 $candidates]
 
-# Hold only gets better as neighbours slow down, so a cell taken back for hold is tried again
-# after the others.
+# A refusal can depend on the order of the swaps, so every refused cell is tried again after the
+# others, until a pass swaps nothing more.
 set swapped {}
 for {set pass 1} {$pass <= 3 && [llength $candidates] > 0} {incr pass} {
     set retry {}
@@ -331,12 +331,10 @@ for {set pass 1} {$pass <= 3 && [llength $candidates] > 0} {incr pass} {
             dict unset kept $name
         } else {
             dict set kept $name $reason
-            if {[string match hold* $reason]} {
-                lappend retry $candidate
-            }
+            lappend retry $candidate
         }
     }
-    puts "swap pass $pass: [llength $swapped] swapped in all, [llength $retry] taken back for hold"
+    puts "swap pass $pass: [llength $swapped] swapped in all, [llength $retry] refused"
     if {[llength $retry] == [llength $candidates]} {
         break
     }
