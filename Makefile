@@ -138,14 +138,19 @@ signoff: gds handoff pictures
 		$(MAKE) bench_figures || status=1; \
 		$(MAKE) power_report || status=1; exit $$status
 
-# Setup slack by path class from the whole sign-off's timing table at SS in func, and the script's
-# bad case, a table with a row it cannot read.
+# Setup slack by path class from the whole sign-off's timing table at SS in func, hold slack by class
+# at FF, and the script's bad case, a table with a row it cannot read. TIMING_AGAINST may name
+# another sign-off's timing/func folder, whose worst slack by class is shown beside.
 SIGNOFF_OUT := build/signoff/$(notdir $(basename $(CONFIG)))
 .PHONY: timing_classes
 timing_classes:
 	@mkdir -p $(CHECKS_OUT)
-	python3 scripts/path_classes.py $(SIGNOFF_OUT)/timing/func/SS/sta.tsv --under 0.030 | tee $(CHECKS_OUT)/timing_classes.txt
+	python3 scripts/path_classes.py $(SIGNOFF_OUT)/timing/func/SS/sta.tsv --under 0.030 \
+		$(if $(TIMING_AGAINST),--against $(TIMING_AGAINST)/SS/sta.tsv) | tee $(CHECKS_OUT)/timing_classes.txt
+	python3 scripts/path_classes.py $(SIGNOFF_OUT)/timing/func/FF/sta.tsv --hold \
+		$(if $(TIMING_AGAINST),--against $(TIMING_AGAINST)/FF/sta.tsv) | tee $(CHECKS_OUT)/hold_classes.txt
 	! python3 scripts/path_classes.py tests/cases/bad_timing/sta.tsv
+	! python3 scripts/path_classes.py tests/cases/bad_timing/sta.tsv --hold
 
 # Coverage and mutant verdicts by unit from the whole sign-off, and the script's bad case, coverage
 # data that do not add up to sign-off's branch count.
