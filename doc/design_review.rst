@@ -20,6 +20,11 @@ the requirements and the change request. The reviewer worked resets and memory s
 each phase and gave rows 42 to 50. Rows 42 and 43 are misses of release 2.0's RTL, fixed in
 release 2.1 by the ECO of runs 19 and 20.
 
+Release 2.2's plan (the plan's Power section) went to a fresh reviewer with the requirements and
+the change request, who read the gated RTL as it stood and hunted what the memory clock gates and
+the SLVT swap-back can break in function, timing and test. Rows 51 to 58 are its findings and rows
+59 to 62 cases it worked and found to hold. Runs 22 and 23 are the release's run records.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 28 20
@@ -395,3 +400,95 @@ release 2.1 by the ECO of runs 19 and 20.
      - tb/README.rst states the drive of pk_out's clipped input and the inversions by stall
        setting.
      - tb/unit/run_b.sh, 36 runs
+   * - 51
+     - The check of an access with its memory's clock stopped compared ce with ce and not
+       scan_en, so it could not fail on the RTL as written, and it fired in the four-state
+       simulator at the first three clk edges, while ce was still unknown.
+     - high
+     - The check waits for the compute reset and compares each memory's ce with its gate's named
+       enable, so an enable that leaves out an access fails it. A second check, on each gated
+       clock's edge, fails an edge without an access and lets an unknown ce pass. Faults
+       memory_gate_reads_stopped and memory_gate_open show each check.
+     - Sign-off faults (run 1 fails with each); bench in both simulators, run 22
+   * - 52
+     - The consumers' checks saw their own unit's request, not the enable after the owner muxes
+       that reaches the memory, so a mux that follows its owner a cycle late would lose a read
+       unseen, as only the kit's unknown read data had shown before.
+     - high
+     - cobija_bf checks that every unit's request (peak search and engine on S1, engine on S0,
+       engine and AHB on the tap memories, calibration on the channel buffer) reaches its memory
+       in the cycle it is made. A tap memory whose AHB owner is a cycle late fails run 1. The
+       reviewer's late S1 owner loses no request: the search's first read follows its ownership
+       by a cycle and the engine makes no S1 request in the cycle the search gives it back, and
+       the new checks stay silent in all 12 runs.
+     - Fault tap_access_late; bench run 1
+   * - 53
+     - An ICGx4 in place of release 2.1's BUFx12f makes each memory's clock about 24 ps later at
+       SS and 11 ps at FF, which would take hold into the memories' inputs at FF from +17.5 ps
+       to about +6 ps, under the flow's 8 ps margin, and read-out setup from +102.5 to +77 ps.
+     - medium
+     - The flow sizes the gate to ICGx8DC, whose delay matches the buffer's. The clock report
+       gives each memory's arrival, and run 22 compares it with 2.1's.
+     - Run 22: memory clock arrivals and the path classes of memory read-out and input hold
+   * - 54
+     - The plan said a stopped memory's read data holds the word last written after a write. The
+       kit's model and ours give the old contents of the written word.
+     - low
+     - The plan says so. No consumer takes read data after a write.
+     - None needed (documents)
+   * - 55
+     - The plan said that the shift mode times no memory path. The shift SDC leaves scan_en free,
+       so the gates' enables are not constant there and the memory paths are timed at 10 ns.
+     - low
+     - The plan says so.
+     - Sign-off timing in shift, run 22
+   * - 56
+     - The recovery stage swaps threshold flavours only, and nothing brings the cell area down,
+       while the area target is release 2.1's 8,546 um2 with no margin.
+     - medium
+     - No downsizing. Every smaller drive of a cell has another width and pin shapes, so it
+       would need legalization and new routes, which change the parasitics the swaps were timed
+       on. The new layout's area is held by the goal in the configuration.
+     - Goal cell_area_um2 in run 22
+   * - 57
+     - A scan test's capture cycles can write the memories, so the taps and the grid map do not
+       survive a scan test.
+     - low
+     - The integration notes say that the chip loads the taps and the grid map again after a scan
+       test.
+     - None needed (documents)
+   * - 58
+     - No check failed when the SLVT share was over 7% or the standard cells' leakage over
+       0.090 mW, and the recovery stage's guard band was not in the plan.
+     - low
+     - make signoff holds both targets (scripts/slvt_share.py --max 7, scripts/power_report.py
+       --max-cell-leakage 0.090), and both checks fail on release 2.1's layout. The plan states
+       the 25 ps guard band and its reason.
+     - Own checks of run 22
+   * - 59
+     - Holds: 1.345 pJ on each edge of a memory's clock is 3.229 mW a memory at 833 ps and
+       25.83 mW for the eight. The access counts, derived again from the RTL, match the power
+       report.
+     - none
+     - None needed
+     - runs/power_2_1.txt; power by class in run 22
+   * - 60
+     - Holds: An ICGx1 alone drives the macro's clock pin at about 294 ps of slew at SS, past the end of
+       its table (227 ps). The latch-based gate passes no glitch with an enable from a mux, and
+       the enable's setup is timed at the gate.
+     - none
+     - None needed
+     - Clock report of run 22 (slew at each memory pin)
+   * - 61
+     - Holds: The first access after a long stop, the hand-over of S1, the tap memories and the channel
+       buffer halves between units, and a compute or fabric reset in an access cycle behave as in
+       release 2.1. Unknown enables at power-up do not write the arrays.
+     - none
+     - None needed
+     - Bench runs 1 to 12, and the four-state check of unknown outputs after reset
+   * - 62
+     - Holds: The stale words of group 38 are tap memories 2 and 3's word 151, and the peak search's
+       stale words reach no reported decision. No memory gets an edge in shift.
+     - none
+     - None needed
+     - Bench run 4 (case hidden); the peak search's own check of its takes

@@ -220,6 +220,58 @@ The chip changes:
   The Liberty check compares the views with the block's timing from the same SDC without the
   driving cells, as for the functional views.
 
+Release 2.2
+-----------
+
+Release 2.2 is a power release with release 2.1's function, a new layout from the RTL in the same
+outline, pins and abstract. Each memory's clock now passes a clock gate, enabled only in the
+cycles in which that memory is read or written, and a flow stage after the ECO stage swaps SLVT
+cells back to LVT where slack allows. Figures in this section come from run 22, the first whole
+sign-off of the layout (runs/22_power_release.rst).
+
+The chip keeps the abstract (views/1.1/cobija_bf.lef, byte for byte, and the same file as
+views/2.2/cobija_bf.lef), the supply feed, the port budgets, the AHB map and ID, the scan ports and
+the shift protocol. Software sees no change, and cannot tell 2.2 from 2.1 or 2.0 by ID.
+
+Power at the workload, in mW at TT, with release 2.1's (run 21) beside it:
+
+==================================  ======  ======
+Class                               2.1     2.2
+==================================  ======  ======
+memories' clock pins                25.834  1.898
+memories' other pins                0.183   0.135
+assumed memory power                31.800  31.800
+memory leakage                      1.031   1.031
+clock tree and clock gates          2.430   2.281
+registers                           4.922   4.902
+combinational logic                 2.474   2.362
+standard-cell leakage               0.114   0.043
+of it in SLVT cells                 0.090   0.009
+total (sign-off's power_mw)         68.788  44.452
+==================================  ======  ======
+
+scripts/power_report.py gives the classes from sign-off's power of each instance. The static drop
+falls with the power, from 1.76% to 0.90% of the supply (VSS), with the same 40 um feed on M8.
+Every figure is an estimate, because the memories have typical views only and their power is the
+specification's assumed figure.
+
+The chip changes:
+
+- The timing views, views/2.2/cobija_bf_slow.lib, cobija_bf_fast.lib, cobija_bf_shift_slow.lib and
+  cobija_bf_shift_fast.lib, rebuilt from the new layout with the same derate rule, one session a
+  corner. The Liberty check compares them with the block's own timing in each mode.
+- The scan chains, stitched afresh by location from the new placement. The eight chains keep
+  their lengths (chains 0, 2 and 4 with 1,217 flops, 1, 3, 5 and 6 with 1,216, chain 7 on hclk with
+  143) and polarity, but not their order, so the chip must regenerate its patterns for the new
+  netlist.
+- In shift the memory clock gates are held off by scan_en, so the memories get no clock edge,
+  keep their contents and hold their read data. In the capture cycles of a scan test a memory is
+  clocked wherever the captured state reads or writes it, so a scan test can change the taps and
+  the grid map. The chip loads both again after a scan test, before it sets ENABLE.
+- The memories' clock arrives through the gates (ICGx8DC) at 205.7 to 236.3 ps at SS and 125.2 to
+  151.2 ps at FF, against 225.3 to 237.8 ps and 135.9 to 149.0 ps in release 2.1, with the
+  registers' mean arrival at 190.1 ps (SS), against 207.9 ps. Nothing of this shows at the ports.
+
 Outline and keep-outs
 ---------------------
 
