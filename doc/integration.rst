@@ -226,8 +226,9 @@ Release 2.2
 Release 2.2 is a power release with release 2.1's function, a new layout from the RTL in the same
 outline, pins and abstract. Each memory's clock now passes a clock gate, enabled only in the
 cycles in which that memory is read or written, and a flow stage after the ECO stage swaps SLVT
-cells back to LVT where slack allows. Figures in this section come from run 22, the first whole
-sign-off of the layout (runs/22_power_release.rst).
+cells back to LVT where slack allows. Figures in this section come from run 23, the recorded
+whole sign-off of the released layout (runs/23_power_release_record.rst), and the clock arrivals
+from run 22's layout, whose clock tree run 23 keeps (runs/22_power_release.rst).
 
 The chip keeps the abstract (views/1.1/cobija_bf.lef, byte for byte, and the same file as
 views/2.2/cobija_bf.lef), the supply feed, the port budgets, the AHB map and ID, the scan ports and
@@ -243,11 +244,11 @@ memories' other pins                0.183   0.135
 assumed memory power                31.800  31.800
 memory leakage                      1.031   1.031
 clock tree and clock gates          2.430   2.281
-registers                           4.922   4.902
+registers                           4.922   4.901
 combinational logic                 2.474   2.362
 standard-cell leakage               0.114   0.043
 of it in SLVT cells                 0.090   0.009
-total (sign-off's power_mw)         68.788  44.452
+total (sign-off's power_mw)         68.788  44.451
 ==================================  ======  ======
 
 scripts/power_report.py gives the classes from sign-off's power of each instance. The static drop

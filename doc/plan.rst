@@ -965,3 +965,20 @@ and a report lists every SLVT cell left on a path with 100 ps or more of setup s
 reason. Targets: leakage of the standard cells at most 0.090 mW, SLVT at most 7% of the cells,
 cell area at most 2.1's 8,546 um2, setup at least +15 ps at SS and hold at least +8 ps at FF at
 sign-off.
+
+Outcome of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The gates brought the memories' clock pins from 25.8 to 1.9 mW, the saving that the power report
+predicted, and the block from 68.8 to 44.5 mW at the workload (runs 22 and 23). The recovery stage
+swapped 7,627 cells back to LVT in three passes and left 627 SLVT cells (1.1%), none on a path with
+100 ps or more of setup slack, and the standard cells' leakage fell from 0.114 to 0.043 mW. It
+spends slack down to its guard band, so the worst setup at SS is +22.0 ps (pk_tready input),
+against +30.5 ps in release 2.1, and most compute classes sit at +22 to +27 ps. Hold at FF is
++11.0 ps, and hold into the memories' inputs stays at +17.2 ps, with the gates' clock arrival
+within 25 ps of 2.1's buffers. The static drop fell from 1.76% to 0.90%. The gates' enables have
++200 ps or more at SS, so the early clock at the gate costs nothing that matters.
+
+The memories' stale words are no longer the kit's random data, so the FFT butterfly's saturation
+branch (lane.v:197), which release 2.1 reached only through that data, is not reached: no legal
+input makes a butterfly overflow (tests/cases/README.rst gives the bound).

@@ -98,6 +98,28 @@ Power by class
 The memories' clock pins fell from 25.834 mW to 1.898 mW, as the report on release 2.1
 predicted to the microwatt, because every memory now gets an edge exactly in its enabled cycles.
 
+Checks of the stopped memories
+------------------------------
+
+The RTL's new checks were each seen to fail. Three are sign-off faults that must fail bench run 1:
+S1's gate left open (an edge without an access), channel buffer 0's gate shut for reads (an access
+with its clock stopped) and tap memory 0's AHB owner a cycle late (a request that does not reach
+its memory). Each consumer's check was also moved by one cycle in a scratch copy of rtl/, outside
+the repository, and run 1 (run 7 for tap_access, whose reads come from AHB) stopped on it:
+
+===============  =======================================================  ========================
+Check            Scratch change                                           Result
+===============  =======================================================  ========================
+interp           grid map read expected at step 8 j + 1, not 8 j          assertion failed, run 1
+fft_seq          takes checked one cycle after the group read, not two    assertion failed, run 1
+tap_access       read expected in the cycle of the take                   assertion failed, run 7
+bf_core, taps    group 38's exemption removed                             assertion failed, run 1
+bf_core, bank    group 38's exemption of lane 4's bank word removed       assertion failed, run 1
+cobija_bf,       the other half of the channel buffer taken as read       assertion failed, run 1
+channel buffer
+peak_search      takes checked one position further (268)                 assertion failed, run 1
+===============  =======================================================  ========================
+
 Sign-off
 --------
 
@@ -128,9 +150,39 @@ Coverage and mutants
 
 Lines 1,024 of 1,024 and branches 584 of 585 were covered, against 100% and 100% (557 of 557) in
 run 20. The miss is lane.v:197, the saturation of an FFT butterfly, which release 2.1 reached only
-through the random read data that sign-off's build gives a disabled memory. Mutants: 29 of 30
-caught or proved over all modules (96.7%) and 18 of 20 in control logic (90%), as in run 20. The
-survivors:
+through the random read data that sign-off's build gives a disabled memory. The bound in
+tests/cases/README.rst (every FFT point stays under about 23,200 against the clamp's 32,768)
+shows that no legal input reaches that branch, and a scratch probe of the model's butterflies,
+outside the repository, saw none above 20,844 over 2,760 full-scale and random detections. Mutants: 29 of 30 caught or proved over
+all modules (96.7%) and 18 of 20 in control logic (90%), as in run 20. ``make bench_figures`` by
+unit::
+
+    unit            line points   branches  mutants  caught  equiv  other
+    ahb_slave             10/10      67/67        6       5      1      0
+    bf_core                 3/3      43/43        1       1      0      0
+    clk_gate                0/0        0/0        1       1      0      0
+    cobija_bf               2/2      26/26        3       2      0      1
+    det_ctrl                3/3      20/20        5       5      0      0
+    det_in                  4/4      27/27        4       4      0      0
+    fft_seq               14/14      90/90        3       2      0      1
+    gather                15/15      45/45        7       7      0      0
+    interp                16/16      41/41        3       3      0      0
+    lane                  14/14      27/28        4       3      1      0
+    peak_refine             7/7      41/41        4       3      0      1
+    peak_search           26/26      61/61        1       1      0      0
+    pk_out                  6/6      13/13        1       1      0      0
+    reset_sync              1/1        0/0        1       1      0      0
+    sram_256x128            0/0        0/0        1       1      0      0
+    sram_256x64             0/0        0/0        1       1      0      0
+    srt_div                 7/7      33/33        1       1      0      0
+    sync_2ff                1/1        0/0        1       1      0      0
+    tap_access              4/4      35/35        2       2      0      0
+    tap_seq                 5/5      15/15        2       2      0      0
+    branch points 584 of 585, as sign-off counts them
+    sign-off lines 1024 of 1024
+    units with mutants not caught or proved: {'fft_seq': 1, 'peak_refine': 1, 'cobija_bf': 1}
+
+The survivors:
 
 - fft_seq.v:226, as in runs 17 and 20 (only the spectrum memories' write data in cycles without a
   write changes).

@@ -41,6 +41,20 @@ cobija_bf_2_1,setup_slack_ns,0.030536
 cobija_bf_2_1,synth_cells,50608
 cobija_bf_2_1,timed_endpoints,44674
 cobija_bf_2_1,wire_length_um,442566
+cobija_bf_2_2,bench_detection_cycles,1648
+cobija_bf_2_2,cell_area_um2,8409.41
+cobija_bf_2_2,core_area_um2,32256.9
+cobija_bf_2_2,die_area_um2,33827.8
+cobija_bf_2_2,excepted_endpoints,9504
+cobija_bf_2_2,exceptions,15
+cobija_bf_2_2,hold_slack_ns,0.010975
+cobija_bf_2_2,max_delays_ns,0.833
+cobija_bf_2_2,period_ns,0.833
+cobija_bf_2_2,power_mw,44.4515
+cobija_bf_2_2,setup_slack_ns,0.022007
+cobija_bf_2_2,synth_cells,50779
+cobija_bf_2_2,timed_endpoints,44690
+cobija_bf_2_2,wire_length_um,432463
 cobija_bf_eco1,bench_detection_cycles,1648
 cobija_bf_eco1,cell_area_um2,8317.04
 cobija_bf_eco1,core_area_um2,32256.9
