@@ -35,3 +35,12 @@ reason::
 
 The flop's output has 107 ps to spare, but its LVT twin's larger setup time would take its own D
 input from +22.1 to +19.2 ps, under the guard band. Review row 35 is closed with that.
+
+Bench on the RTL
+----------------
+
+Beside sign-off's bench check, tb/run_bench.sh ran at commit 4417f05 on rtl/: all 12 runs pass in
+Verilator and in the four-state simulator, at 943 ps and at 833 ps. The unit benches
+(tb/unit/run_a1.sh, run_a2.sh, run_b.sh and run_c.sh) pass, and tb/x_after_reset_tb.sv, run on the
+RTL with the memory and clock-gate models in the four-state simulator, ends with
+``X-AFTER-RESET PASS``, as it does on the synthesized and final netlists (own checks).

@@ -25,6 +25,7 @@ Run  Stage reached                         Setup WNS            TNS             
 21   releases 2.0, 2.1, clean checkout     +30.5 ps (sign-off)  0                 +10.5 ps           none             0    8,546 um2; 57,975 cells
 22   2.2, gated memories, whole sign-off   +22.0 ps (sign-off)  0                 +10.1 ps           none             0    8,409 um2; 57,100 cells
 23   2.2, recovery retries, recorded       +22.0 ps (sign-off)  0                 +11.0 ps           none             0    8,409 um2; 57,100 cells
+24   release 2.2, clean checkout           +22.0 ps (sign-off)  0                 +11.0 ps           none             0    8,409 um2; 57,100 cells
 ===  ====================================  ===================  ================  =================  ===============  ===  =============================
 
 Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04_first_route.rst,
@@ -32,7 +33,8 @@ Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04
 10_eco_clipped.rst, 11_release_1_1.rst, 12_grade_first_layout.rst, 13_scan_enable_bound.rst,
 14_grade_signoff.rst, 15_all_output_buffers.rst, 16_far_output_buffers.rst, 17_grade_eco.rst,
 18_release_2_0.rst, 19_reset_misses.rst, 20_fabric_reset_eco.rst, 21_release_2_1.rst,
-22_power_release.rst, 23_power_release_record.rst. Runs 12 to 23 are at 833 ps; in runs 12 and 13 the slacks are the flow's own, extracted, except where marked sign-off.
+22_power_release.rst, 23_power_release_record.rst, 24_release_2_2.rst. Runs 12 to 24 are at
+833 ps; in runs 12 and 13 the slacks are the flow's own, extracted, except where marked sign-off.
 
 placement.png, placement_small.png and routed.png are drawn by ``make pictures`` (flow/picture.py)
 from the final DEF of release 2.2 (run 23). Release 2.0's pictures, from run 17, stand at commit
