@@ -120,10 +120,13 @@ Address       Name           Type  Content
 0x0004        THRESHOLD      RW    [15:0] peak threshold, reset 0x0100
 0x0008        STATUS         RO    [0] BUSY, [1] COMPUTE_RESET, [2] PACKET_ERROR (write 1 to clear)
 0x000C        DETECTIONS     RO    [15:0] packets sent since the fabric reset, wrapping
-0x0010        ID             RO    0xCB0F_0000 plus LANES
+0x0010        ID             RO    [31:16] 0xCB0F, [11:8] REVISION, [7:0] LANES; 0xCB0F_0005 at revision 0
 0x2000        TAPS           RW    tap k of channel c at 0x2000 + 32 c + 4 k, c = 0..191
 0x3800        GRID           RW    grid entry n at 0x3800 + 4 n, n = 0..127
 ============  =============  ====  ==================================================================
+
+REVISION is the metal revision of the layout, 0 in release 2.3. A metal-only change of a later
+revision sets it, so software can tell that part from the first (doc/integration.rst).
 
 STATUS is at 0x0008 and its PACKET_ERROR bit is cleared by writing 1 to it. A write to another
 read-only register is ignored with OKAY. An access to any other address gets ERROR.

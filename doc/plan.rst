@@ -982,3 +982,165 @@ within 25 ps of 2.1's buffers. The static drop fell from 1.76% to 0.90%. The gat
 The memories' stale words are no longer the kit's random data, so the FFT butterfly's saturation
 branch (lane.v:197), which release 2.1 reached only through that data, is not reached: no legal
 input makes a butterfly overflow (tests/cases/README.rst gives the bound).
+
+Spare cells and metal ECOs
+--------------------------
+
+Release 2.3 is the layout that the base layers would be made from. It keeps release 2.2's
+function, grade, outline, pins and abstract, and adds two things that a later fix needs when only
+metal and vias may change: clusters of spare cells spread over the standard-cell area, and a
+revision field in ID driven by tie cells that a metal change can swap. The release carries no fix.
+
+Spare mix
+~~~~~~~~~
+
+Every cluster holds the same mix. The gates are the small sizes that the surrounding logic uses,
+since a fix usually joins nets of fanout one to three. One BUFx4 drives an ECO net that runs to
+the edge of a cluster's reach.
+
+=====================  =====  ===========  ======================================================
+Cell                   Count  Area (um2)   Serves
+=====================  =====  ===========  ======================================================
+INVx2                  2      0.117        an inverted enable or select, the polarity after QN
+NAND2x1, NOR2x1        2 + 2  0.350        a gated enable, an added AND or OR term
+AOI21x1, OAI21x1       1 + 1  0.233        a missed term in a state machine's next state
+AO22x1, AOI22x1        1 + 1  0.277        a changed mux select (with an INVx2 for the other arm)
+XOR2x2                 1      0.160        a bit of a counter (with a NAND2) or of a comparator
+BUFx4                  1      0.102        a long ECO net, a split load
+DFFHQNx1               2      0.583        a register added to a control path
+TIELOx1                2      0.087        ties of the cluster's inputs
+Cluster                19     1.910        7.07 um of row
+=====================  =====  ===========  ======================================================
+
+All spares are LVT. After recovery 98.9% of the logic is LVT, so a fix built from LVT spares
+matches the delay of the logic it joins. SLVT spares would add leakage for no gain on paths that
+a fix rarely makes critical, and RVT spares would be about 20% slower. The flops are plain
+DFFHQNx1. A register that needs a reset takes it through a NAND2 or NOR2 in front of D, as the
+block's own synchronous resets do.
+
+Count, area and power
+~~~~~~~~~~~~~~~~~~~~~
+
+About 60 clusters cover the block (the placement below gives the exact count), which is about
+120 um2 or 1.4% of 2.2's standard-cell area of 8,409 um2, inside the range of 84 to 210 um2.
+Clusters within reach of a fabric-clock register carry two more flops (0.58 um2). The
+netlist's own cells may grow by 1% at most, so the cell area less the spares stays under
+8,494 um2 and the whole under 8,704 um2.
+
+Every spare input is tied, so the gates never switch and add only leakage, about 1 uW at TT for
+some 900 LVT gates. The spare flops are clocked (see below). With 2.2's registers at 0.57 uW each
+and the clock tree at 0.27 uW a register at the workload, 136 spare flops add about 0.11 mW. The
+power goal of 45.0 mW leaves 0.55 mW over 2.2's 44.45 mW.
+
+Clusters
+~~~~~~~~
+
+The target is that every standard-cell register lies within 25 um (Manhattan) of each type of a
+cluster, and of a spare flop on its own clock. On a square lattice of pitch p, no point lies more
+than p from a node. A cluster's box is 6 um by two rows, so its cells stand up to 3.3 um from its
+centre, and registers move by up to about 1.5 um in the later legalizations. With 5 um left for
+both, the pitch and the reach checked at insertion are 20 um.
+
+The stage flow/spares.tcl runs after scan stitching, on the legal global placement. It finds the
+registers and their clocks by query, then:
+
+- moves each lattice node to the least crowded free spot near it (cell area in 5 um bins, among
+  the free spots within 3 um of the nearest one);
+- drops a node that has no register within 20 um, and merges nodes that end closer than 8 um;
+- gives a register still out of reach a cluster of its own at the nearest free spot;
+- places the cells of each cluster in rows across its box and legalizes them with the rest, then
+  fixes them.
+
+A spot is free outside the macros and their halos, the slice columns (one box over each column's
+registers), the tap memories' pin channels (their soft blockages), a 3 um band along the core
+edge where the port buffers stand, and the notch, each with 1 um of clearance. A pin channel is
+10.8 um wide and 42 um deep, so a register near its top lies more than 25 um from any spot outside
+it. For such a register alone the cluster stands in the channel's middle, between the halos with
+their clearance (4.48 um), in a box of 4.3 um by three rows. The channel's routing runs above the
+cells, and a cluster takes no more of it than the logic cells that the placer already puts there.
+
+Ties and the stages
+~~~~~~~~~~~~~~~~~~~
+
+Each cluster has two TIELOx1 cells of its own, each tying at most 16 inputs (29 a cluster, 31 with
+fabric-clock flops), so a tie net stays inside its cluster. Outputs are left open. The revision
+field's tie cells come from the RTL (below).
+
+From the insertion on, every spare, tie cell and tie net is fixed and dont_touch, and each stage
+treats them as follows.
+
+======================  ===================================================================
+Stage                   Spares and their tie nets
+======================  ===================================================================
+Synthesis               Spares do not exist yet. The revision cells carry keep in the RTL,
+                        which holds a cell that nothing reads.
+Detailed placement      The placer does not move fixed cells. Port buffering and the
+                        electrical repair skip dont_touch cells and nets.
+Clock tree              The tree builder stops on a dont_touch flop, so the spare flops are
+                        released for clock_tree_synthesis and the step for small clock nets
+                        (which may give any register's net a leaf buffer), and kept again
+                        before the repair. Spare gates and ties stay kept throughout.
+Repairs (tree, global   repair_timing for setup and hold resizes and buffers far beyond the
+route, routed ECO)      failing cones, and skips only dont_touch cells and nets.
+Recovery                Swaps SLVT cells only. Spares are LVT.
+Decaps and fill         Fill only gaps between placed cells.
+Netlist sweeps          None in the flow. Nothing removes a cell with open outputs.
+======================  ===================================================================
+
+The insertion stage writes each spare's master, place and orientation (build/flow/spares.tsv),
+and the spare report (scripts/spare_report.py) compares the final layout with that record, checks
+the ties, the clocks and the revision cells, and measures the reach.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops are in no scan chain. They are plain flops, and the chains are stitched before
+they exist. Each flop's clock pin is on its clock's root net before the tree is built, so the tree
+builder balances it as a sink, and its D is tied low.
+
+- A fix that uses a spare flop rewires only D and QN. The tree's cells, places and sinks stay as
+  they are, so [frozen] clock_tree holds, and the flop is clocked like the registers around it.
+  With the clock tied off instead, the fix would add a sink to a finished tree, unbalanced and
+  outside clock_tree.
+- The cost is clock power, about 0.11 mW for 136 flops.
+- The fixed register is not scanned, so its faults are untested by the chains.
+- The block has two clocks, and release 2.1's fix changed registers on both. Every cluster has
+  two flops on clk, and a cluster within 20 um of an hclk register has two more on hclk.
+
+Revision field
+~~~~~~~~~~~~~~
+
+ID is 0xCB0F in bits 31:16, the revision in bits 11:8, and LANES in bits 7:0. The revision reads 0
+in release 2.3, so ID still reads 0xCB0F_0005. A metal change can make it 1 to 15.
+
+rtl/revision_ties.v gives each revision bit a TIELOx1 that drives it and a TIEHIx1 beside it
+with its output open. Both carry keep, since synthesis removes a cell that nothing reads and
+would otherwise fold the constant into the read mux. The spare stage places each pair, low then
+high in one row, next to the cell that reads the bit, and fixes both. Both cells and the bit's
+net are dont_touch from then on. The spare report checks each pair on the synthesized and the
+final netlists.
+
+To flip a bit, the reader's pins leave the low cell's net for the high cell's. With the two cells
+abutted and the reader beside them, the change is the V1 vias on the tie pins and a short M2 wire.
+No signal is routed on M1, so M1 stays as it was.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A fix on the base layers of release 2.3 changes only M1 to M3 and the vias V1 to V3. The
+grid, M4 to M9, their vias and every cell stay as they are.
+
+1. The fix's gates come from the clusters nearest its registers, with a spare flop on the
+   register's clock. Each spare used is recorded with the change.
+2. A scripted stage (flow/metal_eco.tcl) reads the routed base layout and changes connections
+   only. Spare inputs leave their tie nets for the fix's nets, and spare outputs take the loads.
+   No cell is added, moved or resized, and fill is not placed again.
+3. The router moves neighbouring wires unless they are held. The stage therefore routes only
+   the changed nets, on M2 and M3, with every other net held as fixed wiring, and splices the
+   new wiring into the base layout.
+4. Sign-off's [frozen] check holds the change, with the base layout's DEF as start:
+   keep = ["base_layers", "pins", "outline"] and the layers that must not change (M4 and above
+   with their vias) in layers.
+5. Timing is closed without resizing or adding a cell. If a path misses, the fix takes spares
+   from a nearer cluster, splits a load over more spare gates, or drives a long net with the
+   spare BUFx4.
