@@ -43,6 +43,13 @@ EQUIV_CMD = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LANES=$(LANES) STAGES=$(SYNTH_
 # refuted. MUTANT_CASES names another folder of patches.
 MUTANT_PROOFS_CMD = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) tools/mutant_proofs.sh
 
+# REVISION TIES
+# $(REVISION_EQUIV_CMD) proves the RTL with its revision tie cells equal to release 2.2's RTL, through a netlist
+# that it proves against both; with a case folder it must refute the copy that takes that folder's revision_ties.v.
+REVISION_EQUIV_DIR ?= build/revision_equiv
+REVISION_EQUIV_CMD = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LANES=$(LANES) THREADS=$(THREADS) \
+                     REVISION_DIR=$(REVISION_EQUIV_DIR) tools/revision_equiv.sh
+
 # The installed tools must be the versions above.
 .PHONY: tool-versions
 tool-versions:
