@@ -25,6 +25,12 @@ the change request, who read the gated RTL as it stood and hunted what the memor
 the SLVT swap-back can break in function, timing and test. Rows 51 to 58 are its findings and rows
 59 to 62 cases it worked and found to hold. Runs 22 and 23 are the release's run records.
 
+Release 2.3's plan (the plan's section on spare cells and metal ECOs) went to a fresh reviewer
+with the requirements and the change request, who also read the spare stage and the first layout
+with spares (run 25) and hunted what the spares, the tie cells and the metal-ECO method can break
+in function, timing, test and the base layers. Rows 63 to 71 are its findings and rows 72 to 76
+cases it worked and found to hold.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 28 20
@@ -492,3 +498,109 @@ the SLVT swap-back can break in function, timing and test. Rows 51 to 58 are its
      - none
      - None needed
      - Bench run 4 (case hidden); the peak search's own check of its takes
+   * - 63
+     - Synthesis puts each revision bit on two pins of one AO32x1 of the read mux. The placement
+       stage's repair split each such tie net before the spare stage kept it, and gave the second
+       pin a tie-low cell of its own. Moving the revision cell's pins to the tie-high cell would
+       leave that pin low, so ID would still read revision 0.
+     - high
+     - The revision cells, the bit's net and its reader are dont_touch from the floorplan stage
+       on. The spare report checks that every pin that reads a bit in the synthesized netlist is
+       on the revision cell's net in the final one, and a flip moves every such pin.
+     - Spare report and its bad cases (make spare_cases); trial revision_bit0 (run 26)
+   * - 64
+     - The metal-ECO method routed each changed net afresh, while a third of the routed nets
+       (85% at fanout 6 or more) have wiring on M4 and above. STATUS.BUSY's read net runs on M4
+       and M5, so inverting it would change layers that [frozen] holds.
+     - high
+     - A changed net keeps its base wiring. Only the branch to a pin that leaves it is cut, and
+       new pins join its wiring on M1 to M3. The stage checks that every M4 and higher shape of
+       the base is still there before it writes the layout.
+     - Trial status_invert on the BUSY bit, [frozen] with M4 and above held (run 26)
+   * - 65
+     - Legalization in the spare stage put bit 1's tie-high cell one row above its tie-low cell,
+       and bit 3's reader one row above its pair, so flipping them needs V2 and M3 too.
+     - medium
+     - The pair abuts its reader in the reader's row, and all three are fixed before the rest is
+       legalized around them. The spare report checks that the three abut in one row.
+     - Spare report on the layout of run 27
+   * - 66
+     - The method gave only setup remedies, while a one-gate path into a spare flop is marginal
+       for hold at FF (clock to QN 26 to 31 ps, hold up to 11 ps, 8 ps of uncertainty). Spare
+       flops hang on the ungated clock root, and a register that loads on an enable needs a hold
+       mux, which took the cluster's only AO22.
+     - medium
+     - The plan gives hold remedies (spare inverter pairs or the BUFx4 as delay, a farther
+       cluster for wire) and states where spare flops are clocked. Each cluster gets a second
+       AO22. Both trials report hold at FF.
+     - Trials revision_bit0 and status_invert (run 26)
+   * - 67
+     - dont_touch and fixed status live only in the database. The DEF writes spares as FIXED
+       with no dont_touch, so an ECO that starts from the DEF or a netlist could resize or buffer
+       spares and tie nets.
+     - low
+     - A stage that starts an ECO from a DEF or netlist sets dont_touch again from the insertion
+       record and the revision names, and the spare report runs on the ECO's layout.
+     - flow/metal_eco.tcl; spare report of each trial (run 26)
+   * - 68
+     - The spare flops' clock power was priced at 2.2's average register, which includes idle
+       registers. On the ungated root a DFFHQNx1 takes about 1.0 uW at 833 ps, so 136 flops take
+       about 0.17 mW, not 0.11 mW.
+     - low
+     - The plan gives 0.17 mW. It still fits the 0.55 mW under the power goal.
+     - power_mw of run 27 against 2.2's
+   * - 69
+     - The mix table gave 19 cells a cluster for a mix of 16, and "some 900 gates" stood for 744
+       gates, 136 flops and 124 ties.
+     - low
+     - Corrected, with the second AO22 of row 66: 17 cells and 2.041 um2 a cluster.
+     - Spare report's count by type (run 27)
+   * - 70
+     - Spare cells' faults cannot be tested and lower ATPG's coverage unless classed as tied.
+       After a fix, a spare flop is a non-scan register and an unknown source in capture for its
+       fan-out cone.
+     - low
+     - The integration notes give the spare instances to class as tied, and state that a fix with
+       a spare flop needs new patterns that model it as non-scan.
+     - doc/integration.rst, Release 2.3
+   * - 71
+     - The plan said M1 stays unchanged, while the ECO script let the router use M1. It said the
+       other nets are held as fixed wiring, which the router moves. Its [frozen] keep list left
+       out clock_tree, on which the use of a spare flop relies.
+     - low
+     - The plan states that other nets are held as special wiring and that the ECO's routing
+       starts at M2, and keep gains clock_tree.
+     - [frozen] of both trials (run 26)
+   * - 72
+     - Holds: All 1,004 spares and 8 revision cells of the first layout keep master, place and
+       orientation from the insertion record to the final layout, with inputs on their own
+       cluster's tie nets and outputs open, through every repair, the tree's small-net step, hold
+       repair, recovery, fill and filler removal.
+     - none
+     - None needed
+     - Spare report (run 25, run 27)
+   * - 73
+     - Holds: Every repair leaves the 124 dont_touch tie nets alone (RSZ-9918), and the SDC and
+       Liberty set no limit that a tie net of 18 pins breaks.
+     - none
+     - None needed
+     - Sign-off electrical check (run 27)
+   * - 74
+     - Holds: The worst distance from a register to a spare type is 20.68 um, and 15.52 um to an
+       hclk spare flop. The cluster in the pin channel fits between the halos.
+     - none
+     - None needed
+     - Spare report (run 25, run 27)
+   * - 75
+     - Holds: Spares take 121.92 um2 (1.45%) of a cell area of 8,490.71 um2, 8,368.8 um2 without
+       them, and leak about 1.3 uW at TT.
+     - none
+     - None needed
+     - Spare report and sign-off's cell area (run 25)
+   * - 76
+     - Holds: The chain checks count scan flops only, and the chains are stitched before the
+       spares exist. ASAP7 has no antenna rules. Synthesis keeps all 8 revision cells, and ID
+       reads 0xCB0F_0005.
+     - none
+     - None needed
+     - Scan shift check; bench ID check; revision proof (make revision_equiv)

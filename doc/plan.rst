@@ -1004,12 +1004,13 @@ Cell                   Count  Area (um2)   Serves
 INVx2                  2      0.117        an inverted enable or select, the polarity after QN
 NAND2x1, NOR2x1        2 + 2  0.350        a gated enable, an added AND or OR term
 AOI21x1, OAI21x1       1 + 1  0.233        a missed term in a state machine's next state
-AO22x1, AOI22x1        1 + 1  0.277        a changed mux select (with an INVx2 for the other arm)
+AO22x1, AOI22x1        2 + 1  0.408        a changed mux select (with an INVx2 for the other arm),
+                                           the hold mux of a register loaded on an enable
 XOR2x2                 1      0.160        a bit of a counter (with a NAND2) or of a comparator
 BUFx4                  1      0.102        a long ECO net, a split load
 DFFHQNx1               2      0.583        a register added to a control path
 TIELOx1                2      0.087        ties of the cluster's inputs
-Cluster                19     1.910        7.07 um of row
+Cluster                17     2.041        7.56 um of row
 =====================  =====  ===========  ======================================================
 
 All spares are LVT. After recovery 98.9% of the logic is LVT, so a fix built from LVT spares
@@ -1022,15 +1023,17 @@ Count, area and power
 ~~~~~~~~~~~~~~~~~~~~~
 
 About 60 clusters cover the block (the placement below gives the exact count), which is about
-120 um2 or 1.4% of 2.2's standard-cell area of 8,409 um2, inside the range of 84 to 210 um2.
+127 um2 or 1.5% of 2.2's standard-cell area of 8,409 um2, inside the range of 84 to 210 um2.
 Clusters within reach of a fabric-clock register carry two more flops (0.58 um2). The
 netlist's own cells may grow by 1% at most, so the cell area less the spares stays under
 8,494 um2 and the whole under 8,704 um2.
 
-Every spare input is tied, so the gates never switch and add only leakage, about 1 uW at TT for
-some 900 LVT gates. The spare flops are clocked (see below). With 2.2's registers at 0.57 uW each
-and the clock tree at 0.27 uW a register at the workload, 136 spare flops add about 0.11 mW. The
-power goal of 45.0 mW leaves 0.55 mW over 2.2's 44.45 mW.
+Every spare input is tied, so the gates never switch and add only leakage, about 1.4 uW at TT for
+the 62 clusters' 806 gates, 124 ties and 136 flops. The spare flops are clocked (see below) on the
+ungated clock roots, so they see every edge. The TT Liberty gives DFFHQNx1 about 0.6 fJ of clock
+energy a cycle with D constant, and its 0.49 fF pin adds about 0.24 fJ, which is about 1.0 uW a
+flop at 833 ps. With the tree's share of 0.27 uW a sink, 136 flops add about 0.17 mW. The power
+goal of 45.0 mW leaves 0.55 mW over 2.2's 44.45 mW.
 
 Clusters
 ~~~~~~~~
@@ -1062,8 +1065,10 @@ cells, and a cluster takes no more of it than the logic cells that the placer al
 Ties and the stages
 ~~~~~~~~~~~~~~~~~~~
 
-Each cluster has two TIELOx1 cells of its own, each tying at most 16 inputs (29 a cluster, 31 with
-fabric-clock flops), so a tie net stays inside its cluster. Outputs are left open. The revision
+Each cluster has two TIELOx1 cells of its own, each tying at most 18 inputs (33 a cluster, 35 with
+fabric-clock flops), so a tie net stays inside its cluster. The kit's Liberty and the SDC set no
+fanout or capacitance limit that such a net could break, and every repair leaves a dont_touch tie
+net as it is. Outputs are left open. The revision
 field's tie cells come from the RTL (below).
 
 From the insertion on, every spare, tie cell and tie net is fixed and dont_touch, and each stage
@@ -1099,11 +1104,17 @@ they exist. Each flop's clock pin is on its clock's root net before the tree is 
 builder balances it as a sink, and its D is tied low.
 
 - A fix that uses a spare flop rewires only D and QN. The tree's cells, places and sinks stay as
-  they are, so [frozen] clock_tree holds, and the flop is clocked like the registers around it.
-  With the clock tied off instead, the fix would add a sink to a finished tree, unbalanced and
-  outside clock_tree.
-- The cost is clock power, about 0.11 mW for 136 flops.
-- The fixed register is not scanned, so its faults are untested by the chains.
+  they are, so [frozen] clock_tree holds. The flop hangs on the ungated clock root and is balanced
+  with the other sinks of that root. Next to registers behind a clock gate its arrival differs by
+  the gate's delay, which the fix's timing must take. With the clock tied off instead, the fix
+  would add a sink to a finished tree, unbalanced and outside clock_tree.
+- A register that loads on an enable needs a hold mux in front of D (an AO22 and an INVx2), and one
+  that needs a reset a NAND2 or NOR2.
+- The cost is clock power, about 0.17 mW for 136 flops.
+- The spare flops are not scanned. The integration notes give ATPG the spare instances (spare_*)
+  to class as tied, since their faults cannot be tested. After a fix a spare flop is a non-scan
+  register, an unknown source in capture for its fan-out cone, and the fixed netlist needs new
+  patterns that model it so.
 - The block has two clocks, and release 2.1's fix changed registers on both. Every cluster has
   two flops on clk, and a cluster within 20 um of an hclk register has two more on hclk.
 
@@ -1115,32 +1126,43 @@ in release 2.3, so ID still reads 0xCB0F_0005. A metal change can make it 1 to 1
 
 rtl/revision_ties.v gives each revision bit a TIELOx1 that drives it and a TIEHIx1 beside it
 with its output open. Both carry keep, since synthesis removes a cell that nothing reads and
-would otherwise fold the constant into the read mux. The spare stage places each pair, low then
-high in one row, next to the cell that reads the bit, and fixes both. Both cells and the bit's
-net are dont_touch from then on. The spare report checks each pair on the synthesized and the
-final netlists.
+would otherwise fold the constant into the read mux. Synthesis puts each bit on two pins of one
+cell of the read mux (an AO32x1). Repair splits a tie net of several pins and gives the new part
+an unkept tie cell of its own, which a metal change of the revision cell would miss, so the two
+cells, the bit's net and its reader are dont_touch from the floorplan stage on. The spare stage
+places each pair, low then high, abutting its reader in the reader's row, and fixes all three.
+The spare report checks each pair on the synthesized and the final netlists, and that every pin
+that reads the bit in the synthesized netlist is on the low cell's net in the final one.
 
-To flip a bit, the reader's pins leave the low cell's net for the high cell's. With the two cells
-abutted and the reader beside them, the change is the V1 vias on the tie pins and a short M2 wire.
-No signal is routed on M1, so M1 stays as it was.
+To flip a bit, every pin of the reader on the low cell's net moves to the high cell's. With the
+three cells abutted, the change is the V1 vias on the tie pins and a short M2 wire. The router
+routes no signal on M1, so M1 stays as it was. The metal ECO trial gives the layers that a flip
+of bit 0 changed.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-A fix on the base layers of release 2.3 changes only M1 to M3 and the vias V1 to V3. The
-grid, M4 to M9, their vias and every cell stay as they are.
+A fix on the base layers of release 2.3 changes only M1 to M3 and the vias V1 and V2, with V3
+where a new wire must reach a kept M4 wire. The grid, M4 to M9, the vias above V3 and every cell
+stay as they are.
 
 1. The fix's gates come from the clusters nearest its registers, with a spare flop on the
    register's clock. Each spare used is recorded with the change.
 2. A scripted stage (flow/metal_eco.tcl) reads the routed base layout and changes connections
    only. Spare inputs leave their tie nets for the fix's nets, and spare outputs take the loads.
    No cell is added, moved or resized, and fill is not placed again.
-3. The router moves neighbouring wires unless they are held. The stage therefore routes only
-   the changed nets, on M2 and M3, with every other net held as fixed wiring, and splices the
-   new wiring into the base layout.
+3. The router moves neighbouring wires whatever their wire type. The stage therefore holds every
+   other net as special wiring in a scratch session, routes only the changed nets from M2 up, and
+   splices their new wiring into the base layout. A changed net keeps its base wiring: only the
+   branch to a pin that leaves it is cut, and new pins join it on M1 to M3. The stage checks that
+   every shape on M4 and above is still there before it writes the layout.
 4. Sign-off's [frozen] check holds the change, with the base layout's DEF as start:
-   keep = ["base_layers", "pins", "outline"] and the layers that must not change (M4 and above
-   with their vias) in layers.
-5. Timing is closed without resizing or adding a cell. If a path misses, the fix takes spares
-   from a nearer cluster, splits a load over more spare gates, or drives a long net with the
-   spare BUFx4.
+   keep = ["base_layers", "pins", "outline", "clock_tree"] and the layers that must not change
+   (M4 and above with their vias) in layers.
+5. Timing is closed without resizing or adding a cell. If a setup path misses, the fix takes
+   spares from a nearer cluster, splits a load over more spare gates, or drives a long net with
+   the spare BUFx4. If hold misses, free spare inverter pairs or the BUFx4 go into the short path
+   as delay, or a spare from a farther cluster adds wire. Both trials report hold at FF.
+6. dont_touch lives in the database, not in the DEF or the netlist. A stage that starts an ECO
+   from either sets it again on every spare, tie net and revision cell, by the record and the
+   revision names, and the spare report runs on the ECO's layout.
