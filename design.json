@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_2ff.v",
     "rtl/clk_gate.v",
+    "rtl/revision_ties.v",
     "rtl/sram_256x64.v",
     "rtl/sram_256x128.v",
     "rtl/reset_sync.v",

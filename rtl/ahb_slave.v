@@ -52,7 +52,8 @@ module ahb_slave #(
     localparam REGISTER_STATUS     = 3'd2;
     localparam REGISTER_DETECTIONS = 3'd3;
 
-    localparam [31:0] IDENTIFIER = 32'hCB0F_0000 + LANES;
+    // ID: block code 0xCB0F in bits 31:16, the metal revision in bits 11:8 and LANES in bits 7:0.
+    localparam [15:0] BLOCK_CODE = 16'hCB0F;
     localparam [7:0]  LANE_COUNT = LANES[7:0];
 
     // SYNCHRONIZERS
@@ -321,6 +322,17 @@ module ahb_slave #(
         end
     end
 
+    // REVISION
+    // Tie cells that a metal-only change can swap, all low in the base layers
+    wire [3:0]  revision;
+    wire [31:0] identifier;
+
+    revision_ties u_revision (
+        .revision (revision)
+    );
+
+    assign identifier = {BLOCK_CODE, 4'd0, revision, LANE_COUNT};
+
     // READ DATA
     reg [31:0] register_value;
 
@@ -330,7 +342,7 @@ module ahb_slave #(
             REGISTER_THRESHOLD:  register_value = {16'd0, threshold};
             REGISTER_STATUS:     register_value = {29'd0, packet_error, reset_seen_sync, busy_sync};
             REGISTER_DETECTIONS: register_value = {16'd0, detections};
-            default:             register_value = IDENTIFIER;
+            default:             register_value = identifier;
         endcase
     end
 
