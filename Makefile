@@ -5,8 +5,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN := cobija_bf
-# Sign-off configuration of release 2.2, the layout that the flow builds from rtl/.
-CONFIG := signoff/$(DESIGN)_2_2.toml
+# Sign-off configuration of release 2.3, the layout that the flow builds from rtl/.
+CONFIG := signoff/$(DESIGN)_2_3.toml
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD := build/flow
 export SYNTH_NETLIST := build/synth/$(DESIGN).v
@@ -17,7 +17,7 @@ SDC := $(sort $(wildcard constraints/*.sdc) $(FLOW_SDC))
 SETTINGS := flow/settings.tcl flow/checks.tcl flow/trace.tcl
 STAMPS := $(FLOW_BUILD)/stamps
 
-.PHONY: all synth floorplan pdn scan_swap slices place scan_stitch flow reports \
+.PHONY: all synth floorplan pdn scan_swap slices place scan_stitch spares flow reports \
 	utilization slice_report ci clean_flow FORCE
 
 all: flow
@@ -46,6 +46,8 @@ $(STAMPS)/place: $(FLOW_BUILD)/4_slices.odb $(SDC) $(SETTINGS) $(PNR_PLACE) flow
 	$(stamp)
 $(STAMPS)/scan_stitch: $(FLOW_BUILD)/5_place.odb $(SDC) $(SETTINGS) flow/scan_stitch.tcl FORCE
 	$(stamp)
+$(STAMPS)/spares: $(FLOW_BUILD)/6_scan_stitch.odb $(SDC) $(SETTINGS) flow/spares.tcl FORCE
+	$(stamp)
 
 # SYNTHESIS
 $(SYNTH_NETLIST): $(STAMPS)/synth
@@ -71,6 +73,9 @@ $(FLOW_BUILD)/5_place.odb: $(STAMPS)/place
 $(FLOW_BUILD)/6_scan_stitch.odb: $(STAMPS)/scan_stitch
 	$(PNR_CMD) flow/scan_stitch.tcl 2>&1 | tee $(FLOW_BUILD)/6_scan_stitch.log
 
+$(FLOW_BUILD)/6_1_spares.odb $(FLOW_BUILD)/spares.tsv &: $(STAMPS)/spares
+	$(PNR_CMD) flow/spares.tcl 2>&1 | tee $(FLOW_BUILD)/6_1_spares.log
+
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
@@ -78,6 +83,7 @@ scan_swap: $(FLOW_BUILD)/3_scan_swap.odb
 slices: $(FLOW_BUILD)/4_slices.odb
 place: $(FLOW_BUILD)/5_place.odb
 scan_stitch: $(FLOW_BUILD)/6_scan_stitch.odb
+spares: $(FLOW_BUILD)/6_1_spares.odb
 flow: scan_stitch reports
 
 # REPORTS
@@ -90,13 +96,14 @@ slice_report: $(FLOW_BUILD)/6_scan_stitch.odb
 reports: utilization slice_report
 
 # CONTINUOUS INTEGRATION
-# The bench, its mutants and the flow through global placement and scan stitching, then equivalence
-# of that netlist to the RTL, sign-off's early checks on its DEF and the floorplan check.
+# The bench, its mutants and the flow through global placement, scan stitching and the spare stage, then
+# equivalence of the stitched netlist to the RTL, sign-off's early checks on its DEF, the floorplan check and
+# the spare report on the spare stage's DEF.
 SIGNOFF ?= signoff
 CI_OUT := build/signoff
 
-.PHONY: ci ci_function ci_equivalence ci_early ci_floorplan
-CI_STEPS := ci_function ci_equivalence ci_early ci_floorplan
+.PHONY: ci ci_function ci_equivalence ci_early ci_floorplan ci_spares
+CI_STEPS := ci_function ci_equivalence ci_early ci_floorplan ci_spares
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -123,6 +130,10 @@ ci_floorplan: $(FLOW_BUILD)/6_scan_stitch.odb
 	python3 scripts/slvt_share.py $(FLOW_BUILD)/6_scan_stitch.def
 	! python3 scripts/check_floorplan.py --settings tests/cases/bad_floorplan/settings.tcl \
 		tests/cases/bad_floorplan/placed.def > $(FLOW_BUILD)/bad_floorplan.log
+
+# Spares as inserted: survival, ties, clocks, revision cells and reach, on the spare stage's DEF.
+ci_spares: $(FLOW_BUILD)/6_1_spares.odb
+	$(MAKE) --no-print-directory spare_report_placed
 
 # WHOLE SIGN-OFF
 # Every stage to GDS, the hand-off views and the pictures, the whole sign-off, then the project's
@@ -193,11 +204,20 @@ mutant_proofs:
 	grep -q '^FAIL  clamp_half_up' build/mutant_proofs/bad.log
 	$(MUTANT_PROOFS_CMD)
 
+# Equivalence of the RTL with its revision tie cells to release 2.2's RTL, after the bad case, revision 1 by bit 0
+# moved to its tie-high cell, which must be refuted with the message in its expect file.
+.PHONY: revision_equiv
+revision_equiv:
+	@mkdir -p $(REVISION_EQUIV_DIR)
+	! $(REVISION_EQUIV_CMD) tests/cases/bad_revision > $(REVISION_EQUIV_DIR)/bad_revision.log 2>&1
+	grep -qF "$$(cat tests/cases/bad_revision/expect)" $(REVISION_EQUIV_DIR)/bad_revision.log
+	$(REVISION_EQUIV_CMD) 2>&1 | tee $(REVISION_EQUIV_DIR)/current.log
+
 # Release 2.2's target for the SLVT share of the final cells, in percent, below the specification's cap.
 SLVT_TARGET ?= 7
 .PHONY: own_checks slvt_cases
 own_checks: scan_shift_final x_after_reset_final slice_report_final gate_checks abstract_check gds_check \
-	liberty_check slvt_cases slvt_report recover_cases
+	liberty_check slvt_cases slvt_report recover_cases spare_report spare_cases
 	python3 scripts/slvt_share.py $(FLOW_BUILD)/final.def
 	python3 scripts/slvt_share.py --max $(SLVT_TARGET) $(FLOW_BUILD)/final.def
 	python3 scripts/check_floorplan.py --require-chains $(FLOW_BUILD)/6_scan_stitch.def

@@ -33,7 +33,7 @@ FINAL_STAGE := $(if $(filter 1,$(RECOVER)),12_recover,$(RECOVER_FROM))
 
 .PHONY: detail_place cts route finish eco recover recover_cases final gds layout clock_report
 
-$(STAMPS)/detail_place: $(FLOW_BUILD)/6_scan_stitch.odb $(SDC) $(SETTINGS) $(PNR_SETTINGS) flow/detail_place.tcl FORCE
+$(STAMPS)/detail_place: $(FLOW_BUILD)/6_1_spares.odb $(SDC) $(SETTINGS) $(PNR_SETTINGS) flow/detail_place.tcl FORCE
 	$(stamp)
 $(STAMPS)/cts: $(FLOW_BUILD)/7_detail_place.odb $(SDC) $(SETTINGS) $(PNR_SETTINGS) flow/cts.tcl FORCE
 	$(stamp)

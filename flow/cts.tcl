@@ -48,6 +48,18 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# SPARE FLOPS
+# The tree builder stops on a flop under dont_touch, so the spare flops are free while the tree is
+# built and kept again before any repair.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [regexp {^DFF} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend spare_flops $inst
+    }
+}
+puts "spare flops on the tree: [llength $spare_flops]"
+
 # CLOCK TREE
 # The platform prices clock wires far above M5, where the trunks run.
 set_wire_rc -clock -layer M5
@@ -164,6 +176,9 @@ foreach name $bare {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $name -buffer_name clock_leaf -net_name clock_leaf_net
 }
 puts "clock nets given a leaf buffer: [llength $bare]"
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
 
 # CLOCK WIRES
 # Trunks get double spacing; the kit's width tables have no double width. Nets at the registers

@@ -13,7 +13,7 @@ foreach lib $liberty_files {
     read_liberty -corner slow $lib
     read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
-read_db $build/6_scan_stitch.odb
+read_db $build/6_1_spares.odb
 read_constraints $sdc_file $build/7_detail_place.sdc.log
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers

@@ -16,6 +16,7 @@ read_verilog $netlist
 link_design $design
 read_constraints $sdc_file $build/1_floorplan.sdc.log
 check_constraints $build/1_floorplan.setup.rpt
+keep_revision_cells $revision_pattern
 
 # AREA TO PLACE
 # Flops are counted at the size of their scan twins, which they become after the floorplan.

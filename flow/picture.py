@@ -688,6 +688,80 @@ def patch_picture(path, width, design, sizes, pin_centres, blocks, added, regist
     return drawing.render(path)
 
 
+# SPARE PICTURE
+# Spare clusters over the cells of the layout in grey: each cluster's box framed, its cells in
+# colour by clock, and the revision cells marked. Small cells are drawn a few pixels larger.
+SPARE_NAME = re.compile(r"^spare_(\d+)_")
+REVISION_NAME = re.compile(r"^u_ahb_slave\.u_revision\.u_bit(\d+)_(low|high)$")
+
+
+def spare_picture(path, width, design, sizes, pin_centres, blocks, source):
+    die = db.DPolygon([db.DPoint(x, y) for x, y in design.die])
+    drawing = Drawing(die.bbox(), width, (56, 12, 12))
+    pixel = drawing.pixel
+    cell_layer = drawing.layer(0xd0d0d0)
+    frame_layer = drawing.layer(0xd62728, 0xd62728, width=2, hollow=True)
+    gate_layer = drawing.layer(0xd62728)
+    flop_layer = drawing.layer(0x1f77b4)
+    hclk_layer = drawing.layer(0x2ca02c)
+    revision_layer = drawing.layer(0x000000)
+    clusters = defaultdict(db.DBox)
+    revision = []
+    cells = 0
+    grow = 0.6 * pixel
+    for name, (master, x, y, orient) in design.cells.items():
+        if master in blocks or master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        box = footprint(master, x, y, orient, sizes)
+        spare = SPARE_NAME.match(name)
+        if spare:
+            clusters[spare.group(1)] += box
+            if "_hclk_" in name:
+                hclk_layer.insert(box.enlarged(grow, grow))
+            elif master.startswith("DFF"):
+                flop_layer.insert(box.enlarged(grow, grow))
+            else:
+                gate_layer.insert(box.enlarged(grow, grow))
+        elif REVISION_NAME.match(name):
+            revision.append(box)
+        else:
+            cell_layer.insert(box)
+            cells += 1
+    if not clusters:
+        raise ValueError("no spare cells in the layout")
+    if len(revision) != 8:
+        raise ValueError(f"{len(revision)} revision cells in the layout, not 8")
+    for box in clusters.values():
+        frame_layer.insert(box.enlarged(3 * pixel, 3 * pixel))
+    paint_macro = draw_macros(drawing, design, sizes, pin_centres, blocks, False)
+    marked = db.DBox()
+    for box in revision:
+        marked += box
+    revision_layer.insert(marked.enlarged(4 * pixel, 4 * pixel))
+    plates = drawing.layer(0xffffff, 0x808080)
+    labels = drawing.layer(0x000000, width=0)
+    label = "revision ties"
+    left = marked.right + 8 * pixel
+    plates.insert(db.DBox(left - 2 * pixel, marked.center().y - 8 * pixel,
+                          left + (len(label) * CHAR_WIDTH + 4) * pixel, marked.center().y + 8 * pixel))
+    drawing.text(labels, label, left, marked.center().y, "left", "center")
+    draw_outline(drawing, design)
+    spares = sum(1 for name in design.cells if SPARE_NAME.match(name))
+    drawing.legend([
+        (lambda box: cell_layer.insert(box), f"cells of the layout ({cells:,})"),
+        (lambda box: frame_layer.insert(box), f"spare clusters ({len(clusters)}), {spares:,} cells"),
+        (lambda box: gate_layer.insert(box), "spare gates and ties"),
+        (lambda box: flop_layer.insert(box), "spare flops on clk"),
+        (lambda box: hclk_layer.insert(box), "spare flops on hclk"),
+        (lambda box: revision_layer.insert(box), "revision tie cells, by the ID read mux"),
+        (paint_macro, "SRAM macro, signal pins on the thick edge"),
+    ])
+    drawing.caption(
+        f"Spare clusters and revision cells in {source}, without fillers, decaps and taps. Spare cells "
+        f"are drawn {grow:.1f} um larger on every side than they are.")
+    return drawing.render(path), len(clusters), spares
+
+
 # ROUTED PICTURE
 METALS = [("M2", 0x4e79a7), ("M3", 0xe15759), ("M4", 0x59a14f), ("M5", 0xf28e2b), ("M6", 0xb07aa1),
           ("M7", 0x17becf)]
@@ -743,7 +817,7 @@ def routed_picture(path, width, def_path, lefs, design, sizes, pin_centres, bloc
 # MAIN
 def main():
     parser = argparse.ArgumentParser(description="Placement and routed pictures of the block from its DEF.")
-    parser.add_argument("view", choices=("placement", "routed", "patch"))
+    parser.add_argument("view", choices=("placement", "routed", "patch", "spares"))
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--sites", help="slice sites of the placement stage (placement view)")
@@ -804,6 +878,11 @@ def main():
             print(f"patch cells: {len(added)}, registers {len(registers)}")
             height = patch_picture(args.out, args.width, design, sizes, pin_centres, blocks, added, registers,
                                    source)
+            pictures.append((args.out, args.width, height))
+        elif args.view == "spares":
+            height, clusters, spares = spare_picture(args.out, args.width, design, sizes, pin_centres, blocks,
+                                                     source)
+            print(f"spare clusters: {clusters}, spare cells: {spares}")
             pictures.append((args.out, args.width, height))
         else:
             height, shapes = routed_picture(args.out, args.width, args.def_file, args.lef, design, sizes,

@@ -1,5 +1,5 @@
 # PICTURES
-# Placement and routed pictures of the final layout, drawn by KLayout from the DEF. Included by
+# Placement, routed and spare pictures of the final layout, drawn by KLayout from the DEF. Included by
 # the Makefile. PICTURE_DEF and PICTURE_SITES may name another layout, and PICTURE_SOURCE the run
 # that the captions name.
 
@@ -16,7 +16,7 @@ PICTURE_CMD = $(PICTURE_PYTHON) flow/picture.py
 
 .PHONY: pictures
 
-pictures: $(PICTURES)/placement.png $(PICTURES)/placement_small.png $(PICTURES)/routed.png
+pictures: $(PICTURES)/placement.png $(PICTURES)/placement_small.png $(PICTURES)/routed.png $(PICTURES)/spares.png
 
 # The slice stage writes the sites beside its database.
 $(FLOW_BUILD)/4_slices.sites: $(FLOW_BUILD)/4_slices.odb
@@ -32,3 +32,8 @@ $(PICTURES)/routed.png: $(PICTURE_DEF) flow/picture.py
 	@mkdir -p $(@D)
 	$(PICTURE_CMD) routed $(PICTURE_DEF) --lef $(PICTURE_LEFS) --out $@ \
 		--source "$(PICTURE_SOURCE)" 2>&1 | tee $(PICTURES)/routed.log
+
+$(PICTURES)/spares.png: $(PICTURE_DEF) flow/picture.py
+	@mkdir -p $(@D)
+	$(PICTURE_CMD) spares $(PICTURE_DEF) --lef $(PICTURE_LEFS) --out $@ \
+		--source "$(PICTURE_SOURCE)" 2>&1 | tee $(PICTURES)/spares.log

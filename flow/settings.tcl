@@ -119,3 +119,33 @@ set west_strip_density 20       ;# percent of the strip beside S0 open to the pl
 
 # CLOCK TREE
 set memory_gate_cell ICGx8DC_ASAP7_75t_L ;# drives a memory's clock pin alone, as fast as the leaf buffer it replaces
+
+# SPARES
+# One cluster of the full mix on a square lattice. A lattice of pitch p leaves every point within p
+# (Manhattan) of a node, and the target of 25 um less 5 um for the cluster's own spread and the
+# later legalization gives 20 um, both for the pitch and for the reach checked at insertion.
+set spare_mix {
+    INVx2_ASAP7_75t_L     2
+    BUFx4_ASAP7_75t_L     1
+    NAND2x1_ASAP7_75t_L   2
+    NOR2x1_ASAP7_75t_L    2
+    AOI21x1_ASAP7_75t_L   1
+    OAI21x1_ASAP7_75t_L   1
+    AO22x1_ASAP7_75t_L    2
+    AOI22x1_ASAP7_75t_L   1
+    XOR2x2_ASAP7_75t_L    1
+    DFFHQNx1_ASAP7_75t_L  2
+}
+set spare_flop DFFHQNx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 18         ;# tied pins per tie cell, two tie cells a cluster
+set spare_pitch 20.0
+set spare_reach 20.0
+set spare_target 25.0           ;# most distance from a register to each type of a cluster, um
+set spare_merge 8.0             ;# lattice nodes moved closer than this share one cluster
+set spare_clearance 1.0         ;# from macro halos, slice columns and pin channels
+set spare_edge 3.0              ;# from the core edge, where the port buffers stand
+set spare_width 6.0             ;# a cluster's box, two rows of cells
+set spare_height 0.54
+set spare_channel_width 4.3       ;# a cluster in a pin channel, three rows
+set revision_pattern {^u_ahb_slave\.u_revision\.u_bit([0-9]+)_(low|high)$}

@@ -90,3 +90,49 @@ proc find_macro {stem index} {
     }
     return [lindex $found 0]
 }
+
+# REVISION CELLS
+# The revision field's tie cells by bit, as {bit low high readers}, where readers are the cells on
+# the low cell's net.
+proc revision_cells {pattern} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [string map {\\ ""} [$inst getName]] -> bit kind]} {
+            dict set found $bit $kind $inst
+        }
+    }
+    if {[dict size $found] != 4} {
+        error "expected 4 revision bits, found [dict size $found]"
+    }
+    set cells {}
+    foreach bit [lsort -integer [dict keys $found]] {
+        if {![dict exists $found $bit low] || ![dict exists $found $bit high]} {
+            error "revision bit $bit lacks its tie-low or tie-high cell"
+        }
+        set low [dict get $found $bit low]
+        set readers {}
+        foreach iterm [[[$low findITerm L] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ni $readers} {
+                lappend readers [$iterm getInst]
+            }
+        }
+        if {[llength $readers] != 1} {
+            error "revision bit $bit has [llength $readers] reading cells, not one"
+        }
+        lappend cells [list $bit $low [dict get $found $bit high] $readers]
+    }
+    return $cells
+}
+
+# Repair splits a tie net of several pins and gives each new part a tie cell of its own, after which
+# a metal change of the revision cell misses those pins. The cells, the bit's net and its reader are
+# therefore kept from the floorplan on.
+proc keep_revision_cells {pattern} {
+    foreach entry [revision_cells $pattern] {
+        lassign $entry bit low high readers
+        foreach inst [concat $low $high $readers] {
+            $inst setDoNotTouch 1
+        }
+        [[$low findITerm L] getNet] setDoNotTouch 1
+    }
+}
