@@ -76,8 +76,10 @@ set_input_delay {*}$clk_edge -max 3000 [get_ports scan_en]
 set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
 set_input_delay {*}$hclk_edge -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_edge -min 0 -add_delay [get_ports scan_en]
-# scan_en changes only while the shift clocks stand still, so its fabric-clock budget has no hold check at the
-# compute registers, whose tree is about 120 ps later. Their setup check stays as the bound of this crossing.
-set_false_path -hold -from [get_clocks hclk] -to [get_pins -of_objects $clk_registers -filter "name == SE"]
+# scan_en changes only while the shift clocks stand still, so its fabric-clock budget has no hold check in the
+# compute domain: at the compute registers' scan enables and at the memory clock gates, whose enables hold
+# !scan_en and whose clocks come 75 to 120 ps after the fabric clock's. Their setup check stays as the bound of
+# this crossing.
+set_false_path -hold -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 # Nor has its compute-clock budget a hold check at the fabric registers, for the same reason.
 set_false_path -hold -from [get_clocks clk] -to [get_pins -of_objects $hclk_registers -filter "name == SE"]
