@@ -68,3 +68,39 @@ power_sources_check: $(POWER_DEF)
 slvt_report: $(FLOW_BUILD)/final.odb $(HANDOFF)/$(DESIGN)_slow.spef
 	SLVT_DB=$< SLVT_SPEF=$(word 2,$^) SLVT_REPORT=$(FLOW_BUILD)/slvt.rpt $(PNR_CMD) flow/report_slvt.tcl 2>&1 \
 		| tee $(FLOW_BUILD)/slvt.log
+
+# SPARE REPORT
+# Spares and revision cells against the record of the spare stage. No view of the flow is named as a
+# prerequisite, because the final views hang on a stamp that is always remade and a report must never start
+# a stage. The report itself fails on a view older than the record.
+SPARE_REPORT = python3 scripts/spare_report.py --record $(FLOW_BUILD)/spares.tsv --synth $(SYNTH_NETLIST)
+SPARE_FINAL = --def $(FLOW_BUILD)/final.def --netlist $(FLOW_BUILD)/final.v
+SPARE_CASES_OUT = $(CHECKS_OUT)/bad_spares
+BAD_SPARES := moved resized revision split reach
+SPARE_CASE_moved = --def $(SPARE_CASES_OUT)/moved/final.def
+SPARE_CASE_resized = --def $(SPARE_CASES_OUT)/resized/final.def
+SPARE_CASE_revision = --netlist $(SPARE_CASES_OUT)/revision/final.v
+SPARE_CASE_split = --netlist $(SPARE_CASES_OUT)/split/final.v
+SPARE_CASE_reach = --def $(SPARE_CASES_OUT)/reach/final.def --record $(SPARE_CASES_OUT)/reach/spares.tsv
+
+.PHONY: spare_report spare_report_placed spare_cases
+
+spare_report:
+	@mkdir -p $(CHECKS_OUT)
+	$(SPARE_REPORT) $(SPARE_FINAL) --out $(CHECKS_OUT)/spare_report.txt
+
+# The spare stage writes no netlist, so its connections are read from the NETS of its DEF.
+spare_report_placed:
+	@mkdir -p $(CHECKS_OUT)
+	$(SPARE_REPORT) --def $(FLOW_BUILD)/6_1_spares.def --nets-from-def --out $(CHECKS_OUT)/spare_report_placed.txt
+
+# The final views must pass, and each copy made from them must fail with the lines of its .expect file.
+spare_cases:
+	@mkdir -p $(SPARE_CASES_OUT)
+	python3 tests/cases/bad_spares/make_cases.py --record $(FLOW_BUILD)/spares.tsv --def $(FLOW_BUILD)/final.def \
+		--netlist $(FLOW_BUILD)/final.v --out $(SPARE_CASES_OUT)
+	$(SPARE_REPORT) $(SPARE_FINAL) --out $(SPARE_CASES_OUT)/good.txt > $(SPARE_CASES_OUT)/good.log; status=$$?; \
+		tail -n 1 $(SPARE_CASES_OUT)/good.log; exit $$status
+	$(foreach case,$(BAD_SPARES),($(SPARE_REPORT) $(SPARE_FINAL) $(SPARE_CASE_$(case)) --out $(SPARE_CASES_OUT)/$(case).txt \
+		--expect-fail tests/cases/bad_spares/$(case).expect > $(SPARE_CASES_OUT)/$(case).log; status=$$?; \
+		tail -n 1 $(SPARE_CASES_OUT)/$(case).log; exit $$status) &&) true
