@@ -38,6 +38,28 @@ module ahb_master #(
     int   protocol_errors = 0;
     logic abandoned = 1'b0;               // the last list was cut short by a fabric reset
 
+    // ENDED TRANSFERS
+    // Every data phase to this slave that ends or is cut by a fabric reset, in order, so that the
+    // bench can count the memory accesses that the fabric asked for.
+    localparam int ENDED_RING = 1024;
+    logic [15:0] ended_address [0:ENDED_RING-1];
+    logic        ended_write [0:ENDED_RING-1];
+    logic [2:0]  ended_size [0:ENDED_RING-1];
+    logic        ended_error [0:ENDED_RING-1];
+    logic        ended_cut [0:ENDED_RING-1];
+    int          ended_count = 0;
+
+    task automatic note_end(input int index, input logic error, input logic cut);
+        if (command_select[index] && command_trans[index][1]) begin
+            ended_address[ended_count % ENDED_RING] = command_address[index];
+            ended_write[ended_count % ENDED_RING] = command_write[index];
+            ended_size[ended_count % ENDED_RING] = command_size[index];
+            ended_error[ended_count % ENDED_RING] = error;
+            ended_cut[ended_count % ENDED_RING] = cut;
+            ended_count++;
+        end
+    endtask
+
     task automatic clear();
         count = 0;
     endtask
@@ -203,6 +225,7 @@ module ahb_master #(
                 if (data_pending) begin
                     result_error[data_index] = sampled_hresp;
                     result_rdata[data_index] = sampled_hrdata;
+                    note_end(data_index, sampled_hresp, 1'b0);
                     if (command_select[data_index] && !command_write[data_index] && command_trans[data_index][1] && !sampled_hresp
                         && $isunknown(sampled_hrdata))
                         protocol_error($sformatf("read data unknown at 0x%04h", command_address[data_index]));
@@ -239,6 +262,8 @@ module ahb_master #(
             reset_cycles--;
             if (running) begin
                 // the transfer is abandoned, its result is undefined
+                if (data_pending)
+                    note_end(data_index, 1'b1, 1'b1);
                 abandoned = 1'b1;
                 running = 1'b0;
                 completions = requests;

@@ -1,6 +1,7 @@
 rtl/ahb_slave.v
 rtl/bf_core.v
 rtl/clk_gate.v
+rtl/revision_ties.v
 rtl/cobija_bf.v
 rtl/det_ctrl.v
 rtl/det_in.v
@@ -21,5 +22,7 @@ rtl/tap_seq.v
 tb/models/fakeram_256x64.v
 tb/models/fakeram_256x128.v
 tb/models/ICGx1_ASAP7_75t_L.v
+tb/models/TIELOx1_ASAP7_75t_L.v
+tb/models/TIEHIx1_ASAP7_75t_L.v
 tb/ahb_master.sv
 tb/cobija_bf_tb.sv

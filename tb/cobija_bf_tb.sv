@@ -131,8 +131,11 @@ module cobija_bf_tb;
         .hrdata      (hrdata)
     );
 
-    // the ID carries LANES, which is 4 or 5
-    logic [31:0] id_value = 32'hCB0F_0004;
+    // ID: the block code, a revision field in bits 11:8 that a metal change can set, and LANES.
+    // The bench cannot override the design's LANES, so it is 5 in every run.
+    localparam int LANES = 5;
+    int          id_revision = 0;
+    logic [31:0] id_value = {16'hCB0F, 4'h0, 4'h0, 8'(LANES)};
 
     // RESULT
     int     errors = 0;
@@ -566,6 +569,7 @@ module cobija_bf_tb;
         send_next = send_count;
         dropped_pending = 1'b1;
         reset_drops++;
+        hold_memory_accesses();
         if (count > 0)
             $display("compute reset first sampled at clk cycle %0d drops %0d detections", clk_cycle - 1, count);
     endtask
@@ -658,6 +662,303 @@ module cobija_bf_tb;
         end
     endtask
 
+    // MEMORY ACCESSES
+    // Each memory model counts the reads and writes at its ports, and the bench splits them by
+    // detection. A detection's window opens at its first channel-buffer read and closes when its
+    // pk_tvalid rises, or earlier at the next detection's first read. Its memory phases end with
+    // the search, before the next start and before refine, and the engine serves an AHB memory
+    // access only while idle, so between windows only the fabric reaches the tap memories.
+    localparam int TAPMEM0 = 2;
+    localparam int SPEC0 = 6;
+    localparam int SPEC1 = 7;
+
+    // Accesses of one detection at five lanes, from the plan's data path and schedule
+    localparam int LOAD_WRITES = 96;
+    localparam int CALIBRATION_READS = 303;
+    localparam int TAP_READS_0_1 = 228;
+    localparam int TAP_READS_2_3 = 220;
+    localparam int S0_READS = 384;
+    localparam int S0_WRITES = 384;
+    localparam int S1_READS = 416;        // and the interpolation's, which the grid map sets
+    localparam int S1_WRITES = 432;
+
+    localparam int MEMORIES = sram_model_state::MEMORIES;
+
+    longint access_reads [0:MEMORIES-1] = '{default: 0};      // taken at the sample pulse
+    longint access_writes [0:MEMORIES-1] = '{default: 0};
+    longint access_unknown [0:MEMORIES-1] = '{default: 0};
+    longint counted_reads [0:MEMORIES-1] = '{default: 0};
+    longint counted_writes [0:MEMORIES-1] = '{default: 0};
+    longint counted_unknown [0:MEMORIES-1] = '{default: 0};
+
+    logic   access_held = 1'b1;           // the compute side is in reset, nothing is judged
+    int     release_delay = 0;
+    logic   window_open = 1'b0;
+    int     window_half = 0;
+    int     window_entry = 0;
+    longint window_reads [0:MEMORIES-1] = '{default: 0};
+    longint window_writes [0:MEMORIES-1] = '{default: 0};
+    int     next_window_half = 0;
+    int     next_window_entry = 0;
+    int     windows_checked = 0;
+    int     windows_dropped = 0;
+    longint load_writes [0:1] = '{default: 0};
+    int     short_writes = 0;             // writes of short packets, which the next packet's half takes
+    int     expect_load_writes [0:MAX_SENDS-1];
+    int     compute_releases = 0;
+    int     fabric_resets = 0;
+    logic   fabric_up = 1'b0;
+
+    // tap memory accesses between windows, and those that the fabric's transfers account for
+    longint between_reads [0:3] = '{default: 0};
+    longint between_writes [0:3] = '{default: 0};
+    longint served_reads [0:3] = '{default: 0};
+    longint served_writes [0:3] = '{default: 0};
+    longint unsure_reads [0:3] = '{default: 0};
+    longint unsure_writes [0:3] = '{default: 0};
+    int     ended_seen = 0;
+
+    always @(posedge hclk) begin
+        if (hresetn === 1'b1) begin
+            fabric_up = 1'b1;
+        end else if (fabric_up) begin
+            fabric_resets++;
+            fabric_up = 1'b0;
+        end
+    end
+
+    // A channel of 192 or more reads as zero and needs no read.
+    function automatic int interpolation_reads();
+        int reads;
+        reads = 0;
+        for (int n = 0; n < GRID_WORDS; n++) begin
+            if ((loaded_grid[n][17:16] == 2'd1 || loaded_grid[n][17:16] == 2'd2) && loaded_grid[n][7:0] < 8'd192)
+                reads++;
+            if (loaded_grid[n][17:16] == 2'd2 && loaded_grid[n][15:8] < 8'd192)
+                reads++;
+        end
+        return reads;
+    endfunction
+
+    function automatic longint expected_reads(input int memory, input int half);
+        case (memory)
+            0, 1: return (memory == half) ? CALIBRATION_READS : 0;
+            2, 3: return TAP_READS_0_1;
+            4, 5: return TAP_READS_2_3;
+            SPEC0: return S0_READS;
+            default: return S1_READS + interpolation_reads();
+        endcase
+    endfunction
+
+    function automatic longint expected_writes(input int memory);
+        case (memory)
+            SPEC0: return S0_WRITES;
+            SPEC1: return S1_WRITES;
+            default: return 0;
+        endcase
+    endfunction
+
+    // Tap memory of a word transfer in the tap or grid space, else -1.
+    function automatic int fabric_memory(input logic [15:0] address, input logic [2:0] size);
+        int channel;
+        if (size != 3'b010 || address[1:0] != 2'b00)
+            return -1;
+        if (address >= GRID && address < GRID + 16'(4 * GRID_WORDS))
+            return int'(address - GRID) / 4 % 4;
+        if (address >= TAPS && address < TAPS + 16'(4 * TAP_WORDS)) begin
+            channel = int'(address - TAPS) / 32;
+            return (channel % LANES < 4) ? channel % LANES : channel / LANES % 4;
+        end
+        return -1;
+    endfunction
+
+    // Served transfers are certain, a read as one read and a write as a read and a write. One
+    // answered ERROR or cut short may have been done when a reset was near.
+    task automatic take_ended_transfers();
+        int index;
+        int memory;
+        while (ended_seen < u_ahb.ended_count) begin
+            index = ended_seen % u_ahb.ENDED_RING;
+            memory = fabric_memory(u_ahb.ended_address[index], u_ahb.ended_size[index]);
+            if (memory >= 0 && !u_ahb.ended_error[index]) begin
+                served_reads[memory]++;
+                if (u_ahb.ended_write[index])
+                    served_writes[memory]++;
+            end else if (memory >= 0) begin
+                unsure_reads[memory]++;
+                if (u_ahb.ended_write[index])
+                    unsure_writes[memory]++;
+            end
+            ended_seen++;
+        end
+    endtask
+
+    function automatic string window_name();
+        if (window_entry >= expect_count)
+            return $sformatf("detection window %0d (no detection loaded)", window_entry);
+        return $sformatf("%s detection %0d (TUSER %04h)", case_name, expect_detection[window_entry],
+                         detection_tuser[expect_detection[window_entry]]);
+    endfunction
+
+    task automatic open_window(input int half);
+        if (half != next_window_half)
+            fail($sformatf("channel-buffer half %0d read first, expected half %0d", half, next_window_half));
+        window_open = 1'b1;
+        window_half = half;
+        window_entry = next_window_entry;
+        next_window_entry++;
+        next_window_half = 1 - half;
+        if (window_entry >= expect_count)
+            fail($sformatf("channel-buffer half %0d read with no detection loaded", half));
+        else if (load_writes[half] != expect_load_writes[window_entry])
+            fail($sformatf("%s: channel-buffer half %0d written %0d times, expected %0d", window_name(), half,
+                           load_writes[half], expect_load_writes[window_entry]));
+        load_writes[half] = 0;
+        foreach (window_reads[i]) begin
+            window_reads[i] = 0;
+            window_writes[i] = 0;
+        end
+    endtask
+
+    task automatic close_window();
+        string found;
+        string counts;
+        found = "";
+        counts = "";
+        for (int i = 0; i < MEMORIES; i++) begin
+            counts = {counts, $sformatf(" %s %0d/%0d", sram_model_state::memory_name(i), window_reads[i], window_writes[i])};
+            if (window_reads[i] != expected_reads(i, window_half))
+                found = {found, $sformatf(" %s %0d reads, expected %0d;", sram_model_state::memory_name(i), window_reads[i],
+                                          expected_reads(i, window_half))};
+            // channel-buffer writes belong to the loads, which are checked when their half is read
+            if (i >= TAPMEM0 && window_writes[i] != expected_writes(i))
+                found = {found, $sformatf(" %s %0d writes, expected %0d;", sram_model_state::memory_name(i), window_writes[i],
+                                          expected_writes(i))};
+        end
+        $display("memory accesses of %s, half %0d, reads/writes:%s", window_name(), window_half, counts);
+        if (found != "")
+            fail($sformatf("memory accesses of %s:%s", window_name(), found));
+        windows_checked++;
+        window_open = 1'b0;
+    endtask
+
+    // Called at each falling clk edge with the counts of the rising edge just passed.
+    task automatic count_memory_accesses();
+        longint reads [0:MEMORIES-1];
+        longint writes [0:MEMORIES-1];
+        longint unknown;
+        int half;
+        unknown = 0;
+        for (int i = 0; i < MEMORIES; i++) begin
+            reads[i] = access_reads[i] - counted_reads[i];
+            writes[i] = access_writes[i] - counted_writes[i];
+            unknown += access_unknown[i] - counted_unknown[i];
+            counted_reads[i] = access_reads[i];
+            counted_writes[i] = access_writes[i];
+            counted_unknown[i] = access_unknown[i];
+        end
+        take_ended_transfers();
+        if (access_held) begin
+            if (release_delay > 0) begin
+                release_delay--;
+                if (release_delay == 0)
+                    release_memory_accesses();
+            end
+            return;
+        end
+
+        if (unknown != 0)
+            fail($sformatf("%0d memory edges with ce_in or we_in unknown", unknown));
+        load_writes[0] += writes[0];
+        load_writes[1] += writes[1];
+
+        // a read of the other channel-buffer half starts the next detection
+        if (reads[0] != 0 && reads[1] != 0)
+            fail("both channel-buffer halves read at one edge");
+        half = (reads[0] != 0) ? 0 : (reads[1] != 0) ? 1 : -1;
+        if (half >= 0 && (!window_open || half != window_half)) begin
+            if (window_open)
+                close_window();
+            open_window(half);
+        end
+
+        if (window_open) begin
+            for (int i = 0; i < MEMORIES; i++) begin
+                window_reads[i] += reads[i];
+                window_writes[i] += writes[i];
+            end
+        end else begin
+            if (reads[SPEC0] != 0 || writes[SPEC0] != 0 || reads[SPEC1] != 0 || writes[SPEC1] != 0)
+                fail("spectrum memory accessed with no detection running");
+            for (int m = 0; m < 4; m++) begin
+                between_reads[m] += reads[TAPMEM0 + m];
+                between_writes[m] += writes[TAPMEM0 + m];
+            end
+        end
+
+        if (window_open && sampled_pk_tvalid === 1'b1 && !pk_valid_before && window_entry == expect_next)
+            close_window();
+    endtask
+
+    // From the second edge that samples rst_n low, with the detections in flight dropped
+    task automatic hold_memory_accesses();
+        if (window_open && !access_held)
+            windows_dropped++;
+        window_open = 1'b0;
+        access_held = 1'b1;
+    endtask
+
+    // The synchronized reset acts at the edge after the hold begins, where the enables set before
+    // it still give an access, so the counts resume only after the first edge that samples rst_n
+    // high again, with the engine idle and both halves empty.
+    task automatic release_memory_accesses();
+        access_held = 1'b0;
+        window_open = 1'b0;
+        next_window_half = 0;
+        next_window_entry = expect_count;
+        load_writes[0] = 0;
+        load_writes[1] = 0;
+        short_writes = 0;
+        compute_releases++;
+    endtask
+
+    // A reset can cut a transfer on either side of the request channel. After a fabric reset the
+    // tap memory accesses between windows are only bounded by the served and the unsure
+    // transfers, and after a compute reset, which holds the counts for a while, they are not
+    // compared.
+    task automatic memory_final_checks();
+        string comparison;
+        longint lower_reads;
+        longint lower_writes;
+        if (window_open)
+            fail($sformatf("memory window of %s still open at the end", window_name()));
+        if (!access_held && load_writes[0] + load_writes[1] != short_writes)
+            fail($sformatf("channel-buffer writes left at the end: %0d and %0d, expected %0d in all", load_writes[0],
+                           load_writes[1], short_writes));
+        comparison = (compute_releases > 1) ? "not compared after a compute reset"
+                     : (fabric_resets > 0) ? "bounded after a fabric reset" : "exact";
+        for (int m = 0; m < 4; m++) begin
+            lower_reads = served_reads[m];
+            lower_writes = served_writes[m];
+            $display("tap memory %0d between detections: %0d reads, %0d writes; served transfers give %0d and %0d, unsure ones up to %0d and %0d more (%s)",
+                     m, between_reads[m], between_writes[m], lower_reads, lower_writes, unsure_reads[m], unsure_writes[m], comparison);
+            if (compute_releases > 1)
+                continue;
+            if (fabric_resets == 0 && (between_reads[m] != lower_reads || between_writes[m] != lower_writes))
+                fail($sformatf("tap memory %0d between detections: %0d reads and %0d writes, the fabric's transfers give %0d and %0d",
+                               m, between_reads[m], between_writes[m], lower_reads, lower_writes));
+            if (fabric_resets > 0 && (between_reads[m] < lower_reads || between_writes[m] < lower_writes
+                || between_reads[m] > lower_reads + unsure_reads[m]
+                || between_writes[m] > lower_writes + unsure_writes[m]))
+                fail($sformatf("tap memory %0d between detections: %0d reads and %0d writes, outside %0d..%0d and %0d..%0d",
+                               m, between_reads[m], between_writes[m], lower_reads, lower_reads + unsure_reads[m],
+                               lower_writes, lower_writes + unsure_writes[m]));
+        end
+        $display("memory accesses: %0d detections checked, %0d dropped by a compute reset", windows_checked, windows_dropped);
+        if (windows_checked == 0)
+            fail("no detection's memory accesses were checked");
+    endtask
+
     // SAMPLING
     // Outputs are taken just before each rising edge and inputs change at the falling edge,
     // so the order of processes within one time step never matters.
@@ -670,6 +971,11 @@ module cobija_bf_tb;
         sampled_pk_tdata = pk_tdata;
         sampled_pk_tuser = pk_tuser;
         sampled_pk_tlast = pk_tlast;
+        for (int i = 0; i < MEMORIES; i++) begin
+            access_reads[i] = sram_model_state::memory_reads[i];
+            access_writes[i] = sram_model_state::memory_writes[i];
+            access_unknown[i] = sram_model_state::memory_unknown[i];
+        end
     end
 
     // CLK PROCESS
@@ -689,7 +995,9 @@ module cobija_bf_tb;
         if (rst_history[1:0] == 2'b01) begin
             reset_release_edge = clk_cycle;
             ready_after_reset = 1'b0;
+            release_delay = 2;
         end
+        count_memory_accesses();
 
         // port checks
         // The synchronized reset acts from the second edge after rst_n is sampled low, and
@@ -771,11 +1079,15 @@ module cobija_bf_tb;
                 beats_accepted++;
                 if (beat_held())
                     held_beat_edge = clk_cycle;
+                if (send_kind[send_next] == KIND_SHORT)
+                    short_writes += 2;
                 if (drive_beat == 47 && send_kind[send_next] != KIND_SHORT) begin
                     expect_detection[expect_count] = send_detection[send_next];
                     expect_empty[expect_count] = send_empty[send_next];
                     expect_send[expect_count] = send_next;
                     expect_done[expect_count] = clk_cycle;
+                    expect_load_writes[expect_count] = LOAD_WRITES + short_writes;
+                    short_writes = 0;
                     expect_count++;
                 end
                 drive_beat++;
@@ -1018,13 +1330,11 @@ module cobija_bf_tb;
 
     // first line of the next 64-bit word in the memory that holds the line, for lanes 0 to 3
     function automatic int next_tap_pair(input int line);
-        int lanes;
         int channel;
-        lanes = id_value[3:0];
         channel = line / 8;
         if (line % 8 < 6)
             return (line & ~1) + 2;
-        return 8 * (channel + lanes);
+        return 8 * (channel + LANES);
     endfunction
 
     function automatic logic [15:0] grid_address(input int entry);
@@ -1098,7 +1408,15 @@ module cobija_bf_tb;
     endtask
 
     // STARTUP AND END
+    task automatic check_id(input logic [31:0] value, input string what);
+        if (value[11:8] !== id_value[11:8])
+            fail($sformatf("ID %s reads %08h: revision %0d, expected %0d", what, value, value[11:8], id_revision));
+        if ({value[31:12], value[7:0]} !== {id_value[31:12], id_value[7:0]})
+            fail($sformatf("ID %s reads %08h: expected %08h outside the revision field", what, value, id_value));
+    endtask
+
     task automatic startup();
+        logic [31:0] data;
         foreach (dropped[d])
             dropped[d] = 1'b0;
         check_enable = 1'b1;
@@ -1110,9 +1428,8 @@ module cobija_bf_tb;
         sink_mode = SINK_ALWAYS;
         pk_valid_seen = 1'b0;
         if (test_name != "ahb") begin
-            reg_read(ID, id_value);
-            if (id_value !== 32'hCB0F_0004 && id_value !== 32'hCB0F_0005)
-                fail($sformatf("ID reads %08h, expected CB0F0004 or CB0F0005", id_value));
+            reg_read(ID, data);
+            check_id(data, "after reset");
         end
         // the fabric must see the end of the compute reset before it may touch the memories
         wait_hclk(50);
@@ -1973,10 +2290,9 @@ module cobija_bf_tb;
         reg_expect(THRESHOLD, 32'hFFFF, 32'h0100, "THRESHOLD reset value");
         reg_expect(STATUS, 32'h5, 32'h0, "STATUS reset value");
         reg_expect(DETECTIONS, 32'hFFFF, 32'h0, "DETECTIONS reset value");
-        reg_read(ID, id_value);
-        if (id_value !== 32'hCB0F_0004 && id_value !== 32'hCB0F_0005)
-            fail($sformatf("ID reads %08h, expected CB0F0004 or CB0F0005", id_value));
-        $display("ID %08h", id_value);
+        reg_read(ID, data);
+        check_id(data, "reset value");
+        $display("ID %08h", data);
 
         // read and write
         reg_write(THRESHOLD, 32'h0000_1234);
@@ -2774,6 +3090,12 @@ module cobija_bf_tb;
             input_stall = value;
         if ($value$plusargs("repeat=%d", value))
             repeat_count = value;
+        if ($value$plusargs("revision=%d", value)) begin
+            if (value < 0 || value > 15)
+                fatal($sformatf("+revision=%0d does not fit the four bits of the field", value));
+            id_revision = value;
+            id_value[11:8] = 4'(value);
+        end
         start = 0;
         for (int i = 0; i <= cases.len(); i++) begin
             if (i == cases.len() || cases.getc(i) == ",") begin
@@ -2810,6 +3132,7 @@ module cobija_bf_tb;
                 start = i + 1;
             end
         end
+        memory_final_checks();
         finish_run();
     end
 

@@ -30,6 +30,37 @@ package sram_model_state;
         first_fill = !fill_announced;
         fill_announced = 1'b1;
     endfunction
+
+    // ACCESS COUNTS
+    // Reads and writes of the block's eight memories, taken at their ports, where the bench
+    // reads them without a reference into the design.
+    localparam int MEMORIES = 8;
+
+    longint memory_reads [0:MEMORIES-1];
+    longint memory_writes [0:MEMORIES-1];
+    longint memory_unknown [0:MEMORIES-1];      // edges with ce_in or we_in unknown
+
+    function automatic string memory_name(input int number);
+        case (number)
+            0: return "u_chbuf0";
+            1: return "u_chbuf1";
+            2: return "u_tapmem0";
+            3: return "u_tapmem1";
+            4: return "u_tapmem2";
+            5: return "u_tapmem3";
+            6: return "u_spec0";
+            default: return "u_spec1";
+        endcase
+    endfunction
+
+    task automatic count_access(input int number, input logic ce, input logic we);
+        if (ce === 1'b1 && we === 1'b1)
+            memory_writes[number]++;
+        else if (ce === 1'b1 && we === 1'b0)
+            memory_reads[number]++;
+        else if (ce !== 1'b0)
+            memory_unknown[number]++;
+    endtask
 endpackage
 `endif
 
@@ -224,8 +255,14 @@ module fakeram_256x64 (
             $display("%s: %0d preload lines from %s", instance_path, taken, file_name);
     endtask
 
+    // The block's eight memories are found by instance name, and other instances count nothing.
+    int memory_number = -1;
+
     initial begin
         instance_path = plain_path($sformatf("%m"));
+        for (int number = 0; number < MEMORIES; number++)
+            if (path_matches({memory_name(number), ".u_macro"}))
+                memory_number = number;
         apply_fill();
         apply_preload();
     end
@@ -250,6 +287,8 @@ module fakeram_256x64 (
     always @(posedge clk) begin
         if (first_check())
             check_preload();
+        if (memory_number >= 0)
+            count_access(memory_number, ce_in, we_in);
         if (ce_in) begin
             if ((^we_in === 1'bx) || (^addr_in === 1'bx)) begin
                 for (int w = 0; w < WORDS; w++)

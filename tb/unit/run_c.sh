@@ -11,7 +11,8 @@ cd "$root"
 command -v verilator > /dev/null || { echo "run_c: verilator not found"; exit 1; }
 
 sources=$(ls rtl/*.v)
-models="tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v"
+models="tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v
+    tb/models/TIELOx1_ASAP7_75t_L.v tb/models/TIEHIx1_ASAP7_75t_L.v"
 
 # LINT OF THE TOP
 verilator --lint-only -Wall -Wno-LATCH --top-module cobija_bf $sources $models > "$build/top.lint.log" 2>&1 || true

@@ -222,10 +222,15 @@ module top_smoke_tb;
     int tap;
     longint longest;
     int beats_before;
+    int revision = 0;
+    logic [31:0] id_expected;
 
     initial begin
         if ($value$plusargs("case=%s", case_dir))
             ;
+        if ($value$plusargs("revision=%d", revision))
+            ;
+        id_expected = {16'hCB0F, 4'h0, 4'(revision), 8'(LANES)};
         if ($value$plusargs("stall=%d", stall_percent))
             ;
         $readmemh({case_dir, "/config.hex"}, case_config);
@@ -248,7 +253,8 @@ module top_smoke_tb;
 
         // registers and error responses
         ahb_read(16'h0010, value, 1'b0);
-        check(value == 32'hCB0F_0000 + LANES, $sformatf("ID %08h", value));
+        check(value == id_expected, $sformatf("ID %08h, expected %08h", value, id_expected));
+        check(value[11:8] == 4'(revision), $sformatf("ID revision %0d, expected %0d", value[11:8], revision));
         ahb_read(16'h0004, value, 1'b0);
         check(value == 32'h0000_0100, $sformatf("THRESHOLD default %08h", value));
         ahb_read(16'h0000, value, 1'b0);
