@@ -155,6 +155,39 @@ Control            det_ctrl                                                    a
 
 The total is about 1,860 cycles against the limit of 2,200.
 
+Each memory's accesses in one detection of the workload follow from the schedule. Detection k
+after a compute reset loads and reads channel-buffer half k mod 2, and the bench counts every
+access at the memory models' ports and holds each detection to this table.
+
+=====================  =====  ======  ==============================================================
+Memory                 Reads  Writes  Phases
+=====================  =====  ======  ==============================================================
+Channel-buffer half       0      96   Load: 48 beats of 128 bits, two 64-bit words each. Each beat
+being loaded                          of a short packet before it adds two writes to the same half.
+Channel-buffer half     303       0   Calibrate: 39 groups of 8 taps give 312 steps, one word a step
+being read                            with the newest sample x[5g + 1 + k]. The 9 steps whose newest
+                                      sample lies past channel 191 read nothing.
+The other half            0       0   Its writes belong to the next detection's load.
+u_tapmem0, u_tapmem1    228       0   Calibrate 196: lanes 0 and 1 read 4 tap-pair words in each of
+                                      39 groups, and lane 4 reads 4 words in 10 of groups 0 to 37
+                                      (g mod 4). Interpolate 32: one grid-map word a column.
+u_tapmem2, u_tapmem3    220       0   Calibrate 188: lanes 2 and 3 hold no channel in group 38, so
+                                      38 groups of 4 words, and lane 4 reads in 9 groups.
+                                      Interpolate 32.
+u_spec0 (S0)            384     384   Writes: interpolate 64, azimuth pass 2 64, elevation pass 1
+                                      256. Reads: azimuth passes 1 and 3 64 each, elevation pass 2
+                                      256.
+u_spec1 (S1)            548     432   Writes: calibrate 48, azimuth passes 1 and 3 64 each,
+                                      elevation pass 2 256. Reads: azimuth pass 2 64, elevation
+                                      pass 1 64 (one word a column), search 288 (rows 15, 0 to 15,
+                                      0), interpolate 132 for the workload's grid map.
+=====================  =====  ======  ==============================================================
+
+Refinement and pk_out use no memory. The interpolation reads of S1 follow the grid map: one for
+each entry of mode 1 and two for mode 2, less those whose channel is 192 or more. The workload
+has 120 entries of mode 1 and 6 of mode 2. An AHB tap read costs one read of its memory, and a
+write costs a read and a write. Neither happens while a detection runs.
+
 Memories
 ~~~~~~~~
 

@@ -1,5 +1,5 @@
-# RELEASE 2.2: release 2.1's function with each memory's clock gated by its access enable, a new layout
-# in the outline, pins and abstract of release 1.1, at the 1.2 GHz grade (clk at 833 ps in func).
+# RELEASE 2.3: release 2.2's function at the 1.2 GHz grade (clk at 833 ps in func), with a revision field
+# in ID from tie cells, and a new layout with spare clusters in the outline, pins and abstract of release 1.1.
 include = ["signoff/cobija_bf_1200.limits.toml", "signoff/cobija_bf.power.toml"]
 design = "design.json"
 
@@ -8,7 +8,7 @@ synth = "build/synth/cobija_bf.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# TARGETS OF THE POWER RELEASE
+# TARGETS OF THE BASE LAYOUT
 # The recovery stage keeps a guard band, so setup and hold must end above the grade's bars.
 [[goal]]
 figure = "setup_slack_ns"
@@ -20,11 +20,13 @@ min = 0.008
 
 [[goal]]
 figure = "power_mw"
-max = 54.0
+max = 45.0
 
+# Release 2.2's 8,409 um2 plus 1%, and the spares at 2.5% at most. The spare report holds the cell
+# area less the spares to 8,494 um2.
 [[goal]]
 figure = "cell_area_um2"
-max = 8546.05
+max = 8704.0
 
 # Release 2.1's static drop was 1.7649%.
 [[goal]]
@@ -67,23 +69,23 @@ committed = "views/1.1/cobija_bf.lef"
 built = "build/handoff/cobija_bf.lef"
 
 [[rebuilt]]
-committed = "views/2.2/cobija_bf.lef"
+committed = "views/2.3/cobija_bf.lef"
 built = "build/handoff/cobija_bf.lef"
 
 [[rebuilt]]
-committed = "views/2.2/cobija_bf_slow.lib"
+committed = "views/2.3/cobija_bf_slow.lib"
 built = "build/handoff/cobija_bf_slow.lib"
 
 [[rebuilt]]
-committed = "views/2.2/cobija_bf_fast.lib"
+committed = "views/2.3/cobija_bf_fast.lib"
 built = "build/handoff/cobija_bf_fast.lib"
 
 [[rebuilt]]
-committed = "views/2.2/cobija_bf_shift_slow.lib"
+committed = "views/2.3/cobija_bf_shift_slow.lib"
 built = "build/handoff/cobija_bf_shift_slow.lib"
 
 [[rebuilt]]
-committed = "views/2.2/cobija_bf_shift_fast.lib"
+committed = "views/2.3/cobija_bf_shift_fast.lib"
 built = "build/handoff/cobija_bf_shift_fast.lib"
 
 [[inserted]]
@@ -166,4 +168,15 @@ fails = "bench:run/test=workload,case=workload,case_root="
 # word would otherwise hide.
 [[fault]]
 patch = "tests/cases/faults/tap_access_late.patch"
+fails = "bench:run/test=workload,case=workload,case_root="
+
+# An extra read of channel buffer 1 while half 0 is written changes only power. The bench's count of
+# each memory's accesses by detection must fail the workload.
+[[fault]]
+patch = "tests/cases/faults/chbuf1_read_half0_write.patch"
+fails = "bench:run/test=workload,case=workload,case_root="
+
+# Revision 1 by a metal change of bit 0 must fail the bench's exact check of ID.
+[[fault]]
+patch = "tests/cases/faults/revision_bit0.patch"
 fails = "bench:run/test=workload,case=workload,case_root="
