@@ -80,6 +80,8 @@ set_input_delay {*}$hclk_edge -min 0 -add_delay [get_ports scan_en]
 # compute domain: at the compute registers' scan enables and at the memory clock gates, whose enables hold
 # !scan_en and whose clocks come 75 to 120 ps after the fabric clock's. Their setup check stays as the bound of
 # this crossing.
-set_false_path -hold -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+set memory_gates [get_cells {u_chbuf*_gate.u_icg u_tapmem*_gate.u_icg u_spec*_gate.u_icg}]
+set_false_path -hold -from [get_clocks hclk] -to [concat [get_pins -of_objects $clk_registers -filter "name == SE"] \
+    [get_pins -of_objects $memory_gates -filter "name == ENA"]]
 # Nor has its compute-clock budget a hold check at the fabric registers, for the same reason.
 set_false_path -hold -from [get_clocks clk] -to [get_pins -of_objects $hclk_registers -filter "name == SE"]
