@@ -239,3 +239,4 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/pictures.mk
+include flow/metal_eco.mk
