@@ -72,7 +72,7 @@ slvt_report: $(FLOW_BUILD)/final.odb $(HANDOFF)/$(DESIGN)_slow.spef
 # SPARE REPORT
 # Spares and revision cells against the record of the spare stage. No view of the flow is named as a
 # prerequisite, because the final views hang on a stamp that is always remade and a report must never start
-# a stage. The report itself fails on a view older than the record.
+# a stage. A view from another run than the record fails the survival check.
 SPARE_REPORT = python3 scripts/spare_report.py --record $(FLOW_BUILD)/spares.tsv --synth $(SYNTH_NETLIST)
 SPARE_FINAL = --def $(FLOW_BUILD)/final.def --netlist $(FLOW_BUILD)/final.v
 SPARE_CASES_OUT = $(CHECKS_OUT)/bad_spares

@@ -852,10 +852,6 @@ def check_figures(report, rows, layout, masters, arguments, settings):
 
 
 # MAIN
-def stale(path, record):
-    return os.path.getmtime(path) < os.path.getmtime(record)
-
-
 def main():
     arguments = parse_arguments()
     report = Report()
@@ -899,9 +895,6 @@ def main():
             synth = verilog_connections(arguments.synth, masters, "the synthesized netlist")
         except (OSError, SystemExit) as error:
             report.fail("inputs", f"synthesized netlist {arguments.synth}: {error}")
-    for path in [arguments.layout] + ([] if arguments.nets_from_def else [arguments.netlist]):
-        if os.path.exists(path) and os.path.exists(arguments.record) and stale(path, arguments.record):
-            report.fail("inputs", f"{path} is older than the record {arguments.record}")
     if arguments.nets_from_def:
         report.text("No netlist is read: the connections of the spares, the clocks and the revision cells of the "
                     "layout come from the DEF's NETS section.")
