@@ -88,6 +88,11 @@ built = "build/handoff/cobija_bf_shift_slow.lib"
 committed = "views/2.3/cobija_bf_shift_fast.lib"
 built = "build/handoff/cobija_bf_shift_fast.lib"
 
+# The spare map, the spare stage's record of every spare and revision cell.
+[[rebuilt]]
+committed = "views/2.3/cobija_bf_spares.tsv"
+built = "build/flow/spares.tsv"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
