@@ -25,8 +25,25 @@ def clip(gds, box, top, path, plant=False):
         sys.exit(f"{gds} has no cell {top}")
     window = layout.cell(layout.clip(cell.cell_index(), db.DBox(*box)))
     if plant:
-        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-        window.shapes(layout.layer(PLANT_LAYER, 0)).insert(db.DBox(x, y, x + 0.02, y + 0.02))
+        # The square goes where no M2 lies within 0.05 um, so that it cannot merge into a wire or a rail.
+        layer = layout.layer(PLANT_LAYER, 0)
+        taken = db.Region(window.begin_shapes_rec(layer))
+        spot = None
+        step = 0.02
+        x = box[0] + 0.5
+        while spot is None and x < box[2] - 0.5:
+            y = box[1] + 0.5
+            while y < box[3] - 0.5:
+                probe = db.Region(db.DBox(x - 0.05, y - 0.05, x + 0.07, y + 0.07).to_itype(layout.dbu))
+                if (probe & taken).is_empty():
+                    spot = (x, y)
+                    break
+                y += step
+            x += step
+        if spot is None:
+            sys.exit("no free spot for the planted square in the window")
+        x, y = spot
+        window.shapes(layer).insert(db.DBox(x, y, x + 0.02, y + 0.02))
     cell.name = top + "_full"
     window.name = top
     options = db.SaveLayoutOptions()
