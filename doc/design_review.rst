@@ -516,7 +516,9 @@ cases it worked and found to hold.
      - A changed net keeps its base wiring. Only the branch to a pin that leaves it is cut, and
        new pins join its wiring on M1 to M3. The stage checks that every M4 and higher shape of
        the base is still there before it writes the layout.
-     - Trial status_invert on the BUSY bit, [frozen] with M4 and above held (run 26)
+     - Trials of run 26: on BUSY the fix failed, because its pin on the read mux comes down
+       from M4, and on COMPUTE_RESET it passed [frozen] with M4 and above held; tb/pending
+       (metal_eco:via_stack)
    * - 65
      - Legalization in the spare stage put bit 1's tie-high cell one row above its tie-low cell,
        and bit 3's reader one row above its pair, so flipping them needs V2 and M3 too.
@@ -539,9 +541,10 @@ cases it worked and found to hold.
        with no dont_touch, so an ECO that starts from the DEF or a netlist could resize or buffer
        spares and tie nets.
      - low
-     - A stage that starts an ECO from a DEF or netlist sets dont_touch again from the insertion
-       record and the revision names, and the spare report runs on the ECO's layout.
-     - flow/metal_eco.tcl; spare report of each trial (run 26)
+     - A functional ECO that runs repair or placement from a DEF or netlist sets dont_touch again
+       from the insertion record and the revision names (the plan's step 6). The metal-only stage
+       runs neither, and stops if any cell's master, place or orientation differs from the base.
+     - flow/metal_eco.tcl's base-layer check; [frozen] base_layers of both trials (run 26)
    * - 68
      - The spare flops' clock power was priced at 2.2's average register, which includes idle
        registers. On the ungated root a DFFHQNx1 takes about 1.0 uW at 833 ps, so 136 flops take

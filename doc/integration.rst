@@ -29,6 +29,8 @@ cobija_bf_fast.spef
 cobija_bf_func.sdc,        sign-off constraints by mode
 cobija_bf_shift.sdc
 flow/place_slices.tcl      the slice-placement script, with flow/settings.tcl
+cobija_bf_spares.tsv       spare map (views/2.3/, from release 2.3): each spare and revision
+                           cell with master, place, orientation, cluster, clock and role
 =========================  ==============================================================
 
 The project's own checks read the views back: ``make abstract_check`` holds the abstract to the
@@ -272,6 +274,96 @@ The chip changes:
 - The memories' clock arrives through the gates (ICGx8DC) at 205.7 to 236.3 ps at SS and 125.2 to
   151.2 ps at FF, against 225.3 to 237.8 ps and 135.9 to 149.0 ps in release 2.1, with the
   registers' mean arrival at 190.1 ps (SS), against 207.9 ps. Nothing of this shows at the ports.
+
+Release 2.3
+-----------
+
+Release 2.3 is the layout from which the base layers would be made. It has release 2.2's function,
+grade, outline, pins and abstract (views/2.3/cobija_bf.lef equals views/1.1/cobija_bf.lef byte
+for byte), and adds spare cells and a metal-programmable revision field, so that a later fix can
+be made in metal alone. Figures in this section come from run 27, the recorded whole sign-off of
+the released layout (runs/27_spare_release_record.rst), and the trials from run 26
+(runs/26_metal_eco_trials.rst).
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+- ID gains REVISION in bits 11:8 (interface note). It reads 0 in release 2.3, so ID still reads
+  0xCB0F_0005, and a part whose metal carries a fix reads its revision there.
+- The timing views (views/2.3/cobija_bf_slow.lib, cobija_bf_fast.lib, cobija_bf_shift_slow.lib,
+  cobija_bf_shift_fast.lib) are rebuilt from the new layout, one session a corner, and the port
+  budgets are unchanged.
+- The scan chains are stitched afresh by location. The eight chains keep their lengths (chains 0,
+  2 and 4 with 1,217 flops, 1, 3, 5 and 6 with 1,216, chain 7 on hclk with 143) and polarity, but
+  not their order, so the chip must regenerate its patterns for the new netlist.
+- The spare cells are not in any chain. Their inputs are tied and their outputs open, so none of
+  their faults can be tested. ATPG should class the instances named ``spare_*`` as tied or
+  unused, so that they do not count against coverage.
+- Power at the workload is 44.70 mW against 2.2's 44.45 mW, with the spare flops on the clock trees.
+
+Spare map
+~~~~~~~~~
+
+The spare stage places 63 clusters on a 20 um lattice where the registers are, so that every
+standard-cell register lies within 25 um of each spare type and of a spare flop on its own clock
+(worst 21.3 um, mean 11.4 um). runs/spares.png draws them, and views/2.3/cobija_bf_spares.tsv
+lists every cell. A cluster holds:
+
+=====================  =====  =============================================================
+Cell (LVT)             Count  Use in a fix
+=====================  =====  =============================================================
+INVx2                  2      inversion, the polarity after QN
+NAND2x1, NOR2x1        2 + 2  gated enables, added terms
+AOI21x1, OAI21x1       1 + 1  a missed term in a next state
+AO22x1, AOI22x1        2 + 1  a mux, a changed select, the hold mux of a loaded register
+XOR2x2                 1      a counter or comparator bit
+BUFx4                  1      a long ECO net
+DFFHQNx1               2      a register on clk (two more on hclk in 6 clusters near the
+                              fabric-clock registers)
+TIELOx1                2      the cluster's ties, 18 pins each at most
+=====================  =====  =============================================================
+
+The 1,083 spares take 132.09 um2, 1.57% of release 2.2's cell area. Every input but a flop's
+clock is on one of its cluster's tie nets, and every output is open. A spare flop's clock pin is
+on its clock's root net, balanced by the tree builder as a sink, so a fix that uses it rewires
+only D and QN. It has no scan input and no reset.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Each revision bit comes from its own TIELOx1 (u_ahb_slave.u_revision.u_bitK_low, K = 0 to 3),
+with a TIEHIx1 (u_bitK_high) abutted beside it and its output open, both abutted to the AO32x1 of
+the read mux that takes the bit on two pins, in one row near the west edge (x about 10 um,
+y 152.5 to 154.4 um). To set bit K, both reader pins move from the low cell's net to the high
+cell's. Run 26 set bit 0 so on the routed layout: the two tie nets changed, by three V1 vias with
+their M1 pads and five M2 wires each way, every other net and every layer from M3 up unchanged,
+and no cell added, moved or resized.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A fix on these base layers is made with flow/metal_eco.tcl (``make metal_eco TRIAL=NAME`` with a
+change list in flow/metal_eco/, then ``make metal_eco_signoff TRIAL=NAME``):
+
+1. The change list names the fix's connections. Its gates come from the nearest cluster with the
+   type free (the stage picks by the map), and a register from a spare flop on the right clock.
+2. The stage reads the base DEF, moves pins between nets, and stops if any cell differs from the
+   base in master, place or orientation. Fill is not placed again.
+3. Every net but the changed ones is held as special wiring. A changed net keeps its base wiring
+   but for the branch to a pin that it lost, and only the changed nets are routed, on M1 to M3.
+   The new wiring is spliced into the base DEF, and the stage checks that every held net is byte
+   for byte the same and that no shape from V3 up changed.
+4. Sign-off's [frozen] check holds the result against the base DEF with keep = ["base_layers",
+   "pins", "outline", "clock_tree"] and M4 to M9 held, beside its routing, DRC, LVS, slack and
+   electrical checks. DRC's sampled windows may miss the change, so the stage also runs the deck
+   on a window around each change.
+5. A pin that a net reaches by a via stack from M4 cannot leave that net on M1 to M3: BUSY's pin on
+   the read mux is such a pin in this layout (run 26). A fix there takes the signal at another
+   point, or releases M4 and holds M5 and above.
+6. Timing is closed without resizing or adding a cell: a nearer cluster, a split load, the spare
+   BUFx4 for a long net, and spare inverter pairs or a farther cluster as delay for hold.
+7. After a fix the part's revision is set the same way, and the patterns are regenerated: a used
+   spare flop is a non-scan register and an unknown source in capture for its cone.
 
 Outline and keep-outs
 ---------------------

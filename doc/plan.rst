@@ -1168,16 +1168,19 @@ The spare report checks each pair on the synthesized and the final netlists, and
 that reads the bit in the synthesized netlist is on the low cell's net in the final one.
 
 To flip a bit, every pin of the reader on the low cell's net moves to the high cell's. With the
-three cells abutted, the change is the V1 vias on the tie pins and a short M2 wire. The router
-routes no signal on M1, so M1 stays as it was. The metal ECO trial gives the layers that a flip
-of bit 0 changed.
+three cells abutted, the change is the V1 vias on the pins, with their M1 pads, and a short M2
+wire. Sign-off's [frozen] check counts a via under the metals that it joins, so such a change
+shows on M1 and M2. The metal ECO trial of bit 0 (run 26) changed three V1 vias and five M2 wires
+each way, and nothing from M3 up.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-A fix on the base layers of release 2.3 changes only M1 to M3 and the vias V1 and V2, with V3
-where a new wire must reach a kept M4 wire. The grid, M4 to M9, the vias above V3 and every cell
-stay as they are.
+A fix on the base layers of release 2.3 changes only M1 to M3 and the vias V1 and V2. The grid,
+M4 to M9, the vias from V3 up and every cell stay as they are. A pin that its net reaches by a
+via stack from M4 cannot leave that net within these layers (BUSY's pin on the read mux in run
+27's layout, run 26), so a fix there takes the signal at another point of the logic, or releases
+M4 and holds M5 and above.
 
 1. The fix's gates come from the clusters nearest its registers, with a spare flop on the
    register's clock. Each spare used is recorded with the change.
@@ -1187,8 +1190,10 @@ stay as they are.
 3. The router moves neighbouring wires whatever their wire type. The stage therefore holds every
    other net as special wiring in a scratch session, routes only the changed nets from M2 up, and
    splices their new wiring into the base layout. A changed net keeps its base wiring: only the
-   branch to a pin that leaves it is cut, and new pins join it on M1 to M3. The stage checks that
-   every shape on M4 and above is still there before it writes the layout.
+   branch to a pin that leaves it is cut, on M1 to M3, and new pins join it there. The stage
+   checks that every held net is unchanged byte for byte and that no shape from V3 up changed.
+   Sign-off's sampled DRC windows may miss the change, so the stage also runs the deck on a window
+   around each change.
 4. Sign-off's [frozen] check holds the change, with the base layout's DEF as start:
    keep = ["base_layers", "pins", "outline", "clock_tree"] and the layers that must not change
    (M4 and above with their vias) in layers.
@@ -1196,6 +1201,21 @@ stay as they are.
    spares from a nearer cluster, splits a load over more spare gates, or drives a long net with
    the spare BUFx4. If hold misses, free spare inverter pairs or the BUFx4 go into the short path
    as delay, or a spare from a farther cluster adds wire. Both trials report hold at FF.
-6. dont_touch lives in the database, not in the DEF or the netlist. A stage that starts an ECO
-   from either sets it again on every spare, tie net and revision cell, by the record and the
-   revision names, and the spare report runs on the ECO's layout.
+6. dont_touch lives in the database, not in the DEF or the netlist. A functional ECO that runs
+   repair or placement from either must set it again on every spare, tie net and revision cell,
+   by the record and the revision names. The metal-only stage runs neither, and it compares every
+   cell's master, place and orientation after the edits with the base, so no spare can change
+   in it.
+
+Outcome of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage placed 63 clusters, one of them in a pin channel, with 1,083 spares of 132.09 um2
+(1.57% of 2.2's cell area), and every register lies within 21.3 um of each spare type and of a
+spare flop on its own clock (run 27). Every spare and revision cell kept its master and place to
+the final layout. The spare flops raised power from 44.45 to 44.70 mW, and setup and hold ended
+at +22.7 and +11.5 ps. The review's two high findings were fixed before the layout that was signed
+off: the revision cells are kept from the floorplan on, and the ECO stage keeps a changed net's
+wiring on M4 and above. Both metal-only trials passed sign-off's frozen, routing, DRC, LVS and
+timing checks on the routed layout (run 26). A first status trial on BUSY failed, because its
+read-mux pin comes down from M4, and the method above now names that case.

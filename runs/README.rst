@@ -26,6 +26,9 @@ Run  Stage reached                         Setup WNS            TNS             
 22   2.2, gated memories, whole sign-off   +22.0 ps (sign-off)  0                 +10.1 ps           none             0    8,409 um2; 57,100 cells
 23   2.2, recovery retries, recorded       +22.0 ps (sign-off)  0                 +11.0 ps           none             0    8,409 um2; 57,100 cells
 24   release 2.2, clean checkout           +22.0 ps (sign-off)  0                 +11.0 ps           none             0    8,409 um2; 57,100 cells
+25   2.3, spares, three layouts, partial   +22.7 ps (sign-off)  0                 +11.5 ps           none             0    8,488 um2; 57,561 cells
+26   metal-only ECO trials on 2.3          +22.7 ps (sign-off)  0                 +11.5 ps           none             0    no cell changed
+27   2.3, whole sign-off, recorded         +22.7 ps (sign-off)  0                 +11.5 ps           none             0    8,488 um2; 57,561 cells
 ===  ====================================  ===================  ================  =================  ===============  ===  =============================
 
 Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04_first_route.rst,
@@ -33,17 +36,20 @@ Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04
 10_eco_clipped.rst, 11_release_1_1.rst, 12_grade_first_layout.rst, 13_scan_enable_bound.rst,
 14_grade_signoff.rst, 15_all_output_buffers.rst, 16_far_output_buffers.rst, 17_grade_eco.rst,
 18_release_2_0.rst, 19_reset_misses.rst, 20_fabric_reset_eco.rst, 21_release_2_1.rst,
-22_power_release.rst, 23_power_release_record.rst, 24_release_2_2.rst. Runs 12 to 24 are at
+22_power_release.rst, 23_power_release_record.rst, 24_release_2_2.rst, 25_spare_layout.rst,
+26_metal_eco_trials.rst, 27_spare_release_record.rst. Runs 12 to 27 are at
 833 ps; in runs 12 and 13 the slacks are the flow's own, extracted, except where marked sign-off.
 
-placement.png, placement_small.png and routed.png are drawn by ``make pictures`` (flow/picture.py)
-from the final DEF of release 2.2 (run 23). Release 2.0's pictures, from run 17, stand at commit
+placement.png, placement_small.png, routed.png and spares.png are drawn by ``make pictures``
+(flow/picture.py) from the final DEF of release 2.3 (run 27); spares.png shows the spare clusters
+and the revision cells. Release 2.2's pictures, from run 23, stand at commit 4417f05. Release 2.0's pictures, from run 17, stand at commit
 1e6c133. Release 1.0's pictures, from the
 final DEF of run 08, stand at commit 518d907. eco_patch.png is drawn by ``make eco_picture`` at
 commit 1dd49f7 from the ECO's final DEF of run 10 and shows the patch's cells. eco_patch_2_1.png
 was drawn by ``make eco_picture`` at commit 1e6c133 from the final DEF of release 2.1's ECO (run
 20). runs/power_2_1.txt is written by scripts/power_report.py from run 21's sign-off, and
-runs/22_timing_classes.txt by scripts/path_classes.py from run 22's against run 21's. signoff.csv
+runs/22_timing_classes.txt by scripts/path_classes.py from run 22's against run 21's, and
+runs/27_timing_classes.txt from run 27's against run 23's. signoff.csv
 holds the figures that run 07 recorded for release 1.0 (cobija_bf), run 10 for the ECO
 (cobija_bf_eco1), run 17 for release 2.0 (cobija_bf_1200), run 20 for release 2.1
-(cobija_bf_2_1) and run 23 for release 2.2 (cobija_bf_2_2). Excerpts of run 17's worst paths are in its record.
+(cobija_bf_2_1), run 23 for release 2.2 (cobija_bf_2_2) and run 27 for release 2.3 (cobija_bf_2_3). Excerpts of run 17's worst paths are in its record.

@@ -55,6 +55,20 @@ cobija_bf_2_2,setup_slack_ns,0.022007
 cobija_bf_2_2,synth_cells,50779
 cobija_bf_2_2,timed_endpoints,44690
 cobija_bf_2_2,wire_length_um,432463
+cobija_bf_2_3,bench_detection_cycles,1648
+cobija_bf_2_3,cell_area_um2,8488.49
+cobija_bf_2_3,core_area_um2,32256.9
+cobija_bf_2_3,die_area_um2,33827.8
+cobija_bf_2_3,excepted_endpoints,9512
+cobija_bf_2_3,exceptions,15
+cobija_bf_2_3,hold_slack_ns,0.011544
+cobija_bf_2_3,max_delays_ns,0.833
+cobija_bf_2_3,period_ns,0.833
+cobija_bf_2_3,power_mw,44.6985
+cobija_bf_2_3,setup_slack_ns,0.022735
+cobija_bf_2_3,synth_cells,50689
+cobija_bf_2_3,timed_endpoints,44690
+cobija_bf_2_3,wire_length_um,423774
 cobija_bf_eco1,bench_detection_cycles,1648
 cobija_bf_eco1,cell_area_um2,8317.04
 cobija_bf_eco1,core_area_um2,32256.9
