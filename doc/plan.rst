@@ -1046,9 +1046,10 @@ TIELOx1                2      0.087        ties of the cluster's inputs
 Cluster                17     2.041        7.56 um of row
 =====================  =====  ===========  ======================================================
 
-All spares are LVT. After recovery 98.9% of the logic is LVT, so a fix built from LVT spares
-matches the delay of the logic it joins. SLVT spares would add leakage for no gain on paths that
-a fix rarely makes critical, and RVT spares would be about 20% slower. The flops are plain
+All spares are LVT. After recovery the logic is 64.5% RVT, 34.4% LVT and 1.1% SLVT (run 27), so
+a fix built from LVT spares is at least as fast as the logic it joins, which matters because a
+metal fix cannot resize. RVT spares would be about 20% slower, and SLVT spares would add leakage
+for no gain on paths that a fix rarely makes critical. The flops are plain
 DFFHQNx1. A register that needs a reset takes it through a NAND2 or NOR2 in front of D, as the
 block's own synchronous resets do.
 

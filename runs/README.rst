@@ -29,6 +29,7 @@ Run  Stage reached                         Setup WNS            TNS             
 25   2.3, spares, three layouts, partial   +22.7 ps (sign-off)  0                 +11.5 ps           none             0    8,488 um2; 57,561 cells
 26   metal-only ECO trials on 2.3          +22.7 ps (sign-off)  0                 +11.5 ps           none             0    no cell changed
 27   2.3, whole sign-off, recorded         +22.7 ps (sign-off)  0                 +11.5 ps           none             0    8,488 um2; 57,561 cells
+28   release 2.3, clean checkout           +22.7 ps (sign-off)  0                 +11.5 ps           none             0    8,488 um2; 57,561 cells
 ===  ====================================  ===================  ================  =================  ===============  ===  =============================
 
 Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04_first_route.rst,
@@ -37,7 +38,7 @@ Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04
 14_grade_signoff.rst, 15_all_output_buffers.rst, 16_far_output_buffers.rst, 17_grade_eco.rst,
 18_release_2_0.rst, 19_reset_misses.rst, 20_fabric_reset_eco.rst, 21_release_2_1.rst,
 22_power_release.rst, 23_power_release_record.rst, 24_release_2_2.rst, 25_spare_layout.rst,
-26_metal_eco_trials.rst, 27_spare_release_record.rst. Runs 12 to 27 are at
+26_metal_eco_trials.rst, 27_spare_release_record.rst, 28_release_2_3.rst. Runs 12 to 28 are at
 833 ps; in runs 12 and 13 the slacks are the flow's own, extracted, except where marked sign-off.
 
 placement.png, placement_small.png, routed.png and spares.png are drawn by ``make pictures``
