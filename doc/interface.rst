@@ -118,18 +118,29 @@ Address       Name           Type  Content
 ============  =============  ====  ==================================================================
 0x0000        CTRL           RW    [0] ENABLE, reset 0
 0x0004        THRESHOLD      RW    [15:0] peak threshold, reset 0x0100
-0x0008        STATUS         RO    [0] BUSY, [1] COMPUTE_RESET, [2] PACKET_ERROR (write 1 to clear)
+0x0008        STATUS         RO    [0] BUSY, [1] COMPUTE_RESET, [2] PACKET_ERROR, [3] CLIPPED (release
+                                   2.4; 0 in 2.3); write 1 to bit 2 or 3 to clear it
 0x000C        DETECTIONS     RO    [15:0] packets sent since the fabric reset, wrapping
-0x0010        ID             RO    [31:16] 0xCB0F, [11:8] REVISION, [7:0] LANES; 0xCB0F_0005 at revision 0
+0x0010        ID             RO    [31:16] 0xCB0F, [11:8] REVISION, [7:0] LANES; 0xCB0F_0005 at revision
+                                   0 (release 2.3), 0xCB0F_0105 at revision 1 (release 2.4)
 0x2000        TAPS           RW    tap k of channel c at 0x2000 + 32 c + 4 k, c = 0..191
 0x3800        GRID           RW    grid entry n at 0x3800 + 4 n, n = 0..127
 ============  =============  ====  ==================================================================
 
-REVISION is the metal revision of the layout, 0 in release 2.3. A metal-only change of a later
-revision sets it, so software can tell that part from the first (doc/integration.rst).
+REVISION is the metal revision of the layout: 0 in release 2.3, and 1 in release 2.4, the first
+metal-only change, which adds STATUS.CLIPPED. Software tells the two parts apart by it
+(doc/integration.rst).
 
-STATUS is at 0x0008 and its PACKET_ERROR bit is cleared by writing 1 to it. A write to another
+STATUS is at 0x0008. Its PACKET_ERROR and CLIPPED bits are cleared by writing 1 to them, each on
+its own: a write of 0x4 clears PACKET_ERROR alone, 0x8 CLIPPED alone, 0xC both. A write to another
 read-only register is ignored with OKAY. An access to any other address gets ERROR.
+
+CLIPPED (release 2.4) tells the host, which loads the taps, that a detection's calibration
+saturated, without reading the output stream: it is set when a packet whose CLIPPED bit is 1 has
+left the block, that is when its last beat is taken, an EMPTY packet's single beat included. A
+packet with CLIPPED at 0 leaves it as it is. It stays set until software writes 1 to bit 3, or a
+fabric reset clears it; the compute reset leaves it. A set and a clear in the same hclk cycle
+leave it set, as for PACKET_ERROR, so that no clipped packet goes unseen.
 
 Outcomes at the AHB port
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,6 +161,15 @@ Fabric reset during a memory access        The access may or may not be done. Th
                                            are idle.
 Fabric reset alone                         Registers return to their defaults, and ENABLE = 0
                                            stops the engine after its current detection.
+Write of STATUS with bit 2 or 3 set        Clears PACKET_ERROR (bit 2) or CLIPPED (bit 3); a bit
+                                           written 0 is left as it is. An error or a clipped
+                                           packet seen in the same hclk cycle as the clear leaves
+                                           its bit set.
+Read of STATUS after a clipped packet      CLIPPED is 1 within 6 hclk cycles of the packet's last
+                                           beat (release 2.4). A read of DETECTIONS that counts
+                                           the packet is never followed by a read of STATUS that
+                                           shows CLIPPED at 0, unless a clear or a fabric reset
+                                           came between.
 =========================================  =======================================================
 
 A memory write of one 32-bit half is done on clk as a read, a merge and a write of the 64-bit
@@ -172,17 +192,26 @@ beat was taken may be cut. det_tready rises within three cycles after the first 
 rst_n high. The registers, DETECTIONS and PACKET_ERROR included, and the memories keep their
 contents, and STATUS.COMPUTE_RESET is set until the fabric has seen the reset end.
 
-The fabric reset hresetn returns CTRL, THRESHOLD, DETECTIONS and PACKET_ERROR to their defaults.
+The fabric reset hresetn returns CTRL, THRESHOLD, DETECTIONS, PACKET_ERROR and CLIPPED to their
+defaults.
 The compute side sees it through a synchronizer and clears ENABLE there. A detection that starts
 at or before the third clk edge after the hclk edge that first samples hresetn low is the current
 detection and ends with the THRESHOLD it started with. That edge comes at most five clk edges
 after hresetn falls, at both clock periods. No later detection starts, however long hresetn is
 held, until ENABLE is written 1.
 
-DETECTIONS and PACKET_ERROR follow the ports through a toggle on clk and a synchronizer on hclk,
-and show a packet or an error within 6 hclk cycles. A packet that ends while a fabric reset is in
-progress, from the hclk edge that samples hresetn low to the twelfth hclk edge after the first
-that samples it high, may or may not be counted. The compute reset does not touch the toggles.
+DETECTIONS, PACKET_ERROR and CLIPPED follow the ports through a toggle on clk and a synchronizer
+on hclk, and show a packet or an error within 6 hclk cycles. A packet that ends while a fabric
+reset is in progress, from the hclk edge that samples hresetn low to the twelfth hclk edge after
+the first that samples it high, may or may not be counted, and if clipped may or may not set
+CLIPPED; each of the two may happen without the other. The compute reset does not touch the
+toggles, and a packet whose last beat is taken at the compute reset's first edge sets CLIPPED as it
+is counted.
+
+CLIPPED's toggle passes one flop fewer on hclk than the detection toggle, so CLIPPED shows a
+clipped packet from two hclk cycles before DETECTIONS counts it to the same cycle, and never after
+it: a read of DETECTIONS that counts a clipped packet finds CLIPPED set in every later read of
+STATUS until it is cleared.
 
 Scan
 ----

@@ -1220,3 +1220,101 @@ off: the revision cells are kept from the floorplan on, and the ECO stage keeps 
 wiring on M4 and above. Both metal-only trials passed sign-off's frozen, routing, DRC, LVS and
 timing checks on the routed layout (run 26). A first status trial on BUSY failed, because its
 read-mux pin comes down from M4, and the method above now names that case.
+
+STATUS.CLIPPED by metal
+-----------------------
+
+Release 2.4 is the first metal-only change on release 2.3's base layers. CLIPPED (pk_tdata[57])
+reaches only the tracking stage, while the host that loads the taps is the one that can act on a
+saturated calibration. STATUS bit 3 therefore gains a sticky CLIPPED flag on the hclk side, as the
+interface note states, and ID reads 0xCB0F_0105 (revision 1). The change is eco/clipped_status.patch
+to a copy of rtl/, so that rtl/ and the flow still build release 2.3, and the change list
+flow/metal_eco/clipped_status.tcl builds the same function from spares on 2.3's routed layout.
+
+Logic
+~~~~~
+
+The new function follows DETECTIONS:
+
+- On clk, clipped_toggle flips when the last beat of a packet with pk_tdata[57] at 1 is taken, and
+  clears with the synchronized fabric reset, as detection_toggle does. The compute reset leaves it.
+- On hclk, a two-flop synchronizer, one flop of the previous value for the edge, and the sticky
+  register status_clipped. The edge is masked while fabric_reset_seen or the synchronized
+  acknowledge is high, as the other toggles are.
+- status_clipped is cleared by hresetn, set by the edge, and else cleared by a STATUS write with
+  hwdata[3] at 1. A set wins over a clear in the same cycle.
+- hrdata[3] reads status_clipped in STATUS, and as before in the other registers.
+
+The detection and error toggles pass a third flop on hclk, so the edge of their clear arrives while
+the acknowledge still masks it. The clipped toggle needs none. It clears at the clk edge at or
+before the one that raises fabric_reset_ack, so its clear reaches the edge compare at most one hclk
+cycle after fabric_ack_sync rises, when the acknowledge still masks it. It can also arrive a cycle
+before, when fabric_reset_seen still masks it. One flop fewer puts CLIPPED from two hclk cycles
+before DETECTIONS counts the packet to the same cycle, never after, which the interface note
+states and the bench holds.
+
+Spares
+~~~~~~
+
+The logic takes 5 flops and 17 gates from six clusters. Only D and QN of a spare flop are
+rewired, and every input that the function leaves unused (the B pair of an AO22 used as an AND)
+stays on its cluster's tie net.
+
+=========  ==========================  ============================================================
+Cluster    Spares                      Function
+=========  ==========================  ============================================================
+spare_45   NAND2                       last beat and pk_tdata[57], beside pk_out (126, 51 um)
+spare_48   XOR2, AO22, flop (clk),     next toggle and the toggle, beside detection_toggle
+           BUFx4                       (127, 109 um); the BUFx4 drives the crossing
+spare_29   BUFx4                       the crossing's repeater (71, 140 um)
+spare_12   2 INVx2, 2 flops (hclk)     the synchronizer (26, 152 um); one inverter restores the
+                                       toggle's polarity, the other sits between the stages
+spare_04   2 INVx2, XOR2, 2 NOR2,      previous value, edge and mask, STATUS decode, the sticky
+           NAND2, AOI21, 2 AO22,       register and the read mux of hrdata[3], beside the AHB
+           2 flops (hclk)              registers (11, 150 um)
+spare_03   AO22                        register_write and hwdata[3] (11, 132 um)
+=========  ==========================  ============================================================
+
+The change list names each net that it takes from the base layout by its driver's pin, and fails if
+that pin drives another net. The base nets are the last-beat AND, pk_tdata[57] ahead of its port
+buffer, the toggle-clear enable of detection_toggle, the mask (fabric_reset_seen or
+fabric_ack_sync), phase_register's decode, register_write, hwdata[3] and hresetn after their input
+buffers, and hrdata[3] ahead of its port buffer. hrdata[3]'s port buffer moves to the new AO22,
+whose A pair reads the old value. Revision bit 0 moves its reader's two pins from the tie-low cell
+to the tie-high cell, as in trial revision_bit0 (run 26).
+
+Crossing and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The toggle crosses to hclk through the two BUFx4 and an inverter into the synchronizer's first
+stage, about 150 um in all (90 um to spare_29, then 60). A DFFHQNx1 cannot drive that on M2 and M3
+within the slew limit at SS, so the toggle's QN drives only the BUFx4 beside it. Both modes'
+constraints bound every path from clk to hclk by one compute period (set_max_delay 833 or the
+shift clock's period, -ignore_clock_latency) and cut its hold check, so the new crossing needs no
+constraint of its own. signoff/cobija_bf_2_4.toml lists it under [[crossing]] as a synchroniser.
+
+Timing and layers
+~~~~~~~~~~~~~~~~~
+
+- The clk path runs from pk_tready's input through the last-beat AND (127, 27 um), the NAND2 at
+  spare_45, 57 um of wire, the XOR2 and AO22 to the toggle's D. It is as long as the path into
+  detection_toggle, which ends beside it, with one gate more.
+- The hclk paths lie within 30 um and have a 2 ns period. Abutted hclk spare flops come to about
+  +8 ps of hold at FF, so an inverter stands between every pair of flops in the chain.
+- hrdata[3] gains one AO22 and about 10 um before its port buffer, inside the port's 1 ns budget.
+- Changed nets are routed on M1 to M3 with V1 and V2. M4 and above with their vias are held, and no
+  pin that leaves its net is reached from M4 (hrdata[3]'s port buffer and the revision reader).
+
+The change's run record gives each spare's distance to what it joins, the nets changed, the shapes
+added and removed by layer, the masks that change, and the slack of every new path at SS and FF.
+
+Test and ATPG
+~~~~~~~~~~~~~
+
+The five spare flops are non-scan registers. In shift mode they keep capturing their functional D,
+which reads scan data through the AHB decode and the mask, and they drive only status_clipped and
+hrdata[3], which shift does not observe. The flops without a reset (the toggle starts unknown until
+the synchronized fabric reset clears it, the synchronizer and the previous value) power up
+unknown. Their edge is masked until the fabric reset's round trip has ended, by when they hold the
+cleared toggle. For ATPG each is an unknown source in capture for its cone, and the patterns of
+release 2.3 are regenerated.
