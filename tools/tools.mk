@@ -26,6 +26,10 @@ export SYNTH_NETLIST FLOW_SDC
 PNR_CMD = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 # Hook of flow/place.tcl for this router's own checks.
 export PNR_PLACE ?= $(wildcard tools/pnr_place.tcl)
+# Hook of flow/metal_eco.tcl that mends the routing markers of the changed nets.
+export PNR_ROUTE_MEND ?= $(wildcard tools/pnr_route_mend.tcl)
+# WIRING_DEF=FILE $(WIRING_CHECK_CMD) finds opens, dead ends and rings by metal alone; only exit 0 is clean.
+WIRING_CHECK_CMD = $(PNR_CMD) tools/pnr_check_wiring.tcl
 # Timer setting of the timing views and their port check.
 export PNR_TIMING ?= $(wildcard tools/pnr_timing.tcl)
 
