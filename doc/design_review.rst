@@ -31,6 +31,13 @@ with spares (run 25) and hunted what the spares, the tie cells and the metal-ECO
 in function, timing, test and the base layers. Rows 63 to 71 are its findings and rows 72 to 76
 cases it worked and found to hold.
 
+Release 2.4's change (the interface note's CLIPPED, the plan's section "STATUS.CLIPPED by metal",
+the RTL patch and the first change list) went to a fresh reviewer with the requirements and the
+change request, who hunted what the change and the method can break in function, timing and the
+base layers. Rows 77 to 82 are its findings and rows 83 to 87 cases it worked and found to hold.
+The change list that the review read took the last beat at the south edge and had not routed;
+rows 77 to 79 were fixed before the layout of run 30, and run 29 records the trials.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 28 20
@@ -607,3 +614,95 @@ cases it worked and found to hold.
      - none
      - None needed
      - Scan shift check; bench ID check; revision proof (make revision_equiv)
+   * - 77
+     - The change list tapped the last-beat AND3x1 at the south edge (127.9, 27.0 um) for a NAND2
+       23 um away, whose output then ran 57 um up to spare_48. Run 27 gives the pk_tready path into
+       detection_toggle +24.4 ps at SS. The extra wire and pin slow that AND3x1, so detection_toggle
+       and the new toggle end under the +15 ps goal.
+     - high
+     - The last beat now only selects between the toggle's kept and flipped next values in an AOI22
+       before D, both formed from early signals. It is taken beside spare_48 from the INVx2 that
+       carries its complement, with one pin, and a spare INVx2 and NOR2 give both polarities.
+       Detection_toggle ends at +18.4 ps and the new toggle at +32.5 ps at SS.
+     - Trials of run 29 (-12.5, -12.8 and +10.6 ps on the way); sign-off of run 30
+   * - 78
+     - The change list did not route: the router reached every pin of a tapped net again over its
+       kept wiring, which left markers in the crowded AHB rows (30 in the first trial, one on
+       hresetn's tap at 12.46, 151.61 um in the reviewed one).
+     - medium
+     - A net that gains pins is held with its old pins, and a tap net routes the new pins to one
+       point of it: an open end of its kept wiring, or the nearest old pin, or a pin that the
+       change list names (hresetn, the phase_register decode and the toggle-clear enable). The
+       route leaves no marker.
+     - Route reports of run 29
+   * - 79
+     - hrdata[3]'s port buffer is reached from M4: net4682 runs on M4 from x 8.865 to 2.601 um at
+       y 152.604 um. Moving the buffer's pin off the net left 6.26 um of M4, two V3 and two M3
+       stubs serving no pin.
+     - medium
+     - The port buffer keeps net4682 and its M4 wire. The new AO22 drives the net at the open end
+       that the cut leaves at the V3 over the old driver, and the read mux's AO222 moves to a new
+       net into the AO22. The router's wiring check finds no dead end in the whole layout, and
+       nothing changes from V3 up.
+     - Wiring report and wiring faults of run 29; [frozen] of run 30
+   * - 80
+     - An inverter sits between the synchronizer's two stages, while the synchroniser scheme wants
+       each stage but the last to feed only the next flop. The plan's hold reason for it does not
+       apply, since the two flops are 1.6 um apart with 0.03 ps of skew.
+     - medium
+     - None needed for the check: sign-off's crossings check passes the chain, as it passes the
+       base design's own synchronizers, which synthesis built with the same inverter. The inverter
+       stays to keep stage 2 at the RTL's polarity. The plan gives that reason instead.
+     - Sign-off crossings check (runs 29 and 30)
+   * - 81
+     - The interface note said that a read of DETECTIONS that counts a clipped packet is never
+       followed by a read of STATUS with CLIPPED at 0. At the end of the fabric reset's round trip
+       this fails: if clipped_sync takes the flip one hclk edge before fabric_ack_sync falls, the
+       clipped edge is masked in its only cycle, while the detection edge, one flop later, is not.
+     - medium
+     - The interface note gives CLIPPED a window one hclk edge longer than DETECTIONS' (to the
+       thirteenth edge), in which DETECTIONS may count a clipped packet that leaves CLIPPED at 0,
+       and the order rule holds outside it. The bench's STATUS monitor takes that window.
+     - Bench run 12 (random resets) and the fabric-reset cases of the clipped test
+   * - 82
+     - For ATPG the integration notes class every spare_* instance as tied. In release 2.4, 25 of
+       them carry logic, one of them driving hrdata[3]'s port buffer, and the five flops are
+       non-scan registers that make hrdata[3] unknown in any capture that decodes STATUS.
+     - low
+     - The integration notes' Release 2.4 section names the used spares, from the spare map of
+       views/2.4, as logic, and the five flops as unknown sources in capture.
+     - views/2.4/cobija_bf_spares.tsv; integration notes, Release 2.4
+   * - 83
+     - Holds: Every base net that the change list names is the signal that the plan reads, and the
+       gates build the patched RTL's function: the set wins over a clear, bits 2 and 3 clear on
+       their own, and the unused B pair of the AO22 stays tied.
+     - none
+     - None needed
+     - Sign-off's equiv and rtl checks on the ECO's netlist (runs 29 and 30)
+   * - 84
+     - Holds: Outside the fabric reset, CLIPPED shows a packet from two hclk cycles before DETECTIONS
+       counts it to the same cycle, with either synchronizer resolving first.
+     - none
+     - None needed
+     - Bench's STATUS monitor, order rule (run 12, and every run on the final netlist in run 30)
+   * - 85
+     - Holds: The toggle's clear and the power-up state of the flops without reset are masked: the
+       clear reaches the edge compare at most one hclk edge after fabric_ack_sync rises, and from
+       the first edge that samples hresetn low the mask is 1, hresetn clears the sticky flop and
+       the toggle's D is held at 0. The compute reset reaches the toggle only as it reaches
+       DETECTIONS.
+     - none
+     - None needed
+     - Bench runs 9, 10 and 12; gate-level runs from random and all-ones starts (run 30)
+   * - 86
+     - Holds: Hold at FF is met: the hclk spare flops see the clock within about 1 ps of one another,
+       and the hresetn, hwdata[3] and stage-to-stage paths are no shorter than base paths that pass.
+     - none
+     - None needed
+     - FF timing of run 29: worst new path +16.1 ps (hresetn into the sticky flop)
+   * - 87
+     - Holds: Both modes bound the new crossing by one compute period, hrdata[3] stays within its
+       1 ns budget, and in shift mode the five non-scan flops feed no chain.
+     - none
+     - None needed
+     - Func and shift timing of run 29 (crossing +597 ps at SS, hrdata[3] +514 ps)

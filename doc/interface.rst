@@ -169,7 +169,8 @@ Read of STATUS after a clipped packet      CLIPPED is 1 within 6 hclk cycles of 
                                            beat (release 2.4). A read of DETECTIONS that counts
                                            the packet is never followed by a read of STATUS that
                                            shows CLIPPED at 0, unless a clear or a fabric reset
-                                           came between.
+                                           came between, or the packet ended in the fabric
+                                           reset's window (Resets).
 =========================================  =======================================================
 
 A memory write of one 32-bit half is done on clk as a read, a merge and a write of the 64-bit
@@ -203,15 +204,15 @@ held, until ENABLE is written 1.
 DETECTIONS, PACKET_ERROR and CLIPPED follow the ports through a toggle on clk and a synchronizer
 on hclk, and show a packet or an error within 6 hclk cycles. A packet that ends while a fabric
 reset is in progress, from the hclk edge that samples hresetn low to the twelfth hclk edge after
-the first that samples it high, may or may not be counted, and if clipped may or may not set
-CLIPPED; each of the two may happen without the other. The compute reset does not touch the
-toggles, and a packet whose last beat is taken at the compute reset's first edge sets CLIPPED as it
-is counted.
+the first that samples it high, may or may not be counted. CLIPPED's edge is compared one hclk
+flop earlier, so a clipped packet may or may not set CLIPPED up to the thirteenth edge, and in
+that window DETECTIONS may count a clipped packet that leaves CLIPPED at 0. The compute reset does
+not touch the toggles, and a packet whose last beat is taken at the compute reset's first edge
+sets CLIPPED as it is counted.
 
-CLIPPED's toggle passes one flop fewer on hclk than the detection toggle, so CLIPPED shows a
-clipped packet from two hclk cycles before DETECTIONS counts it to the same cycle, and never after
-it: a read of DETECTIONS that counts a clipped packet finds CLIPPED set in every later read of
-STATUS until it is cleared.
+Outside that window, CLIPPED shows a clipped packet from two hclk cycles before DETECTIONS counts
+it to the same cycle, and never after it: a read of DETECTIONS that counts a clipped packet finds
+CLIPPED set in every later read of STATUS until it is cleared.
 
 Scan
 ----
