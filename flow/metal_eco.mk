@@ -79,8 +79,21 @@ $(METAL_ECO_BUILD)/netlist.rpt: $(METAL_ECO_BASE_NETLIST) $(METAL_ECO_BUILD)/fin
 	mv $@.new $@
 	cat $@
 
+# WIRING FAULTS
+# No open, dead end or ring in the whole layout, by metal alone, so no changed net keeps wiring that
+# serves no pin. The bad case is the layout with a wire added to a changed net, which must fail.
+$(METAL_ECO_BUILD)/wiring_faults.rpt: $(METAL_ECO_BUILD)/final.def $(METAL_ECO_BUILD)/changes.tsv \
+		tools/pnr_check_wiring.tcl tests/cases/bad_wiring/add_stub.py
+	python3 tests/cases/bad_wiring/add_stub.py $< $(@D)/changes.tsv $(@D)/stub.def
+	! WIRING_DEF=$(@D)/stub.def $(WIRING_CHECK_CMD) > $(@D)/wiring_faults_bad_case.rpt 2>&1
+	grep -q '^wiring faults: [1-9]' $(@D)/wiring_faults_bad_case.rpt
+	rm $(@D)/stub.def
+	WIRING_DEF=$< $(WIRING_CHECK_CMD) > $@.new 2>&1
+	mv $@.new $@
+	grep '^wiring faults: ' $@
+
 metal_eco: $(foreach view,odb def v gds,$(METAL_ECO_BUILD)/final.$(view)) $(METAL_ECO_BUILD)/wiring.rpt \
-	$(METAL_ECO_BUILD)/netlist.rpt
+	$(METAL_ECO_BUILD)/netlist.rpt $(METAL_ECO_BUILD)/wiring_faults.rpt
 
 # SIGN-OFF
 # The release configuration with [files] on the trial and a [frozen] table against the base.

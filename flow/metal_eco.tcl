@@ -106,6 +106,65 @@ proc statement_shapes {body} {
         [expr {max($x, $x2) + $half}] [expr {max($y, $y2) + $half}]]]
 }
 
+# The two end boxes of a wire statement, or nothing for a via or a patch.
+proc statement_ends {body} {
+    set tech [[ord::get_db] getTech]
+    set tokens [string map {( " " ) " "} $body]
+    if {[lindex $tokens 1] eq "TAPER"} {
+        set tokens [lreplace $tokens 1 1]
+    }
+    if {[llength $tokens] != 5 || [lsearch -exact $tokens RECT] >= 0} {
+        return {}
+    }
+    lassign $tokens name x y x2 y2
+    if {$x2 eq "*"} {
+        set x2 $x
+    }
+    if {$y2 eq "*"} {
+        set y2 $y
+    }
+    set half [expr {[[$tech findLayer $name] getWidth] / 2}]
+    return [list [list $name [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] \
+        [list $name [expr {$x2 - $half}] [expr {$y2 - $half}] [expr {$x2 + $half}] [expr {$y2 + $half}]]]
+}
+
+# Points of a statement: a wire's two ends as {layer x0 y0 x1 y1}, a via's place on each of its
+# metals as {layer x y x y}.
+proc statement_points {body shape_list} {
+    set tokens [string map {( " " ) " "} $body]
+    if {[lindex $tokens 1] eq "TAPER"} {
+        set tokens [lreplace $tokens 1 1]
+    }
+    if {[lsearch -exact $tokens RECT] >= 0} {
+        return {}
+    }
+    lassign $tokens name x y x2 y2
+    if {[llength $tokens] == 5} {
+        set x2 [expr {$x2 eq "*" ? $x : $x2}]
+        set y2 [expr {$y2 eq "*" ? $y : $y2}]
+        return [list [list wire $name $x $y $x2 $y2]]
+    }
+    set result {}
+    foreach layer [lsort -unique [lmap shape $shape_list {lindex $shape 0}]] {
+        if {[string match M* $layer]} {
+            lappend result [list via $layer $x $y $x $y]
+        }
+    }
+    return $result
+}
+
+# Whether a point on a layer is one of the points of other statements, or on the span of a wire.
+proc point_on {layer px py others} {
+    foreach other $others {
+        lassign $other kind other_layer a b c d
+        if {$other_layer eq $layer && $px >= min($a, $c) && $px <= max($a, $c) && $py >= min($b, $d)
+            && $py <= max($b, $d)} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc shapes_touch {first second} {
     foreach a $first {
         foreach b $second {
@@ -329,6 +388,30 @@ proc eco_spare {master x y} {
     return $best
 }
 
+# Takes a named spare, which must be free, for a change list that picks its spares by plan.
+proc eco_spare_named {name} {
+    set entry [lsearch -inline -index 0 $::spare_cells $name]
+    if {$entry eq ""} {
+        error "$name is no spare gate or flop of the record"
+    }
+    lassign $entry name master cluster role
+    if {[lsearch -exact $::spares_used $name] >= 0 || ![spare_is_free [eco_inst $name] $cluster]} {
+        error "spare $name is not free"
+    }
+    lappend ::spares_used $name
+    lassign [eco_centre $name] x y
+    puts [format "spare %s (%s) at %.2f %.2f" $name $master [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+    return $name
+}
+
+# A change list may name the old pin that a net's new pins are routed to (see HOLD), where the
+# nearest one lies in a crowded spot.
+set anchors [dict create]
+proc eco_anchor {net_name inst_name pin} {
+    eco_pin $inst_name $pin
+    dict set ::anchors $net_name [list $inst_name $pin]
+}
+
 # CHANGE LIST
 source $change_list
 if {[dict size $changed_nets] == 0} {
@@ -388,6 +471,11 @@ proc kept_wiring {net statements lost_pins} {
     set guard [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
     set count [llength $statements]
     set shapes [lmap body $statements {statement_shapes $body}]
+    set ends [lmap body $statements {statement_ends $body}]
+    set points {}
+    foreach body $statements shape_list $shapes {
+        lappend points [statement_points $body $shape_list]
+    }
     set patch [lmap body $statements {string match "* RECT *" $body}]
     set alive [lrepeat $count 1]
     set on_eco_layers {}
@@ -413,9 +501,9 @@ proc kept_wiring {net statements lost_pins} {
         lappend neighbours $found
     }
 
-    # Cut back from the lost pins, or from every leaf of a net left with one pin. A statement goes if
-    # it lies on a lost pin or has become a leaf, and the remaining pins stay joined. A statement that
-    # touches a held layer's shape stays, so the cut never leaves a via's pad below minimum area.
+    # Cut back from the lost pins, or from every statement of a net left with one pin. A statement on
+    # the ECO's layers goes if the remaining pins stay joined without it. The cut stops at a held
+    # layer, and a held via's pad that is left bare is an open end, which the net's new pins join.
     set frontier {}
     for {set i 0} {$i < $count} {incr i} {
         if {!$guard || [shapes_touch [lindex $shapes $i] $lost_pins]} {
@@ -429,18 +517,38 @@ proc kept_wiring {net statements lost_pins} {
         if {![lindex $alive $i] || [lindex $patch $i] || ![lindex $on_eco_layers $i] || [lindex $on_pin $i]} {
             continue
         }
-        set degree 0
-        set beside_held 0
-        foreach j [lindex $neighbours $i] {
-            if {[lindex $alive $j] && ![lindex $patch $j]} {
-                incr degree
+
+        # A wire goes with at most one end in use, and a via with a bare pad. A wire's end is in use
+        # where another statement ends, has its via or passes, since wires join at their points.
+        if {$guard && ![shapes_touch [lindex $shapes $i] $lost_pins]} {
+            set in_use 0
+            if {[llength [lindex $ends $i]] > 0} {
+                set needed 2
+                lassign [lindex $points $i 0] kind layer x0 y0 x1 y1
+                foreach {px py} [list $x0 $y0 $x1 $y1] {
+                    foreach j [lindex $neighbours $i] {
+                        if {[lindex $alive $j] && ![lindex $patch $j] && [point_on $layer $px $py [lindex $points $j]]} {
+                            incr in_use
+                            break
+                        }
+                    }
+                }
+            } else {
+                set pieces [lsearch -all -inline -regexp -index 0 [lindex $shapes $i] {^M[0-9]}]
+                set needed [llength $pieces]
+                foreach piece $pieces {
+                    set used [shapes_touch [list $piece] $pins]
+                    foreach j [lindex $neighbours $i] {
+                        if {[lindex $alive $j] && ![lindex $patch $j] && [shapes_touch [list $piece] [lindex $shapes $j]]} {
+                            set used 1
+                        }
+                    }
+                    incr in_use $used
+                }
             }
-            if {[lindex $alive $j] && ![lindex $on_eco_layers $j]} {
-                set beside_held 1
+            if {$in_use >= $needed} {
+                continue
             }
-        }
-        if {$beside_held || ($degree > 1 && !([shapes_touch [lindex $shapes $i] $lost_pins]))} {
-            continue
         }
         lset alive $i 0
         if {[pin_components $alive $neighbours $on_pin] > $components} {
@@ -451,6 +559,40 @@ proc kept_wiring {net statements lost_pins} {
             if {[lindex $alive $j]} {
                 lappend frontier $j
             }
+        }
+    }
+
+    # A via whose wire on one of its metals was cut leaves a pad there below minimum area. It goes
+    # too, where the pins stay joined without it, as it does between two wires of one layer.
+    set changed 1
+    while {$changed} {
+        set changed 0
+        for {set i 0} {$i < $count} {incr i} {
+            set shapes_i [lindex $shapes $i]
+            if {![lindex $alive $i] || [lindex $patch $i] || ![lindex $on_eco_layers $i] || [llength $shapes_i] < 3} {
+                continue
+            }
+            set bare 0
+            foreach pad [lsearch -all -inline -regexp -index 0 $shapes_i {^M[0-9]}] {
+                set joined_pad 0
+                foreach j [lindex $neighbours $i] {
+                    if {[lindex $alive $j] && ![lindex $patch $j] && [shapes_touch [list $pad] [lindex $shapes $j]]} {
+                        set joined_pad 1
+                    }
+                }
+                if {!$joined_pad && ![shapes_touch [list $pad] $pins]} {
+                    set bare 1
+                }
+            }
+            if {!$bare} {
+                continue
+            }
+            lset alive $i 0
+            if {[pin_components $alive $neighbours $on_pin] > $components} {
+                lset alive $i 1
+                continue
+            }
+            set changed 1
         }
     }
 
@@ -552,28 +694,22 @@ foreach net [$block getNets] {
 }
 puts "held nets: $held"
 
-# The kept wiring of a changed net stays its own, as special wires of the still regular net, so that
-# the router keeps other nets off it. A net whose kept wiring joins all its pins is held as well, and
-# is not routed again. A net that gains a pin is routed between all its pins, over its kept wiring:
-# taking the pins that the kept wiring joins off the net for the route leaves them as shorts to it.
-set kept_swires {}
-set tech [[ord::get_db] getTech]
-foreach name [dict keys $changed_nets] {
-    set kept [dict get $kept_statements $name]
-    if {[llength $kept] == 0} {
-        continue
-    }
-    set swire [odb::dbSWire_create [eco_net $name] ROUTED]
-    lappend kept_swires $swire
-    if {[dict get $joined_nets $name]} {
-        [eco_net $name] setSpecial
-    }
-    foreach body $kept {
+# The kept wiring of a changed net stays its own, as special wires of the net, so that the router
+# keeps other nets off it. The router does not count special wires as joining pins, so a net routed
+# over its kept wiring gets every pin reached again, which leaves markers in crowded rows. A net
+# whose kept wiring joins all its pins is therefore held and not routed again. A net that gains
+# pins is held with its old ones, and a tap net routes the new pins to the old pin nearest them,
+# the anchor. The anchor's own branch of kept wiring stays out of the scratch session, so that the
+# router reaches the anchor freely, and returns with the net's other kept wiring in the splice.
+proc kept_swire {net statements} {
+    set tech [[ord::get_db] getTech]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach body $statements {
         set tokens [string map {( " " ) " "} $body]
         if {[llength $tokens] == 4 && ![string match "*RECT*" $body]} {
             set via [$tech findVia [lindex $tokens 3]]
             if {$via eq "NULL"} {
-                set via [$block findVia [lindex $tokens 3]]
+                set via [[ord::get_db_block] findVia [lindex $tokens 3]]
             }
             odb::dbSBox_create $swire $via [lindex $tokens 1] [lindex $tokens 2] NONE
             continue
@@ -583,6 +719,163 @@ foreach name [dict keys $changed_nets] {
             odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
         }
     }
+    return $swire
+}
+
+proc pin_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    set shapes [iterm_shapes $iterm]
+    if {[llength $shapes] == 0} {
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lassign [lindex $shapes 0] layer x0 y0 x1 y1
+    return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+set kept_swires {}
+set tap_nets [dict create]
+foreach name [dict keys $changed_nets] {
+    set kept [dict get $kept_statements $name]
+    if {[llength $kept] == 0} {
+        continue
+    }
+    set net [eco_net $name]
+    if {[dict get $joined_nets $name]} {
+        lappend kept_swires [kept_swire $net $kept]
+        $net setSpecial
+        continue
+    }
+
+    # Old pins are those that the kept wiring reaches.
+    set kept_shapes {}
+    foreach body $kept {
+        lappend kept_shapes {*}[statement_shapes $body]
+    }
+    set old_pins {}
+    set new_pins {}
+    foreach iterm [$net getITerms] {
+        if {[shapes_touch [iterm_shapes $iterm] $kept_shapes]} {
+            lappend old_pins $iterm
+        } else {
+            lappend new_pins $iterm
+        }
+    }
+    if {[llength $new_pins] == 0 || [llength [$net getBTerms]] > 0} {
+        lappend kept_swires [kept_swire $net $kept]
+        continue
+    }
+
+    # Open ends: a held via whose pad on the ECO's layers meets no other kept wiring and no pin, where
+    # the cut back from a lost pin reached a held layer. The new pins join the net there, so that the
+    # held wiring serves them and no wiring is left that serves no pin.
+    set pins_now [net_pin_shapes $net]
+    set open_ends {}
+    foreach body $kept {
+        set shapes_body [statement_shapes $body]
+        set held_layer 0
+        foreach shape $shapes_body {
+            if {[lindex $shape 0] ni $::eco_layers} {
+                set held_layer 1
+            }
+        }
+        if {!$held_layer} {
+            continue
+        }
+        foreach pad $shapes_body {
+            if {[lindex $pad 0] ni $::eco_layers || ![string match M* [lindex $pad 0]]} {
+                continue
+            }
+            set joined_pad [shapes_touch [list $pad] $pins_now]
+            foreach other $kept {
+                if {$other ne $body && [shapes_touch [list $pad] [statement_shapes $other]]} {
+                    set joined_pad 1
+                }
+            }
+            if {!$joined_pad} {
+                lappend open_ends [list $body $pad]
+            }
+        }
+    }
+
+    set tap [odb::dbNet_create $block "${name}_eco_tap"]
+    $tap setSigType SIGNAL
+    set moved {}
+    set end_term ""
+    set end_centre ""
+    if {[llength $open_ends] > 0} {
+        set best ""
+        foreach end $open_ends {
+            lassign [lindex $end 1] layer x0 y0 x1 y1
+            foreach pin $new_pins {
+                lassign [pin_centre $pin] nx ny
+                set distance [expr {abs(($x0 + $x1) / 2 - $nx) + abs(($y0 + $y1) / 2 - $ny)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set chosen $end
+                }
+            }
+        }
+        lassign $chosen end_statement end_pad
+        lappend kept_swires [kept_swire $net [lsearch -all -inline -not -exact $kept $end_statement]]
+        lassign $end_pad layer x0 y0 x1 y1
+        set end_term [odb::dbBTerm_create $tap "${name}_eco_end"]
+        $end_term setIoType INOUT
+        $end_term setSigType SIGNAL
+        set end_pin [odb::dbBPin_create $end_term]
+        odb::dbBox_create $end_pin [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1
+        $end_pin setPlacementStatus FIRM
+        set target [format "the open end on %s at %.3f %.3f" $layer [expr {($x0 + $x1) / 2.0 / $dbu}] \
+            [expr {($y0 + $y1) / 2.0 / $dbu}]]
+        set tokens [string map {( " " ) " "} $end_statement]
+        set end_centre [list $layer [lindex $tokens 1] [lindex $tokens 2] $x0 $y0 $x1 $y1]
+        set anchor_pins {}
+    } elseif {[llength $old_pins] > 0} {
+        set anchor ""
+        set best 0
+        foreach old $old_pins {
+            lassign [pin_centre $old] ox oy
+            foreach pin $new_pins {
+                lassign [pin_centre $pin] nx ny
+                set distance [expr {abs($ox - $nx) + abs($oy - $ny)}]
+                if {$anchor eq "" || $distance < $best} {
+                    set anchor $old
+                    set best $distance
+                }
+            }
+        }
+        if {[dict exists $anchors $name]} {
+            set anchor [eco_pin {*}[dict get $anchors $name]]
+            if {[lsearch -exact $old_pins $anchor] < 0} {
+                error "anchor [dict get $anchors $name] is no pin that the kept wiring of $name reaches"
+            }
+            lassign [pin_centre $anchor] ox oy
+            lassign [pin_centre [lindex $new_pins 0]] nx ny
+            set best [expr {abs($ox - $nx) + abs($oy - $ny)}]
+        }
+        set anchor_shapes [iterm_shapes $anchor]
+        set held_statements {}
+        foreach body $kept {
+            if {![shapes_touch [statement_shapes $body] $anchor_shapes]} {
+                lappend held_statements $body
+            }
+        }
+        lappend kept_swires [kept_swire $net $held_statements]
+        set target "[[$anchor getInst] getName]/[[$anchor getMTerm] getName]"
+        set anchor_pins [list $anchor]
+    } else {
+        odb::dbNet_destroy $tap
+        lappend kept_swires [kept_swire $net $kept]
+        continue
+    }
+    $net setSpecial
+    foreach iterm [concat $new_pins $anchor_pins] {
+        $iterm disconnect
+        $iterm connect $tap
+        lappend moved [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    dict set tap_nets $name [list [$tap getName] $moved $end_term $end_centre]
+    puts [format "tap net of %s: %d new pin(s) to %s, %.2f um away" $name [llength $new_pins] $target \
+        [expr {$best / double($dbu)}]]
 }
 
 # ROUTE THE CHANGED NETS
@@ -592,15 +885,39 @@ detailed_route -bottom_routing_layer $eco_bottom_layer -top_routing_layer $eco_t
     -output_drc $out/route.drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "detailed route of the changed nets leaves $violations violation(s)"
+
+# The router reaches every pin of a changed net again, also those that the kept wiring joins, and
+# can leave markers there in crowded rows. The router's hook mends them on the changed nets alone,
+# since every other net is held, and gives the count that remains.
+if {$violations > 0 && [info exists ::env(PNR_ROUTE_MEND)] && $::env(PNR_ROUTE_MEND) ne ""} {
+    source $::env(PNR_ROUTE_MEND)
+    puts "after mending, $violations violation(s) remain"
+}
 if {$violations > 0} {
     error "$violations routing violation(s), see $out/route.drc.rpt"
 }
 foreach swire $kept_swires {
     odb::dbSWire_destroy $swire
 }
-foreach name [dict keys $joined_nets] {
-    if {[dict get $joined_nets $name]} {
+foreach name [dict keys $changed_nets] {
+    if {[[eco_net $name] isSpecial]} {
         [eco_net $name] clearSpecial
+    }
+}
+
+# Each tap net's pins go back to their net. Its wiring stays under the tap's name for the splice.
+dict for {name entry} $tap_nets {
+    lassign $entry tap_name moved end_term
+    if {[[eco_net $tap_name] getWire] eq "NULL"} {
+        error "tap net $tap_name was not routed"
+    }
+    if {$end_term ne ""} {
+        odb::dbBTerm_destroy $end_term
+    }
+    foreach pin $moved {
+        set iterm [eco_pin {*}$pin]
+        $iterm disconnect
+        $iterm connect [eco_net $name]
     }
 }
 foreach name [dict keys $changed_nets] {
@@ -615,13 +932,50 @@ write_def $out/scratch.def
 # SPLICE
 # Each changed net's entry in the patched DEF gives way to its connections from the scratch DEF,
 # with the kept wiring as the base wrote it and then the new wiring.
-lassign [net_entries $out/scratch.def $changed_nets] scratch_lines scratch_entries
+set scratch_names $changed_nets
+dict for {name entry} $tap_nets {
+    dict set scratch_names [lindex $entry 0] 1
+}
+lassign [net_entries $out/scratch.def $scratch_names] scratch_lines scratch_entries
 lassign [net_entries $out/patched.def $changed_nets] patched_lines patched_entries
 foreach name [dict keys $changed_nets] {
     if {![dict exists $scratch_entries $name] || ![dict exists $patched_entries $name]} {
         error "changed net $name is missing from a DEF's NETS"
     }
 }
+# A tap's wire that ends inside an open end's pad ends at the via's centre instead, so that the via
+# is a joint of the wiring and leaves no stub.
+proc snap_to_end {body centre} {
+    if {$centre eq "" || [llength [statement_ends $body]] == 0} {
+        return $body
+    }
+    lassign $centre layer cx cy x0 y0 x1 y1
+    set tokens [string map {( " " ) " "} $body]
+    lassign $tokens name x y x2 y2
+    if {$name ne $layer} {
+        return $body
+    }
+    set x2 [expr {$x2 eq "*" ? $x : $x2}]
+    set y2 [expr {$y2 eq "*" ? $y : $y2}]
+    foreach end {0 1} {
+        set px [expr {$end ? $x2 : $x}]
+        set py [expr {$end ? $y2 : $y}]
+        if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1 && ($px == $cx || $py == $cy)} {
+            if {$end} {
+                set x2 $cx
+                set y2 $cy
+            } else {
+                set x $cx
+                set y $cy
+            }
+        }
+    }
+    if {$x != $x2 && $y != $y2} {
+        return $body
+    }
+    return "$name ( $x $y ) ( [expr {$x2 == $x ? "*" : $x2}] [expr {$y2 == $y ? "*" : $y2}] )"
+}
+
 proc spliced_entry {lines kept} {
     set header {}
     foreach line $lines {
@@ -653,7 +1007,15 @@ foreach entry [lsort -integer -index 1 [lmap name [dict keys $changed_nets] {lis
     lassign $entry name start end
     lappend spliced {*}[lrange $patched_lines $from [expr {$start - 1}]]
     lassign [dict get $scratch_entries $name] scratch_start scratch_end
-    lappend spliced {*}[spliced_entry [lrange $scratch_lines $scratch_start $scratch_end] [dict get $kept_statements $name]]
+    set kept [dict get $kept_statements $name]
+    if {[dict exists $tap_nets $name]} {
+        lassign [dict get $tap_nets $name] tap_name moved end_term end_centre
+        lassign [dict get $scratch_entries $tap_name] tap_start tap_end
+        foreach body [wiring_statements [lrange $scratch_lines $tap_start $tap_end]] {
+            lappend kept [snap_to_end $body $end_centre]
+        }
+    }
+    lappend spliced {*}[spliced_entry [lrange $scratch_lines $scratch_start $scratch_end] $kept]
     set from [expr {$end + 1}]
 }
 lappend spliced {*}[lrange $patched_lines $from end]
