@@ -1195,14 +1195,22 @@ M4 and holds M5 and above.
    checks that every held net is unchanged byte for byte and that no shape from V3 up changed.
    Sign-off's sampled DRC windows may miss the change, so the stage also runs the deck on a window
    around each change.
-4. Sign-off's [frozen] check holds the change, with the base layout's DEF as start:
+4. The router does not count special wiring as joining pins, so a net routed over its kept wiring
+   has all its pins reached again, which left 30 markers in the AHB rows (run 29). A net that gains
+   pins is therefore held with its old pins, and a tap net of its own routes the new pins to one
+   point of it: an open end where the cut reached a held via, or else the old pin nearest them (a
+   change list may name another, where that one lies in a crowded spot). The tap's wiring joins the
+   net in the splice. A cut stops at a wire end that another wire or via still uses, and a via left
+   with a bare pad goes too. The router's own wiring check then finds no open, dead end or ring in
+   the whole layout, so no changed net keeps wiring that serves no pin.
+5. Sign-off's [frozen] check holds the change, with the base layout's DEF as start:
    keep = ["base_layers", "pins", "outline", "clock_tree"] and the layers that must not change
    (M4 and above with their vias) in layers.
-5. Timing is closed without resizing or adding a cell. If a setup path misses, the fix takes
+6. Timing is closed without resizing or adding a cell. If a setup path misses, the fix takes
    spares from a nearer cluster, splits a load over more spare gates, or drives a long net with
    the spare BUFx4. If hold misses, free spare inverter pairs or the BUFx4 go into the short path
    as delay, or a spare from a farther cluster adds wire. Both trials report hold at FF.
-6. dont_touch lives in the database, not in the DEF or the netlist. A functional ECO that runs
+7. dont_touch lives in the database, not in the DEF or the netlist. A functional ECO that runs
    repair or placement from either must set it again on every spare, tie net and revision cell,
    by the record and the revision names. The metal-only stage runs neither, and it compares every
    cell's master, place and orientation after the edits with the base, so no spare can change
@@ -1256,39 +1264,54 @@ states and the bench holds.
 Spares
 ~~~~~~
 
-The logic takes 5 flops and 17 gates from six clusters. Only D and QN of a spare flop are
-rewired, and every input that the function leaves unused (the B pair of an AO22 used as an AND)
-stays on its cluster's tie net.
+The logic takes 5 flops and 20 gates from five clusters. Only D and QN of a spare flop are rewired,
+and the inverters after the flops keep every register at the RTL's polarity, since the flops have
+QN only.
 
 =========  ==========================  ============================================================
 Cluster    Spares                      Function
 =========  ==========================  ============================================================
-spare_45   NAND2                       last beat and pk_tdata[57], beside pk_out (126, 51 um)
-spare_48   XOR2, AO22, flop (clk),     next toggle and the toggle, beside detection_toggle
-           BUFx4                       (127, 109 um); the BUFx4 drives the crossing
+spare_48   2 INVx2, NOR2, XOR2,        the toggle and its next value, beside detection_toggle
+           2 NAND2, AOI22, BUFx4,      (127, 109 um); the BUFx4 drives the crossing
+           flop (clk)
 spare_29   BUFx4                       the crossing's repeater (71, 140 um)
-spare_12   2 INVx2, 2 flops (hclk)     the synchronizer (26, 152 um); one inverter restores the
-                                       toggle's polarity, the other sits between the stages
+spare_12   INVx2, 2 flops (hclk)       the synchronizer (26, 152 um), with the inverter between
+                                       its stages
 spare_04   2 INVx2, XOR2, 2 NOR2,      previous value, edge and mask, STATUS decode, the sticky
            NAND2, AOI21, 2 AO22,       register and the read mux of hrdata[3], beside the AHB
            2 flops (hclk)              registers (11, 150 um)
 spare_03   AO22                        register_write and hwdata[3] (11, 132 um)
 =========  ==========================  ============================================================
 
-The change list names each net that it takes from the base layout by its driver's pin, and fails if
-that pin drives another net. The base nets are the last-beat AND, pk_tdata[57] ahead of its port
-buffer, the toggle-clear enable of detection_toggle, the mask (fabric_reset_seen or
-fabric_ack_sync), phase_register's decode, register_write, hwdata[3] and hresetn after their input
-buffers, and hrdata[3] ahead of its port buffer. hrdata[3]'s port buffer moves to the new AO22,
-whose A pair reads the old value. Revision bit 0 moves its reader's two pins from the tie-low cell
-to the tie-high cell, as in trial revision_bit0 (run 26).
+The last beat (pk_tvalid, pk_tready and pk_tlast) is the latest signal on clk, from pk_tready's
+input at the south edge, and detection_toggle's path from it had +24.4 ps at SS in run 27. The
+toggle's next value is therefore formed from early signals, kept and flipped (the XOR2 of the
+toggle and pk_tdata[57], each gated by the clear's enable in a NAND2), and the last beat only
+selects between them in the AOI22 before D. The last beat is taken beside spare_48 from the INVx2
+that carries its complement up from the south edge, with one pin, and a spare INVx2 gives it back,
+with a NOR2 for the complement. A first change
+list that took the last beat from its AND3 at the south edge loaded that AND3 with 25 um more wire,
+and left detection_toggle and the new toggle at -12.5 and -9.5 ps at SS. A second one took it from
+the INVx1 beside spare_48 that feeds detection_toggle, whose delay rose by 25 ps under the extra
+pin, and left detection_toggle at -12.8 ps. A third gave the INVx2 two pins, 3.7 fF in all, and
+left it at +10.6 ps (run 29).
+
+The change list names each net that it takes from the base layout by its driver's or a load's pin,
+and fails if that pin is on another net. The base nets are the last beat and its complement,
+pk_tdata[57] inverted (the hold buffer of its scan path), the toggle-clear enable of
+detection_toggle, the mask (fabric_reset_seen or fabric_ack_sync), phase_register's decode,
+register_write, hwdata[3] and hresetn after their input buffers, and hrdata[3] before its port
+buffer. That net reaches the port buffer on M4, so the port buffer keeps it: the new AO22 drives
+it, and the read mux's AO222 moves to a new net into the AO22's A pair. Revision bit 0 moves its
+reader's two pins from the tie-low cell to the tie-high cell, as in trial revision_bit0 (run 26).
 
 Crossing and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The toggle crosses to hclk through the two BUFx4 and an inverter into the synchronizer's first
-stage, about 150 um in all (90 um to spare_29, then 60). A DFFHQNx1 cannot drive that on M2 and M3
-within the slew limit at SS, so the toggle's QN drives only the BUFx4 beside it. Both modes'
+The toggle crosses to hclk through the two BUFx4 into the synchronizer's first stage, about 150 um
+in all (90 um to spare_29, then 60). A DFFHQNx1 cannot drive that on M2 and M3 within the slew
+limit at SS, so the toggle's QN drives only the inverter and the XOR2 beside it, and the inverter
+the first BUFx4. Both modes'
 constraints bound every path from clk to hclk by one compute period (set_max_delay 833 or the
 shift clock's period, -ignore_clock_latency) and cut its hold check, so the new crossing needs no
 constraint of its own. signoff/cobija_bf_2_4.toml lists it under [[crossing]] as a synchroniser.
@@ -1296,14 +1319,16 @@ constraint of its own. signoff/cobija_bf_2_4.toml lists it under [[crossing]] as
 Timing and layers
 ~~~~~~~~~~~~~~~~~
 
-- The clk path runs from pk_tready's input through the last-beat AND (127, 27 um), the NAND2 at
-  spare_45, 57 um of wire, the XOR2 and AO22 to the toggle's D. It is as long as the path into
-  detection_toggle, which ends beside it, with one gate more.
+- The clk path from pk_tready ends in a spare INVx2, the NOR2 and the AOI22 at the toggle's D,
+  where detection_toggle has an INVx1, an AO33 and a hold buffer. The complement's INVx2 gains one
+  pin about 1 um from its loads. pk_tdata[57] comes 57 um from pk_out's register through its scan path's
+  hold buffer, a BUFx4, whose own path has over 600 ps of slack.
 - The hclk paths lie within 30 um and have a 2 ns period. Abutted hclk spare flops come to about
-  +8 ps of hold at FF, so an inverter stands between every pair of flops in the chain.
-- hrdata[3] gains one AO22 and about 10 um before its port buffer, inside the port's 1 ns budget.
-- Changed nets are routed on M1 to M3 with V1 and V2. M4 and above with their vias are held, and no
-  pin that leaves its net is reached from M4 (hrdata[3]'s port buffer and the revision reader).
+  +8 ps of hold at FF; the synchronizer's two flops are 1.6 um apart with an inverter between them.
+- hrdata[3] gains one AO22 and about 7 um before its port buffer, inside the port's 1 ns budget.
+- Changed nets are routed on M1 to M3 with V1 and V2. M4 and above with their vias are held. No pin
+  that leaves its net is reached from M4: hrdata[3]'s net keeps its M4 wire to the port buffer,
+  and the revision reader's pins are on M1 and M2.
 
 The change's run record gives each spare's distance to what it joins, the nets changed, the shapes
 added and removed by layer, the masks that change, and the slack of every new path at SS and FF.
