@@ -5,7 +5,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN := cobija_bf
-# Sign-off configuration of release 2.3, the layout that the flow builds from rtl/.
+# Sign-off configuration of release 2.3, the layout that the flow builds from rtl/. Release 2.4's is
+# ECO24_CONFIG (eco/eco.mk).
 CONFIG := signoff/$(DESIGN)_2_3.toml
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD := build/flow
@@ -136,18 +137,21 @@ ci_spares: $(FLOW_BUILD)/6_1_spares.odb
 	$(MAKE) --no-print-directory spare_report_placed
 
 # WHOLE SIGN-OFF
-# Every stage to GDS, the hand-off views and the pictures, the whole sign-off, then the project's
-# own checks: scan shift and unknown outputs after reset on the final netlist, the SLVT share, the
-# slice report on the routed database, and the read-back of the abstract, GDS and timing views.
-# SIGNOFF_ARGS=--release applies the release bars.
+# Every stage to GDS, the hand-off views and the pictures, the whole sign-off of release 2.3, then
+# the project's own checks: scan shift and unknown outputs after reset on the final netlist, the SLVT
+# share, the slice report on the routed database, and the read-back of the abstract, GDS and timing
+# views. Then release 2.4, the metal-only change on 2.3's routed layout (eco/eco.mk), with its
+# whole sign-off and its own checks. SIGNOFF_ARGS=--release applies the release bars to both.
 .PHONY: signoff slice_report_final
 SIGNOFF_ARGS ?=
-signoff: gds handoff pictures
+signoff: gds handoff pictures eco24_handoff eco24_picture
 	status=0; $(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=$$?; \
 		$(MAKE) own_checks || status=1; \
 		$(MAKE) timing_classes || status=1; \
 		$(MAKE) bench_figures || status=1; \
-		$(MAKE) power_report || status=1; exit $$status
+		$(MAKE) power_report || status=1; \
+		$(SIGNOFF) run $(ECO24_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=$$?; \
+		$(MAKE) eco24_own_checks || status=1; exit $$status
 
 # Setup slack by path class from the whole sign-off's timing table at SS in func, hold slack by class
 # at FF, and the script's bad case, a table with a row it cannot read. TIMING_AGAINST may name
@@ -240,3 +244,4 @@ include flow/handoff.mk
 include flow/checks.mk
 include flow/pictures.mk
 include flow/metal_eco.mk
+include eco/eco.mk

@@ -762,6 +762,126 @@ def spare_picture(path, width, design, sizes, pin_centres, blocks, source):
     return drawing.render(path), len(clusters), spares
 
 
+# METAL ECO PICTURE
+# A metal-only change over its base layout: cells in grey, spare clusters framed, the spares that the
+# change uses in black, and the wiring of its changed nets that the base lacks, by metal, with the
+# wiring that it takes away in grey. Wires and small cells are drawn a few pixels wider.
+ECO_METALS = (("M1", 0xff7f0e), ("M2", 0x1f77b4), ("M3", 0x2ca02c))
+
+
+def net_wiring(path, names):
+    """Wiring statements of the named nets, as (layer, x0, y0, x1, y1) in um for wires."""
+    wiring = {name: set() for name in names}
+    current = None
+    scale = 1000.0
+    in_nets = False
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not in_nets:
+                if words[:1] == ["UNITS"]:
+                    scale = float(words[3])
+                in_nets = words[:1] == ["NETS"]
+                continue
+            if words[:2] == ["END", "NETS"]:
+                break
+            if words[:1] == ["-"]:
+                current = plain(words[1]) if plain(words[1]) in wiring else None
+            if current is None:
+                continue
+            match = re.search(r"(?:ROUTED|NEW)\s+(M\d)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", line)
+            if match:
+                layer, x, y, x2, y2 = match.groups()
+                x2 = x if x2 == "*" else x2
+                y2 = y if y2 == "*" else y2
+                x, y, x2, y2 = (int(value) / scale for value in (x, y, x2, y2))
+                wiring[current].add((layer, min(x, x2), min(y, y2), max(x, x2), max(y, y2)))
+            if line.rstrip().endswith(";"):
+                current = None
+    return wiring
+
+
+def metal_eco_picture(path, width, design, sizes, pin_centres, blocks, base_path, final_path, changes, source):
+    nets = [name for kind, name in changes if kind == "net"]
+    used = {name for kind, name in changes if kind == "spare"}
+    absent = sorted(name for name in used if name not in design.cells)
+    if not nets or not used or absent:
+        raise ValueError(f"the change names {len(nets)} nets and {len(used)} spares, {len(absent)} of them absent")
+    base = net_wiring(base_path, nets)
+    final = net_wiring(final_path, nets)
+    die = db.DPolygon([db.DPoint(x, y) for x, y in design.die])
+    drawing = Drawing(die.bbox(), width, (56, 12, 12))
+    pixel = drawing.pixel
+    cell_layer = drawing.layer(0xe0e0e0)
+    frame_layer = drawing.layer(0xd62728, 0xd62728, width=1, hollow=True)
+    spare_layer = drawing.layer(0xf4a6a6)
+    used_layer = drawing.layer(0x000000)
+    removed_layer = drawing.layer(0x7f7f7f)
+    clusters = defaultdict(db.DBox)
+    for name, (master, x, y, orient) in design.cells.items():
+        if master in blocks or master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        box = footprint(master, x, y, orient, sizes)
+        spare = SPARE_NAME.match(name)
+        if spare:
+            clusters[spare.group(1)] += box
+            if name not in used:
+                spare_layer.insert(box.enlarged(0.5 * pixel, 0.5 * pixel))
+        else:
+            cell_layer.insert(box)
+    for box in clusters.values():
+        frame_layer.insert(box.enlarged(3 * pixel, 3 * pixel))
+    paint_macro = draw_macros(drawing, design, sizes, pin_centres, blocks, False)
+
+    # WIRING
+    grow = 1.0 * pixel
+    added = Counter()
+    removed = 0
+    for name in nets:
+        for layer, x0, y0, x1, y1 in sorted(base[name] - final[name]):
+            removed_layer.insert(db.DBox(x0, y0, x1, y1).enlarged(grow, grow))
+            removed += 1
+    metal_layers = {metal: drawing.layer(colour) for metal, colour in ECO_METALS}
+    for metal, _ in ECO_METALS:
+        for name in nets:
+            for layer, x0, y0, x1, y1 in sorted(final[name] - base[name]):
+                if layer == metal:
+                    metal_layers[metal].insert(db.DBox(x0, y0, x1, y1).enlarged(grow, grow))
+                    added[metal] += 1
+    unknown = sum(1 for name in nets for entry in final[name] - base[name] if entry[0] not in metal_layers)
+    if unknown:
+        raise ValueError(f"{unknown} new wires above M3")
+    for name in sorted(used):
+        master, x, y, orient = design.cells[name]
+        used_layer.insert(footprint(master, x, y, orient, sizes).enlarged(2 * pixel, 2 * pixel))
+
+    # CLUSTER LABELS
+    plates = drawing.layer(0xffffff, 0x808080)
+    labels = drawing.layer(0x000000, width=0)
+    for cluster in sorted({SPARE_NAME.match(name).group(1) for name in used}):
+        box = clusters[cluster]
+        label = f"spare_{cluster}"
+        left = box.right + 6 * pixel
+        plates.insert(db.DBox(left - 2 * pixel, box.center().y - 8 * pixel,
+                              left + (len(label) * CHAR_WIDTH + 4) * pixel, box.center().y + 8 * pixel))
+        drawing.text(labels, label, left, box.center().y, "left", "center")
+    draw_outline(drawing, design)
+    entries = [(lambda box: cell_layer.insert(box), "cells of the base layout"),
+               (lambda box: frame_layer.insert(box), f"spare clusters ({len(clusters)})"),
+               (lambda box: spare_layer.insert(box), "spares left"),
+               (lambda box: used_layer.insert(box), f"spares used ({len(used)})")]
+    entries += [(lambda box, metal=metal: metal_layers[metal].insert(box), f"new {metal} wires ({added[metal]})")
+                for metal, _ in ECO_METALS]
+    entries.append((lambda box: removed_layer.insert(box), f"wires taken away ({removed})"))
+    entries.append((paint_macro, "SRAM macro, signal pins on the thick edge"))
+    drawing.legend(entries)
+    drawing.caption(
+        f"Metal-only change of {source} over its base layout, without fillers, decaps and taps. New wires of "
+        f"the {len(nets)} changed nets are those that the base layout's entry of the net lacks, drawn "
+        f"{grow:.1f} um wider on every side; vias are not drawn.")
+    return drawing.render(path), len(used), sum(added.values()), removed
+
+
 # ROUTED PICTURE
 METALS = [("M2", 0x4e79a7), ("M3", 0xe15759), ("M4", 0x59a14f), ("M5", 0xf28e2b), ("M6", 0xb07aa1),
           ("M7", 0x17becf)]
@@ -817,7 +937,7 @@ def routed_picture(path, width, def_path, lefs, design, sizes, pin_centres, bloc
 # MAIN
 def main():
     parser = argparse.ArgumentParser(description="Placement and routed pictures of the block from its DEF.")
-    parser.add_argument("view", choices=("placement", "routed", "patch", "spares"))
+    parser.add_argument("view", choices=("placement", "routed", "patch", "spares", "metal_eco"))
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--sites", help="slice sites of the placement stage (placement view)")
@@ -827,6 +947,8 @@ def main():
     parser.add_argument("--small-width", type=int, default=400)
     parser.add_argument("--source", help="run or file named in the caption, by default the DEF")
     parser.add_argument("--edits", help="edit list of an ECO, whose cells the patch view marks (patch view)")
+    parser.add_argument("--base", help="DEF of the base layout (metal_eco view)")
+    parser.add_argument("--changes", help="record of a metal-only change, kind and name a row (metal_eco view)")
     args = parser.parse_args()
     source = args.source or args.def_file
 
@@ -878,6 +1000,15 @@ def main():
             print(f"patch cells: {len(added)}, registers {len(registers)}")
             height = patch_picture(args.out, args.width, design, sizes, pin_centres, blocks, added, registers,
                                    source)
+            pictures.append((args.out, args.width, height))
+        elif args.view == "metal_eco":
+            if not (args.base and args.changes):
+                raise ValueError("the metal_eco view needs --base and --changes")
+            with open(args.changes) as stream:
+                changes = [line.rstrip("\n").split("\t") for line in stream][1:]
+            height, used, added, removed = metal_eco_picture(args.out, args.width, design, sizes, pin_centres, blocks,
+                                                             args.base, args.def_file, changes, source)
+            print(f"spares used: {used}, new wires: {added}, wires taken away: {removed}")
             pictures.append((args.out, args.width, height))
         elif args.view == "spares":
             height, clusters, spares = spare_picture(args.out, args.width, design, sizes, pin_centres, blocks,

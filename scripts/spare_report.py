@@ -32,6 +32,9 @@ PAIR_GAP = 1.0                  # um between the centres of a bit's two cells
 READER_REACH = 3.0              # um from either cell to the bit's reader
 TRACE_DEPTH = 64
 CONSTANT = re.compile(r"^\d*'")
+CHANGES_HEADER = ["kind", "name"]
+CHANGE_KINDS = ("net", "spare", "pin")
+TIE_CLASSES = ("CORE TIEHIGH", "CORE TIELOW")
 
 
 def parse_arguments():
@@ -49,6 +52,14 @@ def parse_arguments():
     parser.add_argument("--share-range", type=float, nargs=2, default=[1.0, 2.5], metavar=("MIN", "MAX"),
                         help="spare area in percent of the reference area")
     parser.add_argument("--max-area-without-spares", type=float, default=8494.0)
+    parser.add_argument("--changes", metavar="CHANGES.tsv",
+                        help="change record of a metal-only ECO on the recorded layout: the layout is the ECO's, and "
+                             "the spares listed in it are held as used")
+    parser.add_argument("--revision", type=int, default=0,
+                        help="revision value that the layout must read, bit 0 of the field first")
+    parser.add_argument("--base-release", default="2.3",
+                        help="release of the layout that an ECO is made on, whose netlists are the synthesized one "
+                             "and the record")
     parser.add_argument("--out", help="report file; the report also goes to stdout")
     parser.add_argument("--expect-fail", metavar="FILE",
                         help="pass only if the report fails with every line of FILE in its output")
@@ -235,6 +246,47 @@ def read_record(path, report):
         if revision[role] != len(REVISION_BITS):
             report.fail("record", f"{path}: {revision[role]} rows of role {role}, not {len(REVISION_BITS)}")
     return rows
+
+
+# CHANGES
+class Changes:
+    def __init__(self, path):
+        self.path = path
+        self.nets = set()
+        self.spares = []
+        self.pins = set()       # (instance, pin)
+
+
+def read_changes(path, report):
+    changes = Changes(path)
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != CHANGES_HEADER:
+        report.fail("changes", f"{path}: header is not '{' '.join(CHANGES_HEADER)}'")
+        return changes
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(CHANGES_HEADER) or fields[0] not in CHANGE_KINDS or not fields[1].strip():
+            report.fail("changes", f"line {number}: cannot read '{line}'")
+            continue
+        kind, name = fields
+        if kind == "net":
+            changes.nets.add(name)
+        elif kind == "spare":
+            if name in changes.spares:
+                report.fail("changes", f"line {number}: spare {name} listed twice")
+                continue
+            changes.spares.append(name)
+        else:
+            instance, _, pin = name.rpartition("/")
+            if not instance or not pin:
+                report.fail("changes", f"line {number}: pin '{name}' is not INSTANCE/PIN")
+                continue
+            if (instance, pin) in changes.pins:
+                report.fail("changes", f"line {number}: pin {name} listed twice")
+                continue
+            changes.pins.add((instance, pin))
+    return changes
 
 
 # DEF
@@ -503,83 +555,244 @@ def check_survival(report, rows, layout, path):
 
 
 # 2. CONNECTIONS
-def check_connections(report, rows, connections, masters, settings):
+def own_tie(connections, net, row, by_name, settings):
+    """Drivers of an input's net other than the spare itself, and whether they are one tie cell of its cluster."""
+    drivers = connections.others(connections.drivers.get(net, []), row.instance)
+    ties = [instance for instance, _ in drivers if instance in by_name and by_name[instance].role == "tie"
+            and by_name[instance].cluster == row.cluster and connections.cells[instance][0] == settings.tie]
+    return drivers, len(drivers) == 1 and len(ties) == 1
+
+
+def check_connections(report, rows, connections, masters, settings, changes=None):
     report.title("Connections")
     report.text(f"Connections of the spares in {connections.label}.")
     report.text()
+    used = set(changes.spares) if changes else set()
+    if changes:
+        report.text(f"The spares listed as used in ``{changes.path}`` are counted here as spares; their pins are "
+                    "held under Used spares. Every other spare must be as the spare stage left it, so a tie net "
+                    "can have lost only pins of used spares.")
+        report.text()
     report_unknown(report, "connections", connections)
     by_name = {row.instance: row for row in rows}
     counts = Counter()
     for row in rows:
         if row.role not in SPARE_ROLES:
             continue
-        cell = connections.cells.get(row.instance)
-        if cell is None:
-            report.fail("connections", f"{row.instance} missing from {connections.label}")
-            continue
-        master_name, pins = cell
-        for name in sorted({master_name, row.master}):
-            if SLVT.search(name):
-                report.fail("slvt", f"{row.instance} is SLVT ({name})")
-        master = masters.get(master_name)
-        if master is None:
-            continue
-        counts[row.role] += 1
-        if "SI" in master.pins:
-            report.fail("scan", f"{row.instance} has a scan input ({master_name})")
-        for pin in master.signal_pins:
-            direction = master.pins[pin]
-            net = pins.get(pin)
-            if direction == "OUTPUT":
-                if net is None:
-                    counts["open outputs"] += 1
-                    continue
-                readers = connections.others(connections.readers.get(net, []), row.instance)
-                if row.role == "tie":
-                    strangers = [term for term in readers if term[0] is None
-                                 or by_name.get(term[0]) is None or by_name[term[0]].cluster != row.cluster]
-                    if strangers:
-                        instance, load = strangers[0]
-                        report.fail("connections", f"{row.instance} tie net {net} reaches {instance or 'port'} {load} "
-                                    f"outside {row.cluster} ({len(strangers)} pins)")
-                    continue
-                if readers:
-                    instance, load = readers[0]
-                    check = "scan" if row.role == "flop" else "connections"
-                    report.fail(check, f"{row.instance} output {pin} drives {len(readers)} pins on net {net} "
-                                f"(first: {instance or 'port'} {load})")
-                else:
-                    counts["open outputs"] += 1
-                continue
-            if pin == "CLK" and row.role == "flop":
-                clock, why = connections.clock_of(net) if net else (None, "CLK is open")
-                if clock != row.clock:
-                    report.fail("connections", f"{row.instance} CLK on {clock or 'no clock'} ({why or 'port'}), "
-                                f"recorded on {row.clock}")
-                else:
-                    counts[f"flops on {clock}"] += 1
-                continue
-            if net is None:
-                report.fail("connections", f"{row.instance} input {pin} is open")
-                continue
-            if CONSTANT.match(net):
-                report.fail("connections", f"{row.instance} input {pin} on the constant {net}, not on a tie cell")
-                continue
-            drivers = connections.others(connections.drivers.get(net, []), row.instance)
-            ties = [instance for instance, _ in drivers if instance in by_name and by_name[instance].role == "tie"
-                    and by_name[instance].cluster == row.cluster and connections.cells[instance][0] == settings.tie]
-            if len(drivers) != 1 or len(ties) != 1:
-                names = ", ".join(f"{instance or 'port'} {output}" for instance, output in drivers) or "nothing"
-                report.fail("connections", f"{row.instance} input {pin} on net {net} driven by {names}, "
-                            f"not by one tie-low cell of {row.cluster}")
-            else:
-                counts["tied inputs"] += 1
+        before = report.failures["connections"] + report.failures["scan"]
+        check_spare(report, row, connections, masters, settings, by_name, counts, row.instance in used)
+        if changes and row.role != "tie" and row.instance not in used \
+                and report.failures["connections"] + report.failures["scan"] > before:
+            report.fail("changes", f"{row.instance} is not free and is not listed as a used spare in {changes.path}")
     report.table(["Figure", "Count"],
                  [["spare gates", counts["gate"]], ["spare flops", counts["flop"]], ["spare tie cells", counts["tie"]],
                   ["inputs on their cluster's tie cells", counts["tied inputs"]],
                   ["flops on clk, traced", counts["flops on clk"]], ["flops on hclk, traced", counts["flops on hclk"]],
                   ["open outputs", counts["open outputs"]]])
-    report.flush("connections", "scan", "slvt")
+    report.flush("connections", "scan", "slvt", "changes")
+
+
+def check_spare(report, row, connections, masters, settings, by_name, counts, used):
+    cell = connections.cells.get(row.instance)
+    if cell is None:
+        report.fail("connections", f"{row.instance} missing from {connections.label}")
+        return
+    master_name, pins = cell
+    for name in sorted({master_name, row.master}):
+        if SLVT.search(name):
+            report.fail("slvt", f"{row.instance} is SLVT ({name})")
+    master = masters.get(master_name)
+    if master is None:
+        return
+    counts[row.role] += 1
+    if "SI" in master.pins:
+        report.fail("scan", f"{row.instance} has a scan input ({master_name})")
+    if used:
+        return
+    for pin in master.signal_pins:
+        direction = master.pins[pin]
+        net = pins.get(pin)
+        if direction == "OUTPUT":
+            if net is None:
+                counts["open outputs"] += 1
+                continue
+            readers = connections.others(connections.readers.get(net, []), row.instance)
+            if row.role == "tie":
+                strangers = [term for term in readers if term[0] is None
+                             or by_name.get(term[0]) is None or by_name[term[0]].cluster != row.cluster]
+                if strangers:
+                    instance, load = strangers[0]
+                    report.fail("connections", f"{row.instance} tie net {net} reaches {instance or 'port'} {load} "
+                                f"outside {row.cluster} ({len(strangers)} pins)")
+                continue
+            if readers:
+                instance, load = readers[0]
+                check = "scan" if row.role == "flop" else "connections"
+                report.fail(check, f"{row.instance} output {pin} drives {len(readers)} pins on net {net} "
+                            f"(first: {instance or 'port'} {load})")
+            else:
+                counts["open outputs"] += 1
+            continue
+        if pin == "CLK" and row.role == "flop":
+            clock, why = connections.clock_of(net) if net else (None, "CLK is open")
+            if clock != row.clock:
+                report.fail("connections", f"{row.instance} CLK on {clock or 'no clock'} ({why or 'port'}), "
+                            f"recorded on {row.clock}")
+            else:
+                counts[f"flops on {clock}"] += 1
+            continue
+        if net is None:
+            report.fail("connections", f"{row.instance} input {pin} is open")
+            continue
+        if CONSTANT.match(net):
+            report.fail("connections", f"{row.instance} input {pin} on the constant {net}, not on a tie cell")
+            continue
+        drivers, tied = own_tie(connections, net, row, by_name, settings)
+        if not tied:
+            names = ", ".join(f"{instance or 'port'} {output}" for instance, output in drivers) or "nothing"
+            report.fail("connections", f"{row.instance} input {pin} on net {net} driven by {names}, "
+                        f"not by one tie-low cell of {row.cluster}")
+        else:
+            counts["tied inputs"] += 1
+
+
+# USED SPARES
+def changed_pins(row, master, pins, connections, by_name, settings):
+    """Pins of a spare not as the spare stage leaves them, with their nets."""
+    changed = {}
+    for pin in master.signal_pins:
+        net = pins.get(pin)
+        if master.pins[pin] == "OUTPUT":
+            if net is not None and connections.others(connections.readers.get(net, []), row.instance):
+                changed[pin] = net
+        elif pin == "CLK" and row.role == "flop":
+            if net is None or connections.clock_of(net)[0] != row.clock:
+                changed[pin] = net
+        elif net is None or not own_tie(connections, net, row, by_name, settings)[1]:
+            changed[pin] = net
+    return changed
+
+
+def nearest_cell(net, instance, layout, connections, masters, here):
+    """Distance from here to the centre of the nearest other placed cell on net, and that cell."""
+    best = (math.inf, None)
+    for other, _ in connections.drivers.get(net, []) + connections.readers.get(net, []):
+        component = layout.components.get(other) if other and other != instance else None
+        if component is None or component.x is None or component.master not in masters:
+            continue
+        best = min(best, (manhattan(here, centre(component, masters, layout.dbu)), other))
+    return best
+
+
+def check_used(report, rows, layout, connections, masters, settings, changes):
+    report.title("Used spares")
+    check = "used spares"
+    by_name = {row.instance: row for row in rows}
+    used = set(changes.spares)
+    report.text(f"The spares listed as used in ``{changes.path}``, in {connections.label}. Each must be a spare gate "
+                "or flop of the record whose output drives a load, each input on a net with one driver that is no "
+                "tie cell, or on a tie cell of its own cluster, and a flop's CLK still on its recorded clock. Every "
+                "pin that left its tie net or open output must be a pin row of the changes, and every pin row of a "
+                "spare must be such a pin.")
+    report.text()
+    changed_of = {}
+    counts = Counter()
+    table = []
+    for name in changes.spares:
+        row = by_name.get(name)
+        if row is None or row.role not in ("gate", "flop"):
+            report.fail(check, f"{name} is listed as a used spare but is "
+                        + (f"a {row.role} cell in the record" if row else "not in the record"))
+            continue
+        cell = connections.cells.get(name)
+        if cell is None or cell[0] not in masters:
+            report.fail(check, f"{name} is " + ("missing from " if cell is None else f"{cell[0]}, not in the LEF "
+                                                "files, in ") + connections.label)
+            continue
+        master_name, pins = cell
+        master = masters[master_name]
+        changed = changed_of[name] = changed_pins(row, master, pins, connections, by_name, settings)
+        outputs = []
+        for pin in master.signal_pins:
+            net = pins.get(pin)
+            if master.pins[pin] == "OUTPUT":
+                outputs.append(net or "open")
+                if net is None:
+                    report.fail(check, f"{name} output {pin} is open")
+                    continue
+                others = connections.others(connections.drivers.get(net, []), name)
+                if others:
+                    report.fail(check, f"{name} output {pin} shares net {net} with {others[0][0] or 'port'} "
+                                f"{others[0][1]} ({len(others)} other drivers)")
+                if not connections.others(connections.readers.get(net, []), name):
+                    report.fail(check, f"{name} output {pin} drives net {net}, which has no load")
+            elif pin == "CLK" and row.role == "flop":
+                clock, why = connections.clock_of(net) if net else (None, "CLK is open")
+                if clock != row.clock:
+                    report.fail(check, f"{name} CLK on {clock or 'no clock'} ({why or 'port'}), "
+                                f"recorded on {row.clock}")
+                else:
+                    counts[f"flops on {clock}"] += 1
+            elif net is None:
+                report.fail(check, f"{name} input {pin} is open")
+            elif CONSTANT.match(net):
+                report.fail(check, f"{name} input {pin} on the constant {net}")
+            else:
+                drivers, tied = own_tie(connections, net, row, by_name, settings)
+                ties = [instance for instance, _ in drivers if instance in connections.cells
+                        and masters.get(connections.cells[instance][0]) is not None
+                        and masters[connections.cells[instance][0]].kind in TIE_CLASSES]
+                if tied:
+                    counts["tied inputs"] += 1
+                elif ties:
+                    report.fail(check, f"{name} input {pin} on net {net} of the tie cell {ties[0]}, not of "
+                                f"{row.cluster}")
+                elif len(drivers) != 1:
+                    names = ", ".join(f"{instance or 'port'} {output}" for instance, output in drivers) or "nothing"
+                    report.fail(check, f"{name} input {pin} on net {net} driven by {names}")
+        if not changed:
+            report.fail(check, f"{name} is listed as used in {changes.path} but is as the spare stage left it: "
+                        "inputs on its cluster's tie cells, outputs open")
+        for pin, net in sorted(changed.items()):
+            counts["moved pins"] += 1
+            if (name, pin) not in changes.pins:
+                report.fail("changes", f"{name}/{pin} changed, now on {net or 'no net'}, but is not a pin row of "
+                            f"{changes.path}")
+            if net is not None and net not in changes.nets:
+                report.fail("changes", f"net {net} of {name}/{pin} is not a net row of {changes.path}")
+
+        farthest, through = "-", "-"
+        component = layout.components.get(name)
+        if component is not None and component.x is not None:
+            here = centre(component, masters, layout.dbu)
+            taps = [(nearest_cell(net, name, layout, connections, masters, here)[0], net)
+                    for net in sorted({net for net in changed.values() if net is not None})]
+            if taps:
+                farthest, through = max(taps)
+                farthest = distance(farthest)
+        table.append([name, master_name, row.cluster, len(changed), farthest, through, ", ".join(outputs)])
+
+    for instance, pin in sorted(changes.pins):
+        row = by_name.get(instance)
+        if row is None or row.role not in SPARE_ROLES:
+            continue
+        if instance not in used:
+            report.fail("changes", f"{instance}/{pin} is a pin row of {changes.path} but {instance} is not listed as "
+                        "a used spare")
+        elif instance in changed_of and pin not in changed_of[instance]:
+            report.fail("changes", f"{instance}/{pin} is a pin row of {changes.path} but did not change")
+
+    report.text("Farthest um: over the nets that a used spare's moved pins are on, the largest distance from the "
+                "spare's centre to the centre of the nearest other cell on the net (Manhattan), the net's nearest "
+                "pin standing for the pin; Set by: that net.")
+    report.text()
+    report.table(["Instance", "Master", "Cluster", "Pins moved", "Farthest um", "Set by", "Output net"], table)
+    report.table(["Figure", "Count"],
+                 [["used spares", len(changes.spares)], ["pins moved", counts["moved pins"]],
+                  ["inputs kept on their cluster's tie cells", counts["tied inputs"]],
+                  ["used flops on clk, traced", counts["flops on clk"]],
+                  ["used flops on hclk, traced", counts["flops on hclk"]]])
+    report.flush(check, "changes")
 
 
 # 3. REVISION FIELD
@@ -588,7 +801,9 @@ def revision_name(pattern, bit, kind):
     return re.sub(r"\([^)]*\)", lambda match: next(values), pattern.pattern.strip("^$")).replace("\\", "")
 
 
-def check_revision(report, connections, masters, settings, layout=None, record=(), expected=None):
+def check_revision(report, connections, masters, settings, layout=None, record=(), expected=None, value=None,
+                   moved=None):
+    """value None: every bit reads its tie-low cell, as synthesis leaves them; else the value the bits must read."""
     label = connections.label
     report.title(f"Revision field, {label}", "-")
     check = f"revision ({label})"
@@ -604,7 +819,8 @@ def check_revision(report, connections, masters, settings, layout=None, record=(
     for bit in REVISION_BITS:
         cells = found.get(bit, {})
         low, high = cells.get("low"), cells.get("high")
-        entry = {"low net": "-", "readers": [], "gap": "-", "reach": "-"}
+        read = "high" if value is not None and value >> bit & 1 else "low"
+        entry = {"net": "-", "readers": [], "gap": "-", "reach": "-"}
         for kind, instance, family in (("low", low, "TIELO"), ("high", high, "TIEHI")):
             if instance is None:
                 report.fail(check, f"bit {bit} has no tie-{kind} cell {revision_name(settings.revision, bit, kind)}")
@@ -616,11 +832,11 @@ def check_revision(report, connections, masters, settings, layout=None, record=(
                 continue
             outputs = [pin for pin in master.signal_pins if master.pins[pin] == "OUTPUT"]
             net = pins.get(outputs[0]) if outputs else None
-            if kind == "low":
+            if kind == read:
                 if net is None:
                     report.fail(check, f"bit {bit}: {instance} drives no net")
                     continue
-                entry["low net"] = net
+                entry["net"] = net
                 others = connections.others(connections.drivers.get(net, []), instance)
                 readers = connections.readers.get(net, [])
                 if others:
@@ -632,15 +848,22 @@ def check_revision(report, connections, masters, settings, layout=None, record=(
             elif net is not None and connections.readers.get(net):
                 reader = connections.readers[net][0]
                 report.fail(check, f"bit {bit}: output of {instance} is read by {reader[0] or 'port'} {reader[1]}")
+        read_cell = low if read == "low" else high
         if expected is not None and bit in expected:
             lost = sorted(set(expected[bit]) - set(entry["readers"]))
             for name, pin in lost:
                 report.fail(check, f"bit {bit}: {name} {pin} reads the bit in the synthesized netlist but is not on "
-                            f"net {entry['low net']} of {low}")
+                            f"net {entry['net']} of {read_cell}")
+            # The synthesized netlist reads every bit low, so a reader pin on a tie-high cell was moved.
+            if moved is not None and read == "high":
+                for name, pin in sorted(set(expected[bit]) & set(entry["readers"])):
+                    if (name, pin) not in moved:
+                        report.fail(check, f"bit {bit}: {name} {pin} reads {read_cell} but is not a pin row of the "
+                                    "changes")
         found_readers[bit] = list(entry["readers"])
         recorded = [row.instance for row in record if row.role == "revision_reader" and row.cluster == f"revision_{bit}"]
         if layout is not None and recorded and recorded[0] not in [name for name, _ in entry["readers"]]:
-            report.fail(check, f"bit {bit}: the recorded reader {recorded[0]} does not read net {entry['low net']}")
+            report.fail(check, f"bit {bit}: the recorded reader {recorded[0]} does not read net {entry['net']}")
         if layout is not None and low and high:
             parts = [layout.components.get(name) for name in (low, high)]
             readers = [layout.components.get(name) for name, _ in entry["readers"] if name]
@@ -661,15 +884,18 @@ def check_revision(report, connections, masters, settings, layout=None, record=(
                         report.fail(check, f"bit {bit}: the pair stands {entry['reach']:.2f} um from its reader "
                                     f"(at most {READER_REACH:g} um)")
                 elif entry["readers"]:
-                    report.fail(check, f"bit {bit}: no reader of net {entry['low net']} is placed in the DEF")
+                    report.fail(check, f"bit {bit}: no reader of net {entry['net']} is placed in the DEF")
                 if placed and len(placed) == 1 and not abut_in_row(parts + placed, masters, layout.dbu):
                     report.fail(check, f"bit {bit}: {low}, {high} and their reader {placed[0].name} do not abut "
                                 "in one row")
-        rows.append([bit, entry["low net"],
-                     ", ".join(f"{name or 'port'} {pin}" for name, pin in entry["readers"]) or "-",
+        rows.append(([bit] if value is None else [bit, read]) + [
+                     entry["net"], ", ".join(f"{name or 'port'} {pin}" for name, pin in entry["readers"]) or "-",
                      entry["gap"] if isinstance(entry["gap"], str) else f"{entry['gap']:.2f}",
                      entry["reach"] if isinstance(entry["reach"], str) else f"{entry['reach']:.2f}"])
-    report.table(["Bit", "Tie-low net", "Readers", "Pair gap um", "To reader um"], rows)
+    if value is None:
+        report.table(["Bit", "Tie-low net", "Readers", "Pair gap um", "To reader um"], rows)
+    else:
+        report.table(["Bit", "Reads", "Net read", "Readers", "Pair gap um", "To reader um"], rows)
     report.flush(check)
     return found_readers
 
@@ -697,13 +923,16 @@ def distance(value, digits=2):
     return "none" if math.isinf(value) else f"{value:.{digits}f}"
 
 
-def check_reach(report, rows, layout, connections, masters, settings):
+def check_reach(report, rows, layout, connections, masters, settings, changes=None, base_release=None):
     report.title("Reach")
     check = "reach"
     spares = {row.instance: row for row in rows if row.role in SPARE_ROLES}
+    used = set(changes.spares) if changes else set()
     types = [master for master, _ in settings.mix]
     points = defaultdict(list)      # type or (flop, clock) -> centres
     for row in spares.values():
+        if row.instance in used:
+            continue
         component = layout.components.get(row.instance)
         if component is None or component.x is None or component.master not in masters:
             continue
@@ -745,14 +974,29 @@ def check_reach(report, rows, layout, connections, masters, settings):
         far = [master for master in types if distances[master] > target]
         if far:
             outside += 1
+            if changes:
+                continue
             report.fail(check, f"{name} ({clock}) is beyond {target:g} um of " + ", ".join(
                 f"{master.split('_')[0]}{' on ' + clock if master == settings.flop else ''} "
                 f"{distance(distances[master])}" for master in far))
 
-    report.text(f"Every register (DFF*, SDF*, not a spare) of the DEF against the nearest spare of each type of "
-                f"the mix, a spare flop on the register's own clock, within {target:g} um (Manhattan, centre to "
-                f"centre). Clocks are traced in {connections.label}.")
+    if changes:
+        for master in types:
+            clocks = sorted({row.clock for row in spares.values() if row.role == "flop"})
+            for clock in (clocks if master == settings.flop else ["-"]):
+                if not points.get((master, clock) if master == settings.flop else master):
+                    report.fail(check, f"no spare {master}{' on ' + clock if clock != '-' else ''} is left unused")
+        report.text(f"Every register (DFF*, SDF*, not a spare) of the DEF against the nearest spare of each type of "
+                    f"the mix that {changes.path} leaves unused, a spare flop on the register's own clock (Manhattan, "
+                    f"centre to centre). Clocks are traced in {connections.label}. The target of {target:g} um is "
+                    f"release {base_release}'s, for the layout the spare stage leaves; here it is shown, not held. "
+                    f"A type, or a clock of the spare flops, with no spare left fails.")
+    else:
+        report.text(f"Every register (DFF*, SDF*, not a spare) of the DEF against the nearest spare of each type of "
+                    f"the mix, a spare flop on the register's own clock, within {target:g} um (Manhattan, centre to "
+                    f"centre). Clocks are traced in {connections.label}.")
     report.text()
+    beyond = f"Beyond {target:g} um" if changes else "Out of reach"
     rows_out = []
     for (unit, clock), values in sorted(groups.items()):
         rows_out.append([unit, clock, len(values), distance(max(values), 1), distance(sum(values) / len(values), 1),
@@ -765,7 +1009,7 @@ def check_reach(report, rows, layout, connections, masters, settings):
         report.fail(check, "no register measured")
     report.text("Distance to the farthest type, by unit and clock:")
     report.text()
-    report.table(["Unit", "Clock", "Registers", "Worst um", "Mean um", "Out of reach"], rows_out)
+    report.table(["Unit", "Clock", "Registers", "Worst um", "Mean um", beyond], rows_out)
     report.text("Distance to the nearest spare of each type:")
     report.text()
     type_rows = []
@@ -773,12 +1017,18 @@ def check_reach(report, rows, layout, connections, masters, settings):
         key = (master, clock) if master == settings.flop else master
         type_rows.append([master, clock, len(points.get(key, [])), distance(max(values), 1),
                           distance(sum(values) / len(values), 1), sum(1 for value in values if value > target)])
-    report.table(["Type", "Clock", "Spares", "Worst um", "Mean um", "Out of reach"], type_rows)
+        if changes:
+            type_rows[-1].insert(2, sum(1 for name in used if name in spares and spares[name].master == master
+                                        and spares[name].clock == clock))
+    if changes:
+        report.table(["Type", "Clock", "Used", "Spares left", "Worst um", "Mean um", beyond], type_rows)
+    else:
+        report.table(["Type", "Clock", "Spares", "Worst um", "Mean um", "Out of reach"], type_rows)
     report.flush(check)
 
 
 # 5. FIGURES
-def check_figures(report, rows, layout, masters, arguments, settings):
+def check_figures(report, rows, layout, masters, arguments, settings, changes=None):
     report.title("Figures")
     check = "figures"
     dbu = layout.dbu
@@ -800,6 +1050,13 @@ def check_figures(report, rows, layout, masters, arguments, settings):
     spare_count = sum(len(values) for values in types.values())
     table.append(["all spares", "-", spare_count, "-", f"{spare_area:.2f}"])
     report.table(["Master", "Clock", "Count", "Cell um2", "Total um2"], table)
+    if changes:
+        recorded = {row.instance: row for row in spare_rows}
+        used = Counter((recorded[name].master, recorded[name].clock) for name in changes.spares if name in recorded)
+        report.text(f"Spares used by {changes.path}, {sum(used.values())} in all: " + (", ".join(
+            f"{master}{' on ' + clock if clock != '-' else ''} {count}"
+            for (master, clock), count in sorted(used.items())) or "none") + ".")
+        report.text()
 
     # Every cluster holds the whole mix, its flops on clk, and its tie cells.
     clusters = defaultdict(Counter)
@@ -856,14 +1113,30 @@ def main():
     arguments = parse_arguments()
     report = Report()
     report.title("Spare report")
-    report.table(["Input", "File"], [
-        ["record", arguments.record], ["layout", arguments.layout],
-        ["connections", f"{arguments.layout} (NETS)" if arguments.nets_from_def else arguments.netlist],
-        ["synthesized netlist", arguments.synth], ["settings", arguments.settings]])
+    inputs = [["record", arguments.record], ["layout", arguments.layout],
+              ["connections", f"{arguments.layout} (NETS)" if arguments.nets_from_def else arguments.netlist],
+              ["synthesized netlist", arguments.synth], ["settings", arguments.settings]]
+    if arguments.changes:
+        inputs += [["changes", arguments.changes], ["base release", arguments.base_release]]
+    if arguments.changes or arguments.revision:
+        inputs.append(["revision read", f"{arguments.revision} (bits 11:8 of ID)"])
+    report.table(["Input", "File"], inputs)
+    if arguments.changes:
+        report.text(f"A metal-only ECO on the layout of release {arguments.base_release}: the record and the "
+                    f"synthesized netlist are release {arguments.base_release}'s, the layout and its netlist the "
+                    "ECO's.")
+        report.text()
 
     # Inputs
-    settings = masters = layout = None
+    settings = masters = layout = changes = None
     rows = []
+    if not 0 <= arguments.revision < 2 ** len(REVISION_BITS):
+        report.fail("inputs", f"revision {arguments.revision} does not fit {len(REVISION_BITS)} bits")
+    if arguments.changes:
+        try:
+            changes = read_changes(arguments.changes, report)
+        except OSError as error:
+            report.fail("inputs", f"changes: {error}")
     try:
         settings = Settings(arguments.settings)
     except (OSError, ValueError, re.error) as error:
@@ -899,34 +1172,46 @@ def main():
         report.text("No netlist is read: the connections of the spares, the clocks and the revision cells of the "
                     "layout come from the DEF's NETS section.")
         report.text()
-    report.flush("inputs", "record")
+    report.flush("inputs", "record", "changes")
 
     # Checks
-    ready = settings is not None and masters is not None and rows
+    ready = settings is not None and masters is not None and rows and (changes is not None or not arguments.changes)
     if ready and layout is not None:
         check_survival(report, rows, layout, arguments.layout)
     else:
         report.fail("survival", "not run: an input is missing")
     if ready and connections is not None:
-        check_connections(report, rows, connections, masters, settings)
+        check_connections(report, rows, connections, masters, settings, changes)
     else:
         report.fail("connections", "not run: an input is missing")
+    if changes is not None:
+        if ready and connections is not None and layout is not None:
+            check_used(report, rows, layout, connections, masters, settings, changes)
+        else:
+            report.fail("used spares", "not run: an input is missing")
     report.title("Revision field")
+    if arguments.changes or arguments.revision:
+        report.text(f"The synthesized netlist is release {arguments.base_release}'s, which reads every bit from its "
+                    f"tie-low cell; its readers are the pins each bit must reach in the layout. The layout must read "
+                    f"{arguments.revision}: a bit that is 1 on its tie-high cell, with its tie-low cell open.")
+        report.text()
     expected = None
     for netlist, placed in ((synth, None), (connections, layout)):
         if ready and netlist is not None:
             report_unknown(report, f"revision ({netlist.label})", netlist)
-            readers = check_revision(report, netlist, masters, settings, placed, rows, expected)
+            value = arguments.revision if placed is not None and (arguments.changes or arguments.revision) else None
+            readers = check_revision(report, netlist, masters, settings, placed, rows, expected, value,
+                                     changes.pins if changes and placed is not None else None)
             if placed is None:
                 expected = readers
         else:
             report.fail("revision", "not run on a netlist: an input is missing")
     if ready and connections is not None and layout is not None:
-        check_reach(report, rows, layout, connections, masters, settings)
+        check_reach(report, rows, layout, connections, masters, settings, changes, arguments.base_release)
     else:
         report.fail("reach", "not run: an input is missing")
     if ready and layout is not None:
-        check_figures(report, rows, layout, masters, arguments, settings)
+        check_figures(report, rows, layout, masters, arguments, settings, changes)
     else:
         report.fail("figures", "not run: an input is missing")
 
@@ -939,6 +1224,9 @@ def main():
         verdict = f"FAIL spare report: {total} failure(s)"
     else:
         verdict = f"PASS spare report: {len(rows)} recorded cells, every check passed"
+        if changes is not None:
+            verdict = (f"PASS spare report: {len(rows)} recorded cells, {len(changes.spares)} spares used by "
+                       f"{arguments.changes}, every check passed")
     report.text(verdict)
     text = "\n".join(report.lines) + "\n"
     if arguments.out:

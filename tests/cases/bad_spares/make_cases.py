@@ -19,6 +19,10 @@ def parse_arguments():
     parser.add_argument("--revision", default=r"\u_ahb_slave.u_revision.u_bit2_high ")
     parser.add_argument("--register", default="u_peak_search.deferred_above[10]$_DFFE_PP_")
     parser.add_argument("--radius", type=float, default=40.0, help="um from the register to a cluster's nearest cell")
+    parser.add_argument("--changes", help="change record of a metal-only ECO: make the ECO's cases instead, from its "
+                        "final netlist (--netlist) and this record")
+    parser.add_argument("--unlisted", default="spare_29_bufx4_1", help="used spare whose spare row the ECO case drops")
+    parser.add_argument("--idle", default="spare_20_nor2x1_1", help="free spare that the ECO case lists as used")
     return parser.parse_args()
 
 
@@ -40,8 +44,53 @@ def write(folder, name, text):
         handle.write(text)
 
 
+def eco_cases(arguments):
+    with open(arguments.changes) as handle:
+        changes = handle.read().splitlines()
+    spares = [line.split("\t")[1] for line in changes[1:] if line.startswith("spare\t")]
+
+    # (a) one used spare left out of the spare rows, its pin rows kept
+    if arguments.unlisted not in spares:
+        raise SystemExit(f"{arguments.unlisted} is not a spare row of {arguments.changes}")
+    kept = [line for line in changes if line != f"spare\t{arguments.unlisted}"]
+    write(os.path.join(arguments.out, "eco_unlisted"), "changes.tsv", "\n".join(kept) + "\n")
+    print(f"eco_unlisted: spare row {arguments.unlisted} removed")
+
+    # (b) one free spare listed as used
+    if arguments.idle in spares:
+        raise SystemExit(f"{arguments.idle} is already a spare row of {arguments.changes}")
+    last = max(index for index, line in enumerate(changes) if line.startswith("spare\t"))
+    listed = changes[:last + 1] + [f"spare\t{arguments.idle}"] + changes[last + 1:]
+    write(os.path.join(arguments.out, "eco_idle"), "changes.tsv", "\n".join(listed) + "\n")
+    print(f"eco_idle: spare row {arguments.idle} added")
+
+    # (c) the reader pins of revision bit 0 back on its tie-low cell
+    with open(arguments.netlist) as handle:
+        netlist = handle.read()
+    cells = {}
+    for kind, pin in (("low", "L"), ("high", "H")):
+        name = arguments.revision.replace("bit2_high", f"bit0_{kind}")
+        match = re.search(rf"^\s*\w+\s+{re.escape(name)}\s*\(\s*\.{pin}\(([^)]+)\)\s*\);", netlist, re.M)
+        if not match:
+            raise SystemExit(f"no instance {name.strip()} with its {pin} pin in {arguments.netlist}")
+        cells[kind] = (match, match.group(1).strip())
+    high, high_net = cells["high"]
+    low_net = cells["low"][1]
+    pin = re.compile(rf"(\.\w+\(\s*){re.escape(high_net)}(\s*\))")
+    readers = [found for found in pin.finditer(netlist) if found.start() > high.end() or found.end() < high.start()]
+    if not readers:
+        raise SystemExit(f"net {high_net} of bit 0's tie-high cell has no reader in {arguments.netlist}")
+    for found in reversed(readers):
+        netlist = netlist[:found.start()] + found.group(1) + low_net + found.group(2) + netlist[found.end():]
+    write(os.path.join(arguments.out, "eco_revision"), "final.v", netlist)
+    print(f"eco_revision: {len(readers)} reader pins of revision bit 0 moved from {high_net} back to {low_net}")
+    return 0
+
+
 def main():
     arguments = parse_arguments()
+    if arguments.changes:
+        return eco_cases(arguments)
     with open(arguments.layout) as handle:
         layout = handle.read()
     with open(arguments.record) as handle:
