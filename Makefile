@@ -97,14 +97,15 @@ slice_report: $(FLOW_BUILD)/6_scan_stitch.odb
 reports: utilization slice_report
 
 # CONTINUOUS INTEGRATION
-# The bench, its mutants and the flow through global placement, scan stitching and the spare stage, then
+# The bench and its mutants on rtl/ and on release 2.4's patched copy, the flow through global
+# placement, scan stitching and the spare stage, then
 # equivalence of the stitched netlist to the RTL, sign-off's early checks on its DEF, the floorplan check and
 # the spare report on the spare stage's DEF.
 SIGNOFF ?= signoff
 CI_OUT := build/signoff
 
-.PHONY: ci ci_function ci_equivalence ci_early ci_floorplan ci_spares
-CI_STEPS := ci_function ci_equivalence ci_early ci_floorplan ci_spares
+.PHONY: ci ci_function ci_function_2_4 ci_equivalence ci_early ci_floorplan ci_spares
+CI_STEPS := ci_function ci_function_2_4 ci_equivalence ci_early ci_floorplan ci_spares
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -116,6 +117,10 @@ ci:
 
 ci_function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function -j 8
+
+# Release 2.4's function: the patched copy's design file, bench, coverage and mutants.
+ci_function_2_4: eco24_src
+	$(SIGNOFF) run $(ECO24_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function_2_4 -j 8
 
 $(FLOW_BUILD)/6_scan_stitch.v: $(FLOW_BUILD)/6_scan_stitch.odb
 	@test -f $@
