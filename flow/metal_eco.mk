@@ -62,7 +62,7 @@ $(METAL_ECO_BUILD)/wiring.rpt: $(METAL_ECO_BASE_DEF) $(METAL_ECO_BUILD)/final.de
 		--lef $(METAL_ECO_LEFS) > $(@D)/wiring_bad_case.rpt
 	grep -q '^FAIL held net ' $(@D)/wiring_bad_case.rpt
 	python3 flow/metal_eco/compare_wiring.py $(METAL_ECO_BASE_DEF) $(@D)/final.def $(@D)/changes.tsv \
-		--lef $(METAL_ECO_LEFS) --frozen $(METAL_ECO_FROZEN_LIST) > $@.new
+		--lef $(METAL_ECO_LEFS) --frozen $(METAL_ECO_FROZEN_LIST) --boxes $(@D)/changed_boxes.txt > $@.new
 	mv $@.new $@
 	cat $@
 
@@ -102,15 +102,16 @@ $(METAL_ECO_BUILD)/metal_eco_$(TRIAL).toml: $(CONFIG) flow/metal_eco/trial_confi
 		--gds $(METAL_ECO_BUILD)/final.gds --start $(METAL_ECO_BASE_DEF) --frozen $(METAL_ECO_FROZEN_LIST)
 
 # Sign-off's DRC checks a sample of the die's windows, which need not hold the change, so its deck
-# then runs once more on a window around the changed wiring, in the base GDS and the trial's: the
-# trial may have no marker that the base has not. The bad case plants an M2 square in that window.
+# then runs once more on windows around the changed shapes, in the base GDS and the trial's: the
+# trial may have no marker that the base has not. The bad case plants an M2 square in the window
+# of the first changed shape.
 define metal_eco_drc_window
 	! python3 flow/metal_eco/drc_window.py $(METAL_ECO_BASE_GDS) $(METAL_ECO_BUILD)/final.gds \
-		--deck $(METAL_ECO_SIGNOFF_OUT)/drc/deck.drc --area $(METAL_ECO_BUILD)/wiring.rpt --klayout $(KLAYOUT) --plant \
-		--out $(METAL_ECO_BUILD)/drc_window_bad_case > $(METAL_ECO_BUILD)/drc_window_bad_case.rpt 2>&1
+		--deck $(METAL_ECO_SIGNOFF_OUT)/drc/deck.drc --boxes $(METAL_ECO_BUILD)/changed_boxes.txt --klayout $(KLAYOUT) \
+		--plant --out $(METAL_ECO_BUILD)/drc_window_bad_case > $(METAL_ECO_BUILD)/drc_window_bad_case.rpt 2>&1
 	grep -q '^FAIL new marker ' $(METAL_ECO_BUILD)/drc_window_bad_case.rpt
 	python3 flow/metal_eco/drc_window.py $(METAL_ECO_BASE_GDS) $(METAL_ECO_BUILD)/final.gds \
-		--deck $(METAL_ECO_SIGNOFF_OUT)/drc/deck.drc --area $(METAL_ECO_BUILD)/wiring.rpt --klayout $(KLAYOUT) \
+		--deck $(METAL_ECO_SIGNOFF_OUT)/drc/deck.drc --boxes $(METAL_ECO_BUILD)/changed_boxes.txt --klayout $(KLAYOUT) \
 		--out $(METAL_ECO_BUILD)/drc_window 2>&1 | tee $(METAL_ECO_BUILD)/drc_window.rpt
 endef
 

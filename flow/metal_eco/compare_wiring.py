@@ -78,6 +78,12 @@ def shapes(entry, vias):
     return found
 
 
+def shape_box(points):
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
 def shape_points(text):
     """End points of a statement's shape, from its text after the layer."""
     tokens = text.split()
@@ -97,6 +103,7 @@ def main():
     parser.add_argument("changes", help="change record: kind and name, tab-separated, with a header")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--frozen", default="", help="comma-separated layers that must not differ")
+    parser.add_argument("--boxes", help="file to write the bounding box of every changed shape to, in um")
     args = parser.parse_args()
 
     with open(args.base) as stream:
@@ -135,6 +142,7 @@ def main():
     removed = Counter()
     added = Counter()
     points = []
+    boxes = set()
     for name in sorted(changed):
         before = shapes(base_nets.get(name, ""), vias)
         after = shapes(trial_nets.get(name, ""), vias)
@@ -144,15 +152,22 @@ def main():
         for key, number in (before - after).items():
             removed[key[0]] += number
             points += shape_points(key[1])
+            boxes.add(tuple(shape_box(shape_points(key[1]))))
         for key, number in (after - before).items():
             added[key[0]] += number
             points += shape_points(key[1])
+            boxes.add(tuple(shape_box(shape_points(key[1]))))
         print(f"changed net {name}: {sum(before.values())} shape(s) before, {sum(after.values())} after")
     touched = sorted(set(removed) | set(added), key=lambda layer: (len(layer), layer))
     print("layer  removed  added")
     for layer in touched:
         print(f"{layer:<6} {removed[layer]:>7}  {added[layer]:>5}")
     print(f"layers touched: {' '.join(touched) if touched else 'none'}")
+    if args.boxes:
+        units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", base_text, re.M).group(1))
+        with open(args.boxes, "w") as stream:
+            for x0, y0, x1, y1 in sorted(boxes):
+                stream.write(f"{x0 / units:.3f} {y0 / units:.3f} {x1 / units:.3f} {y1 / units:.3f}\n")
     if points:
         units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", base_text, re.M).group(1))
         xs = [x for x, _ in points]
