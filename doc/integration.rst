@@ -201,17 +201,17 @@ The chip changes:
   0.66 ps (FF). rst_n and hresetn have no arcs in them, since shift mode holds both high. Some
   arcs, in ps:
 
-  =====================  ======================  =============  =============
-  Port                   Arc                     SS             FF
-  =====================  ======================  =============  =============
-  scan_en                setup to clk, fall      897.6          436.9
-  scan_en                hold to clk             69.3 to 71.2   54.3 to 63.7
-  scan_en                setup to hclk           268.8 to 270.9 135.4 to 137.0
-  scan_in[0..6]          setup to clk            -42.3 to 18.0  -36.1 to -12.6
-  scan_in[0..6]          hold to clk             54.6 to 108.1  52.6 to 74.3
-  scan_out[0..6]         clock-to-output max     376.7 to 458.0 207.8 to 252.2
-  scan_out[7]            clock-to-output max     304.1 to 310.1 155.5 to 158.0
-  =====================  ======================  =============  =============
+  =====================  ======================  ==============  ==============
+  Port                   Arc                     SS              FF
+  =====================  ======================  ==============  ==============
+  scan_en                setup to clk, fall      897.6           436.9
+  scan_en                hold to clk             69.3 to 71.2    54.3 to 63.7
+  scan_en                setup to hclk           268.8 to 270.9  135.4 to 137.0
+  scan_in[0..6]          setup to clk            -42.3 to 18.0   -36.1 to -12.6
+  scan_in[0..6]          hold to clk             54.6 to 108.1   52.6 to 74.3
+  scan_out[0..6]         clock-to-output max     376.7 to 458.0  207.8 to 252.2
+  scan_out[7]            clock-to-output max     304.1 to 310.1  155.5 to 158.0
+  =====================  ======================  ==============  ==============
 
   The functional views serve functional timing and the capture cycles of a test, whose paths
   are the functional ones with scan_en at 0. The shift views serve the shift cycles only.
@@ -364,6 +364,70 @@ change list in flow/metal_eco/, then ``make metal_eco_signoff TRIAL=NAME``):
    BUFx4 for a long net, and spare inverter pairs or a farther cluster as delay for hold.
 7. After a fix the part's revision is set the same way, and the patterns are regenerated: a used
    spare flop is a non-scan register and an unknown source in capture for its cone.
+
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3's routed layout with one change made in metal alone: STATUS gains bit
+3, CLIPPED, and ID reads revision 1. Every cell, the outline, the pins, the abstract
+(views/2.4/cobija_bf.lef equals views/1.1/cobija_bf.lef byte for byte), the clock tree and every
+layer from V3 up are release 2.3's. Figures in this section come from run 30, the recorded
+sign-off of the layout (runs/30_clipped_release_record.rst).
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+- ID reads 0xCB0F_0105: REVISION is 1 (interface note).
+- STATUS bit 3, CLIPPED, is set when a packet whose pk_tdata[57] is 1 has left the block, and
+  stays set until software writes 1 to bit 3 or a fabric reset clears it. Bits 2 and 3 clear on
+  their own, and a set in the cycle of a clear wins. A driver that reloads the taps with less gain
+  after a saturated calibration polls STATUS and writes 0x8 once it has acted.
+- CLIPPED follows the packets as DETECTIONS does, within 6 hclk cycles, never after DETECTIONS
+  counts the packet. At the end of a fabric reset its window of uncertainty is one hclk edge longer
+  than DETECTIONS' (interface note, Resets).
+- Nothing else changes: the other registers, the streams, the throughput (1,648 cycles a
+  detection) and the port timing budgets.
+
+Masks
+~~~~~
+
+The change is on M1, V1, M2, V2 and M3 only: those five masks are made again, and every other mask
+of release 2.3 is reused. In all, 47 nets change, and every other net keeps its wiring byte for
+byte (make metal_eco's wiring report). Shapes taken away and added, by layer:
+
+=====  ========  =====
+Layer  Removed   Added
+=====  ========  =====
+M1     46        108
+V1     46        86
+M2     86        593
+V2     12        295
+M3     18        449
+=====  ========  =====
+
+The timing views of both modes at SS and FF (views/2.4/) are rebuilt from the ECO's layout. Only
+hrdata[3]'s arcs and the loads of the ports that the change taps move.
+
+Spares used
+~~~~~~~~~~~
+
+The change takes 25 spares of five clusters, listed with ``2.4`` in the last column of
+views/2.4/cobija_bf_spares.tsv: the toggle and its next value in spare_48 (beside
+u_det_ctrl.detection_toggle), a BUFx4 in spare_29 on the crossing, the synchronizer in spare_12,
+the edge, the decode, the sticky register and the AO22 that now drives hrdata[3]'s port buffer in
+spare_04, and an AO22 in spare_03. runs/metal_eco_2_4.png draws them with the new wiring. 932 spare
+gates and flops stay free for a later fix, and the spare report gives the reach of what is left.
+
+Test
+~~~~
+
+- The used spares are logic now. ATPG must take them out of the tied class of release 2.3 and
+  model them as gates; only the unused ``spare_*`` instances stay tied.
+- The five spare flops used (spare_48_dffhqnx1_1 on clk; spare_12_hclk_dffhqnx1_1 and _2,
+  spare_04_hclk_dffhqnx1_1 and _2 on hclk) are non-scan registers. In capture they are unknown
+  sources for their cone, which reaches hrdata[3] when STATUS is decoded.
+- The scan chains are release 2.3's, but the netlist differs, so the patterns are regenerated
+  from the ECO's netlist.
 
 Outline and keep-outs
 ---------------------

@@ -1343,3 +1343,16 @@ the synchronized fabric reset clears it, the synchronizer and the previous value
 unknown. Their edge is masked until the fabric reset's round trip has ended, by when they hold the
 cleared toggle. For ATPG each is an unknown source in capture for its cone, and the patterns of
 release 2.3 are regenerated.
+
+Outcome of release 2.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change list routed clean on M1 to M3 once a tapped net's new pins were routed to one point of
+it (run 29), with 25 spares, 47 nets and 73 pins changed, no cell touched and nothing from V3 up.
+The last beat's fourth route met the setup goal: detection_toggle ends at +18.4 ps at SS against
++24.4 ps in release 2.3, the new toggle at +32.5 ps, and hold at FF at +11.6 ps (run 30). The
+synchronizer's stages have +17.3 ps of hold at FF with the inverter between them, and the crossing
+takes about 236 ps of its 833 ps bound. Power (44.70 mW), drop (0.90%) and cell area are release
+2.3's. The spares left reach every register within 26.8 um (XOR2x2) and within 25.4 um for an hclk
+flop, so a later fix on hclk near the AHB registers has two hclk spare flops in spare_03, spare_05,
+spare_11 and spare_13 each.

@@ -30,6 +30,8 @@ Run  Stage reached                         Setup WNS            TNS             
 26   metal-only ECO trials on 2.3          +22.7 ps (sign-off)  0                 +11.5 ps           none             0    no cell changed
 27   2.3, whole sign-off, recorded         +22.7 ps (sign-off)  0                 +11.5 ps           none             0    8,488 um2; 57,561 cells
 28   release 2.3, clean checkout           +22.7 ps (sign-off)  0                 +11.5 ps           none             0    8,488 um2; 57,561 cells
+29   2.4 change list trials on 2.3         +18.4 ps (sign-off)  0                 +11.6 ps           none             0    no cell changed; 47 nets
+30   2.4, sign-off recorded, drc apart     +18.4 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
 ===  ====================================  ===================  ================  =================  ===============  ===  =============================
 
 Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04_first_route.rst,
@@ -38,8 +40,8 @@ Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04
 14_grade_signoff.rst, 15_all_output_buffers.rst, 16_far_output_buffers.rst, 17_grade_eco.rst,
 18_release_2_0.rst, 19_reset_misses.rst, 20_fabric_reset_eco.rst, 21_release_2_1.rst,
 22_power_release.rst, 23_power_release_record.rst, 24_release_2_2.rst, 25_spare_layout.rst,
-26_metal_eco_trials.rst, 27_spare_release_record.rst, 28_release_2_3.rst. Runs 12 to 28 are at
-833 ps; in runs 12 and 13 the slacks are the flow's own, extracted, except where marked sign-off.
+26_metal_eco_trials.rst, 27_spare_release_record.rst, 28_release_2_3.rst,
+29_clipped_metal_eco_trials.rst, 30_clipped_release_record.rst. Runs 12 to 30 are at 833 ps; in runs 12 and 13 the slacks are the flow's own, extracted, except where marked sign-off.
 
 placement.png, placement_small.png, routed.png and spares.png are drawn by ``make pictures``
 (flow/picture.py) from the final DEF of release 2.3 (run 27); spares.png shows the spare clusters
@@ -53,4 +55,7 @@ runs/22_timing_classes.txt by scripts/path_classes.py from run 22's against run 
 runs/27_timing_classes.txt from run 27's against run 23's. signoff.csv
 holds the figures that run 07 recorded for release 1.0 (cobija_bf), run 10 for the ECO
 (cobija_bf_eco1), run 17 for release 2.0 (cobija_bf_1200), run 20 for release 2.1
-(cobija_bf_2_1), run 23 for release 2.2 (cobija_bf_2_2) and run 27 for release 2.3 (cobija_bf_2_3). Excerpts of run 17's worst paths are in its record.
+(cobija_bf_2_1), run 23 for release 2.2 (cobija_bf_2_2), run 27 for release 2.3 (cobija_bf_2_3) and run 30 for
+release 2.4 (cobija_bf_2_4). metal_eco_2_4.png is drawn by ``make eco24_picture`` (flow/picture.py)
+from release 2.4's final DEF (run 30) over release 2.3's and shows the spares used and the new
+wiring. Excerpts of run 17's worst paths are in its record.

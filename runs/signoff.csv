@@ -69,6 +69,20 @@ cobija_bf_2_3,setup_slack_ns,0.022735
 cobija_bf_2_3,synth_cells,50689
 cobija_bf_2_3,timed_endpoints,44690
 cobija_bf_2_3,wire_length_um,423774
+cobija_bf_2_4,bench_detection_cycles,1648
+cobija_bf_2_4,cell_area_um2,8488.49
+cobija_bf_2_4,core_area_um2,32256.9
+cobija_bf_2_4,die_area_um2,33827.8
+cobija_bf_2_4,excepted_endpoints,9516
+cobija_bf_2_4,exceptions,15
+cobija_bf_2_4,hold_slack_ns,0.011559
+cobija_bf_2_4,max_delays_ns,0.833
+cobija_bf_2_4,period_ns,0.833
+cobija_bf_2_4,power_mw,44.699
+cobija_bf_2_4,setup_slack_ns,0.018426
+cobija_bf_2_4,synth_cells,52681
+cobija_bf_2_4,timed_endpoints,44700
+cobija_bf_2_4,wire_length_um,424172
 cobija_bf_eco1,bench_detection_cycles,1648
 cobija_bf_eco1,cell_area_um2,8317.04
 cobija_bf_eco1,core_area_um2,32256.9
