@@ -62,6 +62,12 @@ figure = "bench_detection_cycles"
 min = 1648
 max = 1648
 
+# Release 2.3's die, the fixed L of 179.496 x 188.460 um less the notch.
+[[goal]]
+figure = "die_area_um2"
+min = 33827.8
+max = 33828.0
+
 # Eight SRAMs: six of 256 x 64 and two of 256 x 128.
 [[goal]]
 figure = "macro_area_um2"
