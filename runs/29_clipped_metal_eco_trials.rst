@@ -79,3 +79,5 @@ hrdata[3]                                    +514 ps     +67.3 ps    phase_regis
 ===========================================  ==========  ==========  ======================
 
 Not run in these trials: drc (run 30 runs it), power, gatesim and faults.
+Run 26's two trials (revision_bit0, status_invert) ran with the stage as it stood at c9c5979 and
+were not run again with the tap nets and the new cut.

@@ -55,11 +55,56 @@ fault); the three of the change fail the named runs (the set term dropped and th
 fail the compute-reset run, revision 0 the workload run). Release 2.3's revision fault has no
 place here.
 
+Spares used
+-----------
+
+From the spare report in ECO mode (``make spare_report_eco``). Farthest is, over the nets that a
+spare's moved pins are on, the largest distance from the spare's centre to the nearest other cell
+on that net, Manhattan; the crossing's BUFx4 pair and pk_tdata[57]'s tap into the XOR2 are the
+long ones.
+
+========================  ========  ==========  ========  ====================  ====================
+Spare                     Master    Pins moved  Farthest  Set by (net)          Output net
+========================  ========  ==========  ========  ====================  ====================
+spare_48_invx2_2          INVx2     2           2.16 um   clipped_last_beat     clipped_last_beat
+spare_48_nor2x1_1         NOR2x1    3           3.29 um   clipped_last_beat_n   clipped_last_beat_n
+spare_48_invx2_1          INVx2     2           1.30 um   clipped_toggle_n      clipped_toggle
+spare_48_xor2x2_1         XOR2x2    3           64.48 um  net6726               clipped_toggle_flip
+spare_48_nand2x1_1        NAND2x1   3           3.86 um   clipped_toggle_flip   clipped_flip_n
+spare_48_nand2x1_2        NAND2x1   3           3.40 um   clipped_hold_n        clipped_hold_n
+spare_48_aoi22x1_1        AOI22x1   5           4.10 um   clipped_toggle_next   clipped_toggle_next
+spare_48_dffhqnx1_1       DFFHQNx1  2           4.10 um   clipped_toggle_next   clipped_toggle_n
+spare_48_bufx4_1          BUFx4     2           90.18 um  clipped_cross_0       clipped_cross_0
+spare_29_bufx4_1          BUFx4     2           90.18 um  clipped_cross_0       clipped_cross_1
+spare_12_hclk_dffhqnx1_1  DFFHQNx1  2           56.29 um  clipped_cross_1       clipped_stage1_n
+spare_12_invx2_2          INVx2     2           3.83 um   clipped_stage1        clipped_stage1
+spare_12_hclk_dffhqnx1_2  DFFHQNx1  2           21.55 um  clipped_sync_n        clipped_sync_n
+spare_04_invx2_1          INVx2     2           21.55 um  clipped_sync_n        clipped_sync
+spare_04_hclk_dffhqnx1_1  DFFHQNx1  2           2.89 um   clipped_previous_n    clipped_previous_n
+spare_04_xor2x2_1         XOR2x2    3           4.08 um   clipped_same          clipped_same
+spare_04_nor2x1_1         NOR2x1    3           4.08 um   clipped_same          clipped_event
+spare_04_nand2x1_1        NAND2x1   3           2.16 um   status_select_n       status_select_n
+spare_04_nor2x1_2         NOR2x1    3           2.16 um   status_select_n       status_select
+spare_03_ao22x1_1         AO22x1    3           18.93 um  clipped_write_one     clipped_write_one
+spare_04_aoi21x1_1        AOI21x1   4           18.93 um  clipped_write_one     clipped_kept
+spare_04_ao22x1_1         AO22x1    5           2.19 um   clipped_event         status_clipped_next
+spare_04_hclk_dffhqnx1_2  DFFHQNx1  2           1.51 um   status_clipped_n      status_clipped_n
+spare_04_invx2_2          INVx2     2           4.02 um   status_clipped        status_clipped
+spare_04_ao22x1_2         AO22x1    5           14.17 um  net4682               net4682
+========================  ========  ==========  ========  ====================  ====================
+
+The 47 changed nets are 25 new ones (24 driven by spares, and read_bit3_register from the read
+mux), ten base nets that gain a pin (the last beat's complement, pk_tdata[57]'s hold buffer output,
+the toggle-clear enable, the mask, the decode's three nets, register_write, hwdata[3] and hresetn),
+hrdata[3]'s net4682 with its new driver, nine tie nets of the five clusters, and revision bit 0's
+two nets (the layout's changes.tsv lists them).
+
 Own checks on the ECO's layout
 ------------------------------
 
 - Wiring report: 47 nets changed, every other net byte for byte, nothing from V3 up; M1 46 removed
-  and 108 added shapes, V1 46 and 86, M2 86 and 593, V2 12 and 295, M3 18 and 449.
+  and 108 added shapes, V1 46 and 86, M2 86 and 593, V2 12 and 295, M3 18 and 449. The masks that
+  change are those five; every other mask of release 2.3 stands.
 - Netlist report: the same cells and masters, 73 pins moved.
 - Wiring faults: 0 opens, dead ends and rings in the whole layout.
 - Spare report: 25 spares used as the change record gives them, the other 932 spare gates and
