@@ -32,6 +32,7 @@ Run  Stage reached                         Setup WNS            TNS             
 28   release 2.3, clean checkout           +22.7 ps (sign-off)  0                 +11.5 ps           none             0    8,488 um2; 57,561 cells
 29   2.4 change list trials on 2.3         +18.4 ps (sign-off)  0                 +11.6 ps           none             0    no cell changed; 47 nets
 30   2.4, sign-off recorded, drc apart     +18.4 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
+31   releases 2.3, 2.4, clean checkout     +18.4 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
 ===  ====================================  ===================  ================  =================  ===============  ===  =============================
 
 Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04_first_route.rst,
@@ -41,7 +42,8 @@ Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04
 18_release_2_0.rst, 19_reset_misses.rst, 20_fabric_reset_eco.rst, 21_release_2_1.rst,
 22_power_release.rst, 23_power_release_record.rst, 24_release_2_2.rst, 25_spare_layout.rst,
 26_metal_eco_trials.rst, 27_spare_release_record.rst, 28_release_2_3.rst,
-29_clipped_metal_eco_trials.rst, 30_clipped_release_record.rst. Runs 12 to 30 are at 833 ps; in runs 12 and 13 the slacks are the flow's own, extracted, except where marked sign-off.
+29_clipped_metal_eco_trials.rst, 30_clipped_release_record.rst, 31_release_2_4.rst. Runs 12 to 31
+are at 833 ps; in runs 12 and 13 the slacks are the flow's own, extracted, except where marked sign-off.
 
 placement.png, placement_small.png, routed.png and spares.png are drawn by ``make pictures``
 (flow/picture.py) from the final DEF of release 2.3 (run 27); spares.png shows the spare clusters
