@@ -181,10 +181,11 @@ bench_figures:
 	! python3 scripts/bench_figures.py tests/cases/bad_figures
 
 # Workload power by class from the whole sign-off, with the memories' access counts from the
-# workload run on rtl/ (or POWER_RTL) with scripts/memory_activity.sv bound into the bench, and the
-# script's bad case, a sign-off folder whose classes do not add up to its power_mw.
+# workload run on rtl/ and tb/ (or POWER_RTL and POWER_TB) with scripts/memory_activity.sv bound into
+# the bench, and the script's bad case, a sign-off folder whose classes do not add up to its power_mw.
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)
 POWER_RTL ?= rtl
+POWER_TB ?= tb
 POWER_BUILD ?= build/power
 # Release 2.2's target for the standard cells' leakage at the workload, in mW.
 POWER_MAX_LEAKAGE ?= 0.090
@@ -192,7 +193,7 @@ POWER_RUN := +test=workload +case=workload +case_root=tests/cases/ +period_ns=0.
 .PHONY: power_report
 power_report:
 	@mkdir -p $(POWER_BUILD) $(CHECKS_OUT)
-	sed "s#^rtl/#$(POWER_RTL)/#" tb/bench.f > $(POWER_BUILD)/bench.f
+	sed "s#^rtl/#$(POWER_RTL)/#; s#^tb/#$(POWER_TB)/#" $(POWER_TB)/bench.f > $(POWER_BUILD)/bench.f
 	verilator --binary --timing --assert -Wno-fatal -f $(POWER_BUILD)/bench.f scripts/memory_activity.sv \
 		--top-module cobija_bf_tb -j 4 --Mdir $(POWER_BUILD)/obj -o bench > $(POWER_BUILD)/build.log 2>&1
 	$(POWER_BUILD)/obj/bench +verilator+seed+1 $(POWER_RUN) > $(POWER_BUILD)/workload.log

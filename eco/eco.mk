@@ -81,6 +81,8 @@ eco24_own_checks: eco24_handoff
 	$(MAKE) --no-print-directory metal_eco_drc_window TRIAL=$(ECO24_TRIAL) METAL_ECO_SIGNOFF_OUT=$(ECO24_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory timing_classes bench_figures SIGNOFF_OUT=$(ECO24_SIGNOFF_OUT) CHECKS_OUT=$(ECO24_CHECKS) \
 		TIMING_AGAINST=$(SIGNOFF_OUT)/timing/func
+	$(MAKE) --no-print-directory power_report POWER_SIGNOFF=$(ECO24_SIGNOFF_OUT) POWER_RTL=$(ECO24_SRC)/rtl \
+		POWER_TB=$(ECO24_SRC)/tb POWER_BUILD=$(ECO24)/power CHECKS_OUT=$(ECO24_CHECKS)
 
 # SPARE REPORT, RELEASE 2.4
 # The spare report on the metal-only ECO: the record, the synthesized netlist and the layout of release
