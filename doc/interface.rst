@@ -23,7 +23,7 @@ pk_tready          in    1      clk
 pk_tdata           out   64     clk    one peak a beat
 pk_tuser           out   16     clk    the detection's TUSER
 pk_tlast           out   1      clk    on the packet's last beat
-hclk               in    1             fabric clock, 2 ns
+hclk               in    1             fabric clock, 2 ns, no slower
 hresetn            in    1      hclk   fabric reset, active low, synchronous
 hsel               in    1      hclk   AHB-Lite slave select
 haddr              in    16     hclk
@@ -60,9 +60,11 @@ Case                                         Outcome
 TLAST before beat 47 (short packet)          The packet is dropped, its half stays free, and
                                              STATUS.PACKET_ERROR is set.
 No TLAST on beat 47 (long packet)            The first 48 beats form the detection. Later beats
-                                             up to the one with TLAST are accepted and dropped,
-                                             and STATUS.PACKET_ERROR is set.
-Both halves full                             det_tready is low. No beat is lost.
+                                             up to the one with TLAST are accepted and dropped.
+                                             STATUS.PACKET_ERROR is set when beat 47 is taken
+                                             without TLAST.
+Both halves full                             det_tready is low, except for the dropped beats of
+                                             a long packet. No beat of a packet is lost.
 ENABLE is 0                                  Packets are buffered until both halves are full,
                                              then det_tready stays low.
 Compute reset                                Both halves are emptied. A partly received packet
@@ -127,11 +129,15 @@ Address       Name           Type  Content
 0x3800        GRID           RW    grid entry n at 0x3800 + 4 n, n = 0..127
 ============  =============  ====  ==================================================================
 
+In CTRL, THRESHOLD, STATUS, DETECTIONS and ID, bits that the table does not list read 0, and writes
+to them are ignored.
+
 REVISION is the metal revision of the layout: 0 in release 2.3, and 1 in release 2.4, the first
 metal-only change, which adds STATUS.CLIPPED. Software tells the two parts apart by it
 (doc/integration.rst).
 
-STATUS is at 0x0008. Its PACKET_ERROR and CLIPPED bits are cleared by writing 1 to them, each on
+STATUS is at 0x0008. BUSY is 1 while a detection runs (Outcomes at the AHB port), as seen through
+a synchronizer on hclk. The PACKET_ERROR and CLIPPED bits are cleared by writing 1 to them, each on
 its own: a write of 0x4 clears PACKET_ERROR alone, 0x8 CLIPPED alone, 0xC both. A write to another
 read-only register is ignored with OKAY. An access to any other address gets ERROR.
 
@@ -149,12 +155,19 @@ Outcomes at the AHB port
 Case                                       Outcome
 =========================================  =======================================================
 hsize other than word                      ERROR, nothing written.
-TAPS or GRID access while a detection      ERROR, memory unchanged. Whether an access and a
-runs                                       detection start that meet in one clk cycle see the
-                                           access first is decided on clk: the access is either
-                                           served before the detection starts or gets ERROR.
+TAPS or GRID access while a detection      ERROR, memory unchanged. A detection runs from its
+runs                                       start until its refinement ends, also while it waits
+                                           for pk_out to send the previous packet. A packet that
+                                           waits in pk_out alone, or full halves with ENABLE at
+                                           0, leave BUSY at 0 and the access gets OKAY. Whether
+                                           an access and a detection start that meet in one clk
+                                           cycle see the access first is decided on clk: the
+                                           access is either served before the detection starts
+                                           or gets ERROR.
 TAPS or GRID access during a compute       ERROR, also when the reset begins while the access
 reset                                      waits, and until the fabric has seen the reset end.
+                                           A write that gets this ERROR may or may not have been
+                                           done.
 Write of THRESHOLD during a detection      Takes effect at the next detection start.
 Fabric reset during a memory access        The access may or may not be done. The next memory
                                            access waits until both sides of the request channel
@@ -165,11 +178,11 @@ Write of STATUS with bit 2 or 3 set        Clears PACKET_ERROR (bit 2) or CLIPPE
                                            written 0 is left as it is. An error or a clipped
                                            packet seen in the same hclk cycle as the clear leaves
                                            its bit set.
-Read of STATUS after a clipped packet      CLIPPED is 1 within 6 hclk cycles of the packet's last
-                                           beat (release 2.4). A read of DETECTIONS that counts
-                                           the packet is never followed by a read of STATUS that
-                                           shows CLIPPED at 0, unless a clear or a fabric reset
-                                           came between, or the packet ended in the fabric
+Read of STATUS after a clipped packet      In release 2.4 CLIPPED shows the packet by the same
+                                           rule as DETECTIONS (Resets). A read of DETECTIONS that
+                                           counts the packet is never followed by a read of STATUS
+                                           that shows CLIPPED at 0, unless a clear or a fabric
+                                           reset came between, or the packet ended in the fabric
                                            reset's window (Resets).
 =========================================  =======================================================
 
@@ -197,18 +210,20 @@ The fabric reset hresetn returns CTRL, THRESHOLD, DETECTIONS, PACKET_ERROR and C
 defaults.
 The compute side sees it through a synchronizer and clears ENABLE there. A detection that starts
 at or before the third clk edge after the hclk edge that first samples hresetn low is the current
-detection and ends with the THRESHOLD it started with. That edge comes at most five clk edges
+detection and ends with the THRESHOLD it started with. That edge comes at most six clk edges
 after hresetn falls, at both clock periods. No later detection starts, however long hresetn is
 held, until ENABLE is written 1.
 
-DETECTIONS, PACKET_ERROR and CLIPPED follow the ports through a toggle on clk and a synchronizer
-on hclk, and show a packet or an error within 6 hclk cycles. A packet that ends while a fabric
-reset is in progress, from the hclk edge that samples hresetn low to the twelfth hclk edge after
-the first that samples it high, may or may not be counted. CLIPPED's edge is compared one hclk
-flop earlier, so a clipped packet may or may not set CLIPPED up to the thirteenth edge, and in
-that window DETECTIONS may count a clipped packet that leaves CLIPPED at 0. The compute reset does
-not touch the toggles, and a packet whose last beat is taken at the compute reset's first edge
-sets CLIPPED as it is counted.
+DETECTIONS, PACKET_ERROR and CLIPPED follow the ports through a toggle on clk and a synchronizer on
+hclk. With an hclk slower than 2 ns, two input errors within about one hclk period could cancel in
+the error toggle. A packet or an error is shown by every read whose address phase is sampled 6 or
+more hclk cycles after the clk edge that took the packet's last beat or found the error. A packet
+that ends while a fabric reset is in progress, from the hclk edge that samples hresetn low to the
+twelfth hclk edge after the first that samples it high, may or may not be counted. CLIPPED's edge
+is compared one hclk flop earlier, so a clipped packet may or may not set CLIPPED up to the
+thirteenth edge, and in that window DETECTIONS may count a clipped packet that leaves CLIPPED at 0.
+The compute reset does not touch the toggles, and a packet whose last beat is taken at the compute
+reset's first edge sets CLIPPED as it is counted.
 
 Outside that window, CLIPPED shows a clipped packet from two hclk cycles before DETECTIONS counts
 it to the same cycle, and never after it: a read of DETECTIONS that counts a clipped packet finds

@@ -122,6 +122,13 @@ division paper (section 2, the logic-circuit realization of digit selection). Th
 normalized to [1/2, 1) before the recurrence, and the final remainder sign corrects the last
 quotient digit, so the result equals the exact truncated quotient.
 
+Because m only approximates the magnitude, the refined angle of a single target is within about
+0.05 bins in azimuth (mean 0.02) but only about 0.4 bins in elevation (mean 0.13), where an offset
+can also move the estimate away from the target (66 of 400 targets). The ratio of m to the true
+magnitude varies by several percent with phase, while the response of the four elevation rows falls
+only about 9% one bin from its peak. The figures are from 400 single tones of amplitude 20,000 at
+random angles through the reference model (runs/refine_accuracy.txt).
+
 Output
 ~~~~~~
 
@@ -470,7 +477,9 @@ Control                          4
 Interval in the workload         1,648    bench run workload
 ===============================  =======  ============================
 
-The limit is 2,200 cycles, so 25% is left.
+The limit is 2,200 cycles, so 25% is left. It bounds both the interval between packets and one
+detection, from its last input beat to its packet's last beat with the engine idle and pk_tready
+high.
 
 Core and die
 ~~~~~~~~~~~~
