@@ -10,6 +10,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design")
     parser.add_argument("copy", help="folder of the patched copy, relative to the project's root")
+    parser.add_argument("--run", action="append", default=[], help="plusargs of a bench run to add")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -29,6 +30,10 @@ def main():
         entry[key] = moved
     if missing:
         sys.exit("not in the copy: " + ", ".join(missing))
+    for run in args.run:
+        if run in design["bench"]["plusargs"]:
+            sys.exit(f"run listed already: {run}")
+        design["bench"]["plusargs"].append(run)
 
     with open(args.out, "w") as stream:
         json.dump(design, stream, indent=2)
