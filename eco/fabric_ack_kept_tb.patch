@@ -11,7 +11,7 @@
    outside it fail as separate checks.
  - Every read of STATUS on the bus is checked against the bench's account of CLIPPED (bit 3),
    and bits 31:4 must be 0 (STATUS.CLIPPED, below).
-@@ -495,7 +495,7 @@
+@@ -553,7 +553,7 @@
  +hclk_period_ns=P             hclk period, 2.0 by default
  +watchdog_us=T                simulated time limit of the run
  +seed=N                       seed of the random resets, 1 by default

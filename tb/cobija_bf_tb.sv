@@ -3024,6 +3024,362 @@ module cobija_bf_tb;
         end_checks();
     endtask
 
+    // WARM RESETS
+    // A short fabric reset with a compute reset close behind it, and a compute reset with a short
+    // fabric reset in its round trip with the fabric. Each trial starts from a counted packet, an
+    // input error, ENABLE 1 and THRESHOLD away from its default. A fabric drives hresetn just
+    // after an hclk edge H0. The bench changes it at the falling edge after H0, which the slave
+    // cannot tell apart, and counts the clk edges from H0.
+    localparam int WARM_FABRIC_THEN_COMPUTE = 0;
+    localparam int WARM_COMPUTE_THEN_FABRIC = 1;
+    localparam int WARM_FABRIC_LONGEST = 3;        // hclk edges that sample hresetn low
+    localparam int WARM_AFTER_FIRST = 2;           // rst_n falls after clk edge k from H0
+    localparam int WARM_AFTER_LAST = 8;
+    localparam int WARM_COMPUTE_CYCLES = 4;
+    localparam int WARM_COMPUTE_SHORTEST = 3;
+    localparam int WARM_COMPUTE_LONGEST = 4;
+    localparam int WARM_OFFSET_LAST = 10;          // hclk edges from the first after rst_n rises to H0
+    localparam int WARM_CHECK_HCLK = 40;           // from H0 to the register reads
+    localparam int WARM_SHORT_BEATS = 3;
+    localparam logic [15:0] WARM_THRESHOLD = 16'h1234;
+    localparam int WARM_STATUS_POLLS = 100;
+
+    int   warm_trials = 0;
+    int   warm_failures = 0;
+    int   warm_missed = 0;
+    logic warm_bad = 1'b0;
+
+    // RESET EDGES
+    // The edges that sampled each reset low in its last pulse
+    longint fabric_low_first = 0;
+    int     fabric_low_edges = 0;
+    logic   fabric_high_before = 1'b1;
+    longint compute_low_first = 0;
+    int     compute_low_edges = 0;
+    logic   compute_high_before = 1'b1;
+
+    always @(posedge hclk) begin
+        if (hresetn !== 1'b1) begin
+            if (fabric_high_before) begin
+                fabric_low_first = hclk_edges;
+                fabric_low_edges = 0;
+            end
+            fabric_low_edges++;
+        end
+        fabric_high_before = (hresetn === 1'b1);
+    end
+
+    always @(posedge clk) begin
+        if (rst_n !== 1'b1) begin
+            if (compute_high_before) begin
+                compute_low_first = clk_edges;
+                compute_low_edges = 0;
+            end
+            compute_low_edges++;
+        end
+        compute_high_before = (rst_n === 1'b1);
+    end
+
+    function automatic longint first_clk_edge_after(input longint time_ps);
+        if (time_ps < clk_edge_time(1))
+            return 1;
+        return (time_ps - clk_edge_time(1)) / clk_period_ps + 2;
+    endfunction
+
+    // PHASE
+    // A trial's outcome depends on where the hclk edges fall between the clk edges. Each trial is
+    // anchored at an hclk edge that lies in the middle half of the widest gap left by the places
+    // where it, or one of the edges from WARM_PHASE_BEFORE before it to WARM_PHASE_AFTER after it,
+    // would meet a clk edge. All trials then see the same order of edges, and no hclk edge in that
+    // span meets a clk edge.
+    localparam int WARM_PHASE_BEFORE = 2;
+    localparam int WARM_PHASE_AFTER = 24;
+    localparam int WARM_PHASE_SEARCH = 4000;
+    longint warm_phase_low = 0;     // ps from the last clk edge at or before the anchor
+    longint warm_phase_high = 0;
+
+    function automatic longint clk_phase(input longint hclk_edge);
+        longint offset;
+        offset = (hclk_edge_time(hclk_edge) - clk_edge_time(1)) % clk_period_ps;
+        return (offset < 0) ? offset + clk_period_ps : offset;
+    endfunction
+
+    task automatic warm_phase_window();
+        longint places [0:WARM_PHASE_BEFORE+WARM_PHASE_AFTER];
+        longint place;
+        longint gap;
+        longint widest;
+        longint start;
+        int count;
+        count = WARM_PHASE_BEFORE + WARM_PHASE_AFTER + 1;
+        for (int j = -WARM_PHASE_BEFORE; j <= WARM_PHASE_AFTER; j++) begin
+            place = (-longint'(j) * hclk_period_ps) % clk_period_ps;
+            places[j + WARM_PHASE_BEFORE] = (place < 0) ? place + clk_period_ps : place;
+        end
+        for (int i = 1; i < count; i++)
+            for (int j = i; j > 0 && places[j - 1] > places[j]; j--) begin
+                place = places[j];
+                places[j] = places[j - 1];
+                places[j - 1] = place;
+            end
+        widest = 0;
+        start = 0;
+        for (int i = 0; i < count; i++) begin
+            gap = ((i + 1 < count) ? places[i + 1] : places[0] + clk_period_ps) - places[i];
+            if (gap > widest) begin
+                widest = gap;
+                start = places[i];
+            end
+        end
+        warm_phase_low = start + widest / 4;
+        warm_phase_high = start + widest - widest / 4;
+        $display("warm reset: anchors at %0d to %0d ps after a clk edge (modulo %0d ps), in a gap of %0d ps", warm_phase_low,
+                 warm_phase_high, clk_period_ps, widest);
+    endtask
+
+    task automatic warm_anchor(input longint first, input string what, output longint anchor);
+        longint phase;
+        for (anchor = first; anchor < first + WARM_PHASE_SEARCH; anchor++) begin
+            phase = clk_phase(anchor);
+            if (phase < warm_phase_low)
+                phase += clk_period_ps;
+            if (phase <= warm_phase_high)
+                return;
+        end
+        fatal($sformatf("%s: no hclk edge in the phase window within %0d edges", what, WARM_PHASE_SEARCH));
+    endtask
+
+    task automatic warm_fail(input string message);
+        fail(message);
+        warm_bad = 1'b1;
+    endtask
+
+    // A packet after a fabric reset, which DETECTIONS must count as the first
+    task automatic warm_counted_packet(input int detection, input string what, output logic counted,
+                                       output logic [31:0] detections, output logic [31:0] status);
+        reg_write(THRESHOLD, {16'h0, case_threshold});
+        reg_write(CTRL, 32'h1);
+        enqueue(detection);
+        wait_drained({what, ": packet"});
+        wait_hclk(DETECTIONS_LAG_HCLK);
+        u_ahb.clear();
+        u_ahb.push(DETECTIONS, 1'b0, 32'h0);
+        u_ahb.push(STATUS, 1'b0, 32'h0);
+        u_ahb.run();
+        detections = u_ahb.result_rdata[0];
+        status = u_ahb.result_rdata[1];
+        counted = !u_ahb.result_error[0] && !u_ahb.result_error[1] && detections === 32'h1 && status === 32'h0
+                  && packets_since_fabric_reset == 1 && packets_in_fabric_window == 0;
+    endtask
+
+    // Before a trial that follows a failed one, a fabric reset alone, a clear of both status bits
+    // and a counted packet
+    task automatic warm_recover(input int detection, input string what, output logic counted);
+        logic [31:0] detections;
+        logic [31:0] status;
+        u_ahb.fabric_reset(2);
+        packets_since_fabric_reset = 0;
+        packets_in_fabric_window = 0;
+        wait_hclk(WARM_CHECK_HCLK);
+        status_wait(32'h2, 32'h0, WARM_STATUS_POLLS, {what, ": COMPUTE_RESET before the trial"});
+        reg_write(STATUS, 32'hC);
+        warm_counted_packet(detection, what, counted, detections, status);
+        $display("%s: fabric reset alone before the trial, then DETECTIONS %08h, STATUS %08h after a packet", what,
+                 detections, status);
+    endtask
+
+    // One trial. hresetn is sampled low at fabric_cycles hclk edges from the one after H0, and
+    // rst_n at compute_cycles clk edges from compute_edge.
+    task automatic warm_trial(input int kind, input int index, input int fabric_cycles, input int compute_cycles,
+                              input int place, inout logic ready);
+        string what;
+        string timing;
+        string verdict;
+        string memory;
+        longint anchor;
+        longint fabric_edge;
+        longint compute_edge;
+        longint last_low;
+        logic [31:0] data;
+        logic [31:0] registers [0:3];
+        logic [31:0] detections;
+        logic [31:0] status;
+        logic counted;
+        logic aimed;
+        int polls;
+        int tap;
+        int grid;
+        warm_trials++;
+        warm_bad = 1'b0;
+        what = $sformatf("warm reset %0d", index);
+        if (!ready)
+            warm_recover(index % case_detections, what, ready);
+        if (!ready) begin
+            warm_missed++;
+            fail($sformatf("%s could not be carried out: no packet counted as the first after a fabric reset", what));
+            return;
+        end
+
+        // INPUT ERROR
+        // THRESHOLD is written first, so that its push to the compute side ends before the resets.
+        reg_write(THRESHOLD, {16'h0, WARM_THRESHOLD});
+        enqueue(index % case_detections, KIND_SHORT, WARM_SHORT_BEATS);
+        wait_sent({what, ": short packet"});
+        wait_clk(40);
+        reg_read(STATUS, data);
+        if (data !== 32'h4) begin
+            warm_missed++;
+            ready = 1'b0;
+            fail($sformatf("%s could not be carried out: STATUS %08h after a %0d-beat packet, expected 00000004", what, data,
+                           WARM_SHORT_BEATS));
+            return;
+        end
+
+        // AIM
+        // With the compute reset first, rst_n rises at the falling clk edge just before the
+        // anchor, which is then the first hclk edge after the rise.
+        if (kind == WARM_FABRIC_THEN_COMPUTE) begin
+            warm_anchor(hclk_edges + 3, what, anchor);
+            fabric_edge = anchor;
+            compute_edge = first_clk_edge_after(hclk_edge_time(fabric_edge)) + place;
+            timing = $sformatf("hresetn low %0d hclk cycle%s, rst_n falling after clk edge k = %0d from H0 and low %0d cycles",
+                               fabric_cycles, (fabric_cycles == 1) ? "" : "s", place, compute_cycles);
+        end else begin
+            warm_anchor(hclk_edges + 16, what, anchor);
+            last_low = (hclk_edge_time(anchor) - 1) / clk_period_ps;
+            compute_edge = last_low - compute_cycles + 1;
+            fabric_edge = anchor + place;
+            timing = $sformatf("rst_n low %0d cycles, hresetn low %0d hclk cycle%s from hclk edge %0d after rst_n rises",
+                               compute_cycles, fabric_cycles, (fabric_cycles == 1) ? "" : "s", place + 2);
+        end
+
+        // RESETS
+        // reset_act_edge counts from the edge where the synchronized reset first acts
+        reset_act_length = compute_cycles;
+        reset_act_edge = compute_edge + 2;
+        wait_hclk_edge(fabric_edge);
+        u_ahb.fabric_reset(fabric_cycles);
+        while (clk_edges < compute_edge + compute_cycles + 2 || hclk_edges < fabric_edge + fabric_cycles + 1)
+            @(posedge clk);
+        packets_since_fabric_reset = 0;
+        packets_in_fabric_window = 0;
+        aimed = (fabric_low_first == fabric_edge + 1 && fabric_low_edges == fabric_cycles && compute_low_first == compute_edge
+                 && compute_low_edges == compute_cycles);
+        if (!aimed) begin
+            warm_missed++;
+            ready = 1'b0;
+            fail($sformatf("%s could not be carried out: hresetn sampled low at %0d hclk edges from %0d, aimed at %0d from %0d; rst_n at %0d clk edges from %0d, aimed at %0d from %0d",
+                           what, fabric_low_edges, fabric_low_first, fabric_cycles, fabric_edge + 1, compute_low_edges,
+                           compute_low_first, compute_cycles, compute_edge));
+            return;
+        end
+
+        // REGISTERS
+        wait_hclk_edge(fabric_edge + WARM_CHECK_HCLK);
+        u_ahb.clear();
+        u_ahb.push(DETECTIONS, 1'b0, 32'h0);
+        u_ahb.push(STATUS, 1'b0, 32'h0);
+        u_ahb.push(CTRL, 1'b0, 32'h0);
+        u_ahb.push(THRESHOLD, 1'b0, 32'h0);
+        u_ahb.run();
+        for (int i = 0; i < 4; i++) begin
+            registers[i] = u_ahb.result_rdata[i];
+            if (u_ahb.result_error[i])
+                warm_fail($sformatf("%s: read of 0x%04h got ERROR", what, u_ahb.command_address[i]));
+        end
+        if (registers[0] !== 32'h0)
+            warm_fail($sformatf("%s: DETECTIONS reads %08h, expected 0", what, registers[0]));
+        if ((registers[1] & ~32'h2) !== 32'h0)
+            warm_fail($sformatf("%s: STATUS reads %08h, expected 0 apart from COMPUTE_RESET", what, registers[1]));
+        if (registers[2] !== 32'h0 || registers[3] !== 32'h0100)
+            warm_fail($sformatf("%s: CTRL reads %08h and THRESHOLD %08h, expected 0 and 00000100", what, registers[2],
+                                registers[3]));
+
+        // COMPUTE_RESET stays set until the fabric has seen the reset end, so it may still show.
+        polls = 0;
+        data = registers[1];
+        while (data[1] !== 1'b0 && polls < WARM_STATUS_POLLS) begin
+            reg_read(STATUS, data);
+            polls++;
+        end
+        if (data[1] !== 1'b0)
+            warm_fail($sformatf("%s: STATUS.COMPUTE_RESET still set after %0d more reads (%08h)", what, polls, data));
+
+        // MEMORIES
+        tap = (97 * index + 5) % TAP_WORDS;
+        grid = (13 * index + 2) % GRID_WORDS;
+        u_ahb.clear();
+        u_ahb.push(tap_address(tap), 1'b0, loaded_taps[tap]);
+        u_ahb.push(grid_address(grid), 1'b0, loaded_grid[grid]);
+        u_ahb.push(tap_address(tap), 1'b1, ~loaded_taps[tap]);
+        u_ahb.push(tap_address(tap), 1'b0, ~loaded_taps[tap]);
+        u_ahb.push(tap_address(tap), 1'b1, loaded_taps[tap]);
+        u_ahb.push(tap_address(tap), 1'b0, loaded_taps[tap]);
+        u_ahb.run();
+        memory = "OKAY with the right data";
+        for (int i = 0; i < u_ahb.count; i++)
+            if (u_ahb.result_error[i] || (!u_ahb.command_write[i] && u_ahb.result_rdata[i] !== u_ahb.command_wdata[i])) begin
+                warm_fail($sformatf("%s: %s of 0x%04h: %s, %08h, expected OKAY%s", what, u_ahb.command_write[i] ? "write" : "read",
+                                    u_ahb.command_address[i], response_name(u_ahb.result_error[i]), u_ahb.result_rdata[i],
+                                    u_ahb.command_write[i] ? "" : $sformatf(" and %08h", u_ahb.command_wdata[i])));
+                memory = "FAILED";
+            end
+
+        // NEXT PACKET
+        warm_counted_packet((index + 1) % case_detections, what, counted, detections, status);
+        if (detections !== 32'h1)
+            warm_fail($sformatf("%s: DETECTIONS reads %08h after the next packet, expected 1", what, detections));
+        if (status !== 32'h0)
+            warm_fail($sformatf("%s: STATUS reads %08h after the next packet, expected 0", what, status));
+        ready = counted && !warm_bad;
+
+        verdict = "pass";
+        if (warm_bad) begin
+            verdict = "FAIL";
+            warm_failures++;
+        end
+        $display("%s: %s; anchor hclk edge %0d at %0d ps after a clk edge, hresetn low at hclk edges %0d to %0d, rst_n low at clk edges %0d to %0d; %0d hclk cycles after H0 DETECTIONS %08h STATUS %08h CTRL %08h THRESHOLD %08h, COMPUTE_RESET clear after %0d more reads; tap %0d and grid %0d %s; next packet DETECTIONS %08h STATUS %08h: %s",
+                 what, timing, anchor, clk_phase(anchor), fabric_edge + 1, fabric_edge + fabric_cycles, compute_edge,
+                 compute_edge + compute_cycles - 1, WARM_CHECK_HCLK, registers[0], registers[1], registers[2], registers[3],
+                 polls, tap, grid, memory, detections, status, verdict);
+    endtask
+
+    task automatic test_warm_reset();
+        logic ready;
+        logic [31:0] detections;
+        logic [31:0] status;
+        int index;
+        int expected;
+        program_case(case_list[0]);
+        warm_phase_window();
+        warm_counted_packet(0, "warm reset: first packet", ready, detections, status);
+        index = 0;
+        for (int fabric_cycles = 1; fabric_cycles <= WARM_FABRIC_LONGEST; fabric_cycles++)
+            for (int place = WARM_AFTER_FIRST; place <= WARM_AFTER_LAST; place++) begin
+                warm_trial(WARM_FABRIC_THEN_COMPUTE, index, fabric_cycles, WARM_COMPUTE_CYCLES, place, ready);
+                index++;
+            end
+
+        // Each offset takes both compute reset lengths, and the fabric reset lengths turn over
+        // so that every pair of lengths comes up.
+        for (int offset = 0; offset <= WARM_OFFSET_LAST; offset++)
+            for (int compute_cycles = WARM_COMPUTE_SHORTEST; compute_cycles <= WARM_COMPUTE_LONGEST; compute_cycles++) begin
+                warm_trial(WARM_COMPUTE_THEN_FABRIC, index, 1 + (2 * offset + compute_cycles - WARM_COMPUTE_SHORTEST) % 3,
+                           compute_cycles, offset, ready);
+                index++;
+            end
+
+        // SUMMARY
+        expected = WARM_FABRIC_LONGEST * (WARM_AFTER_LAST - WARM_AFTER_FIRST + 1)
+                   + (WARM_OFFSET_LAST + 1) * (WARM_COMPUTE_LONGEST - WARM_COMPUTE_SHORTEST + 1);
+        $display("warm reset: %0d trials, %0d failed, %0d could not be carried out", warm_trials, warm_failures, warm_missed);
+        if (warm_trials != expected)
+            fail($sformatf("warm reset: %0d trials run, expected %0d", warm_trials, expected));
+        if (warm_missed > 0)
+            fail($sformatf("warm reset: %0d trials could not be carried out", warm_missed));
+        end_checks();
+    endtask
+
     // OWN PROCESSES
     // Every task call is inlined into its process by Verilator, so these tests run in processes
     // of their own to keep the build of the main process short.
@@ -3033,6 +3389,7 @@ module cobija_bf_tb;
     localparam int PROCESS_RANDOM = 3;
     localparam int PROCESS_COUNTERS = 4;
     localparam int PROCESS_FABRIC_START = 5;
+    localparam int PROCESS_WARM_RESET = 6;
     int process_request = PROCESS_NONE;
 
     task automatic run_in_own_process(input int request);
@@ -3073,6 +3430,13 @@ module cobija_bf_tb;
         while (process_request != PROCESS_FABRIC_START)
             @(process_request);
         fabric_resets_before_start();
+        process_request = PROCESS_NONE;
+    end
+
+    initial begin
+        while (process_request != PROCESS_WARM_RESET)
+            @(process_request);
+        test_warm_reset();
         process_request = PROCESS_NONE;
     end
 
@@ -3127,6 +3491,7 @@ module cobija_bf_tb;
                     "soak": test_soak();
                     "clipped": test_clipped();
                     "reset_random": run_in_own_process(PROCESS_RANDOM);
+                    "warm_reset": run_in_own_process(PROCESS_WARM_RESET);
                     default: fail({"unknown test ", test_name.substr(start, i - 1)});
                 endcase
                 start = i + 1;
