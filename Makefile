@@ -122,7 +122,7 @@ ci_function:
 ci_function_2_4: eco24_src
 	$(SIGNOFF) run $(ECO24_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function_2_4 -j 8
 
-# Release 2.5's function, with the warm reset run that its design file adds.
+# Release 2.5's function, with the warm reset test that its design file adds to the fabric reset run.
 ci_function_2_5: eco25_src
 	$(SIGNOFF) run $(ECO25_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function_2_5 -j 8
 

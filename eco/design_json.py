@@ -10,7 +10,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design")
     parser.add_argument("copy", help="folder of the patched copy, relative to the project's root")
-    parser.add_argument("--run", action="append", default=[], help="plusargs of a bench run to add")
+    parser.add_argument("--replace", nargs=2, action="append", default=[], metavar=("OLD", "NEW"),
+                        help="plusargs of a bench run and those that take its place")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -30,10 +31,11 @@ def main():
         entry[key] = moved
     if missing:
         sys.exit("not in the copy: " + ", ".join(missing))
-    for run in args.run:
-        if run in design["bench"]["plusargs"]:
-            sys.exit(f"run listed already: {run}")
-        design["bench"]["plusargs"].append(run)
+    runs = design["bench"]["plusargs"]
+    for old, new in args.replace:
+        if old not in runs:
+            sys.exit(f"no such run: {old}")
+        runs[runs.index(old)] = new
 
     with open(args.out, "w") as stream:
         json.dump(design, stream, indent=2)

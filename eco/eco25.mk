@@ -1,7 +1,9 @@
 # RELEASE 2.5: THE FABRIC RESET'S ACKNOWLEDGE BY METAL
 # Release 2.4's copy with eco/fabric_ack_kept.patch and eco/fabric_ack_kept_tb.patch applied as well,
 # its synthesis, and the change list flow/metal_eco/fabric_ack_kept.tcl on release 2.4's routed
-# layout, which eco/eco.mk makes. The design file adds the warm reset run. Included by the Makefile.
+# layout, which eco/eco.mk makes. The design file runs the warm reset test after the fabric reset
+# test, in one run since sign-off takes at most 12, with the time limit doubled. Included by the
+# Makefile.
 
 ECO25 := build/eco25
 ECO25_SRC := $(ECO25)/src
@@ -15,7 +17,8 @@ ECO25_HANDOFF := $(ECO25)/handoff
 ECO25_CHECKS := $(ECO25)/checks
 ECO25_CONFIG := signoff/$(DESIGN)_2_5.toml
 ECO25_SIGNOFF_OUT := build/signoff/$(DESIGN)_2_5
-ECO25_RUN := +test=warm_reset +case=workload +case_root=tests/cases/
+ECO25_RUN_OLD := +test=fabric_reset +case=workload +case_root=tests/cases/
+ECO25_RUN_NEW := +test=fabric_reset,warm_reset +case=workload +watchdog_us=600 +case_root=tests/cases/
 
 .PHONY: eco25_src eco25_synth eco25_layout eco25_handoff eco25_own_checks eco25_signoff eco25_spare_map
 
@@ -29,7 +32,7 @@ $(ECO25_SRC)/patched $(ECO25_DESIGN) &: $(ECO25)/stamps/src
 	mkdir -p $(ECO25_SRC)
 	cp -r rtl tb $(ECO25_SRC)/
 	$(foreach patch,$(ECO25_PATCHES),patch -d $(ECO25_SRC) -p1 --no-backup-if-mismatch -s < $(patch) &&) true
-	python3 eco/design_json.py design.json $(ECO25_SRC) --run "$(ECO25_RUN)" --out $(ECO25_DESIGN)
+	python3 eco/design_json.py design.json $(ECO25_SRC) --replace "$(ECO25_RUN_OLD)" "$(ECO25_RUN_NEW)" --out $(ECO25_DESIGN)
 	touch $(ECO25_SRC)/patched
 
 eco25_src: $(ECO25_SRC)/patched
@@ -76,8 +79,14 @@ $(ECO25_HANDOFF)/$(DESIGN)_spares.tsv: $(FLOW_BUILD)/spares.tsv $(ECO24_LAYOUT)/
 
 eco25_spare_map: $(ECO25_HANDOFF)/$(DESIGN)_spares.tsv
 
+# The flow's rules take the ECO's final views as they stand, so the hand-off views are made anew
+# whenever the final DEF's content differs from the one they were made from.
 eco25_handoff: eco25_layout eco25_synth eco25_src
+	@mkdir -p $(ECO25)
+	sha256sum $(ECO25_LAYOUT)/final.def > $(ECO25)/layout.sha256
+	cmp -s $(ECO25)/layout.sha256 $(ECO25_HANDOFF)/layout.sha256 || rm -rf $(ECO25_HANDOFF)
 	$(ECO25_MAKE) handoff
+	cp $(ECO25)/layout.sha256 $(ECO25_HANDOFF)/layout.sha256
 	$(MAKE) --no-print-directory eco25_spare_map
 
 # The release's own checks on the ECO's views, as for release 2.4, with the spare report on the

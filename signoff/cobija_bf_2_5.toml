@@ -4,7 +4,7 @@
 include = ["signoff/cobija_bf_1200.limits.toml", "signoff/cobija_bf.power.toml"]
 design = "build/eco25/design.json"
 
-# The design file names the patched copy of rtl/ and tb/ (eco/) and adds the warm reset run, and the
+# The design file names the patched copy of rtl/ and tb/ (eco/) and adds the warm reset test, and the
 # synthesized netlist is that copy's, so equivalence and the RTL check prove the ECO's netlist against
 # the changed function.
 [files]
@@ -192,7 +192,7 @@ fails = "bench:run/test=compute_reset,case=workload,clipped,sram_fill=ones,case_
 [[fault]]
 patch = "tests/cases/faults/fix_enable_kept.patch"
 build = "make eco25_src"
-fails = "bench:run/test=fabric_reset,case=workload,case_root="
+fails = "bench:run/test=fabric_reset,warm_reset,case=workload,watchdog_us=600,case_root="
 
 [[fault]]
 name = "pk_out_sticky_clipped"
@@ -238,10 +238,10 @@ patch = "tests/cases/faults/clipped_clear_dropped_2_5.patch"
 fails = "bench:run/test=compute_reset,case=workload,clipped,sram_fill=ones,case_root="
 
 # This release's change taken back: the compute reset clears the acknowledge again, which the warm reset
-# run must catch, and revision 1 again, which every run's read of ID must catch.
+# test in the fabric reset run must catch, and revision 1 again, which every run's read of ID must catch.
 [[fault]]
 patch = "tests/cases/faults/fabric_ack_cut.patch"
-fails = "bench:run/test=warm_reset,case=workload,case_root="
+fails = "bench:run/test=fabric_reset,warm_reset,case=workload,watchdog_us=600,case_root="
 
 [[fault]]
 patch = "tests/cases/faults/fabric_ack_revision1.patch"

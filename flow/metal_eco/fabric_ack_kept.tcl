@@ -21,15 +21,16 @@ base_pin _073117_ E _008530_                                ;# no synchronized r
 # M4, so B cannot leave its net on M1 to M3. Spares of cluster 12 make the AND of the other four
 # inputs for the flop's D instead, and the AND5 is left without a load. The cluster's first NAND2
 # cannot be reached without a short between its B and Y, so an OAI21 with both A inputs on one net
-# makes the second NAND.
+# makes the second NAND. The first NOR2 and the other order of the NAND2's inputs left a V1 corner
+# spacing marker that the router does not check.
 set pair_first [eco_spare_named spare_12_nand2x1_2]
 set pair_second [eco_spare_named spare_12_oai21x1_1]
-set join [eco_spare_named spare_12_nor2x1_1]
+set join [eco_spare_named spare_12_nor2x1_2]
 eco_new_net fabric_ack_flag_idle_n
 eco_new_net fabric_ack_channel_idle_n
 eco_new_net fabric_ack_next
-eco_connect $pair_first A net1185
-eco_connect $pair_first B _020931_
+eco_connect $pair_first A _020931_
+eco_connect $pair_first B net1185
 eco_connect $pair_first Y fabric_ack_flag_idle_n
 eco_connect $pair_second A1 _008529_
 eco_connect $pair_second A2 _008529_
