@@ -38,6 +38,12 @@ base layers. Rows 77 to 82 are its findings and rows 83 to 87 cases it worked an
 The change list that the review read took the last beat at the south edge and had not routed;
 rows 77 to 79 were fixed before the layout of run 30, and run 29 records the trials.
 
+Release 2.5's change (eco/fabric_ack_kept.patch, the change list, the bench's warm reset test and
+the plan's section "The fabric reset's acknowledge by metal") went to a fresh reviewer with the
+change request, who read the patched copy's RTL and ran scratch benches of the AHB slave and
+tap_access with random resets and traffic. Rows 88 to 92 are its findings and rows 93 to 98 cases
+it worked and found to hold. Row 88 is a miss of releases 2.3 to 2.5 that the change does not mend.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 28 20
@@ -706,3 +712,78 @@ rows 77 to 79 were fixed before the layout of run 30, and run 29 records the tri
      - none
      - None needed
      - Func and shift timing of run 29 (crossing +597 ps at SS, hrdata[3] +514 ps)
+   * - 88
+     - A second compute reset that ends within about three hclk cycles after the first one's
+       compute_reset_seen clears has its flag cleared by the old reset_ack. A configuration push
+       launched between the two flags is dropped by the hclk side and still served, and its late
+       acknowledge is taken for the next request's, so a TAPS read ends with OKAY and the previous
+       read's data (943 ps with hclk at 2 ns, and 833 ps with hclk at 1.4 to 1.8 ns).
+     - high
+     - Not mended in 2.5. The plan and the integration notes state the limit, and tb/pending lists
+       it. A mend needs a compute reset flag that an old acknowledge cannot clear, with a spare flop
+       in each domain.
+     - Reviewer's scratch bench; tb/pending open:resets:double_compute_reset
+   * - 89
+     - The warm reset test anchors one clock phase, has no access or push in flight across the
+       resets, no clipped packet and no pair of resets of one kind, and its compute-first trials
+       pass on 2.3 and 2.4 too, so they give no evidence for the plan's claim on that order.
+     - medium
+     - The plan now says that the compute-first trials pass on 2.3 and 2.4 as well, and rests the
+       claim on the argument. tb/pending lists the test's scope.
+     - tb/pending open:bench:warm_reset_scope
+   * - 90
+     - The interface note gave ID and REVISION for releases 2.3 and 2.4 only.
+     - low
+     - The register table and the REVISION paragraph give 0xCB0F_0205 at revision 2 (release 2.5).
+     - Interface note, Registers
+   * - 91
+     - The plan named the spare gates' inputs by their true sense, where the change list taps their
+       complements (no access step, no acknowledge, no synchronized request).
+     - low
+     - The plan names the complements.
+     - Plan, The fabric reset's acknowledge by metal
+   * - 92
+     - The documents cited run 33's record before it was written, and the views changed during the
+       review.
+     - low
+     - runs/33_fabric_ack_release_record.rst is committed with the views it describes.
+     - Run 33
+   * - 93
+     - Holds: The reported case is mended. The warm reset test passes 43 of 43 on 2.5 at 833 and
+       943 ps and fails six on 2.4. A scratch sweep of fabric resets of 1 to 3 cycles, compute
+       resets of 3 to 12, offsets of -1 to 14 clk edges, six hclk phases, both periods and hclk at
+       1.25 and 1.6 ns, with clipped packets, had no failure on 2.5 and 57 to 67 on 2.4.
+     - none
+     - None needed
+     - Bench's warm reset test (run 33); reviewer's sweep
+   * - 94
+     - Holds: CLIPPED's clear arrives inside the mask under the same warm resets, in 2.4 and 2.5.
+     - none
+     - None needed
+     - Reviewer's sweep with clipped packets
+   * - 95
+     - Holds: A fabric reset that cuts reset_ack leaves no stale request behind, and two fabric
+       resets close together leave no stale fabric acknowledge.
+     - none
+     - None needed
+     - Reviewer's random runs with traffic and 989 double fabric reset trials at seven settings
+   * - 96
+     - Holds: A fabric reset during a compute reset, and a compute reset during an access or push
+       that a fabric reset then meets, leave the memories, the registers and the clk side's
+       configuration as the interface note states, and ENABLE's clear by the synchronized fabric
+       reset ends before the push after the fabric reset arrives.
+     - none
+     - None needed
+     - Reviewer's random runs (offsets -20 to +30 clk, resets up to 40 and 49 cycles)
+   * - 97
+     - Holds: fabric_reset_ack has no reset, but it is recomputed on every clk edge, so a random
+       power-up value lasts at most three clk cycles while both resets hold the toggles.
+     - none
+     - None needed
+     - Reviewer's random starts; unknown outputs after reset on 2.5's final netlist (run 33)
+   * - 98
+     - Holds: In shift mode the functional D is unused. The change adds one load to a scan input net
+       and leaves the AND5 without a load, whose faults ATPG can no longer detect.
+     - none
+     - None needed
+     - Sign-off's shift timing (run 33); integration notes, Release 2.5

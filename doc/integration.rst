@@ -9,7 +9,7 @@ Views
 -----
 
 ``make handoff`` writes the views below into build/handoff/ from the final database, and ``make
-eco_handoff`` writes those of release 2.1 into build/eco/handoff/. The abstract and the timing
+eco25_handoff`` writes those of release 2.5 into build/eco25/handoff/. The abstract and the timing
 views of the release are also committed in views/, and sign-off holds them equal to the ones
 just built.
 
@@ -428,6 +428,65 @@ Test
   sources for their cone, which reaches hrdata[3] when STATUS is decoded.
 - The scan chains are release 2.3's, but the netlist differs, so the patterns are regenerated
   from the ECO's netlist.
+
+Release 2.5
+-----------
+
+Release 2.5 is release 2.4's routed layout with one more change made in metal alone: a compute
+reset no longer cuts the acknowledge of the fabric reset's round trip. With release 2.3 or 2.4, a
+compute reset that acts within a few clk cycles of a short fabric reset (hresetn low for one to
+three hclk cycles, then rst_n falling two to eight clk edges after hresetn fell) can leave
+DETECTIONS reading one packet more than was sent since the fabric reset, and PACKET_ERROR showing
+an error from before it. Release 2.5 carries the fix. Every cell, the outline, the pins, the
+abstract (views/2.5/cobija_bf.lef equals views/1.1/cobija_bf.lef byte for byte), the clock tree
+and every layer from V3 up are release 2.4's. Figures in this section come from run 33, the
+recorded sign-off of the layout (runs/33_fabric_ack_release_record.rst).
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+- ID reads 0xCB0F_0205: REVISION is 2 (interface note). Software that must know whether a part
+  carries the fix reads REVISION 2 or more.
+- The registers, the streams, the throughput (1,648 cycles a detection), the port timing budgets
+  and STATUS.CLIPPED are release 2.4's. After any mix of the two resets, DETECTIONS and
+  PACKET_ERROR hold what the interface note states.
+- The timing views of both modes at SS and FF (views/2.5/) are rebuilt from the ECO's layout, one
+  session a corner. No port's arc changes beyond the loads that the change moves.
+- The scan chains are release 2.3's. The netlist differs (three spare gates are logic now, and
+  the acknowledge flop's D comes from them), so the patterns are regenerated from the ECO's
+  netlist.
+- Two compute resets close together remain a known limit of releases 2.3 to 2.5. When the second
+  ends within about three hclk cycles after the first one's flag clears, a TAPS or GRID read that
+  follows can end with OKAY and the previous read's data (doc/plan.rst, The fabric reset's
+  acknowledge by metal). By the synchronizer depths, the first reset's round trip ends within
+  about eight hclk cycles after rst_n rises, so a chip that keeps rst_n high for at least 20 hclk
+  cycles between two compute resets stays clear of it. This bound has not been simulated.
+
+Masks
+~~~~~
+
+The change is on M1, V1, M2, V2 and M3 only, as in release 2.4, so those five masks are made again
+and the others of release 2.4 are reused. 13 nets change, and every other net keeps its wiring
+byte for byte (make metal_eco's wiring report against release 2.4's layout):
+
+=====  ========  =====
+Layer  Removed   Added
+=====  ========  =====
+M1     14        22
+V1     14        18
+M2     22        117
+V2     2         58
+M3     3         89
+=====  ========  =====
+
+Spares used
+~~~~~~~~~~~
+
+The change takes three gates of spare_12 (NAND2x1 spare_12_nand2x1_2, OAI21x1 spare_12_oai21x1_1,
+NOR2x1 spare_12_nor2x1_2), listed with ``2.5`` in the last column of views/2.5/cobija_bf_spares.tsv,
+beside the 25 of release 2.4. runs/metal_eco_2_5.png draws them with the new wiring. 929 spare
+gates and flops stay free. No spare flop is used, so the ATPG notes of release 2.4 hold, with the
+three gates modelled as logic.
 
 Outline and keep-outs
 ---------------------

@@ -124,7 +124,8 @@ Address       Name           Type  Content
                                    2.4; 0 in 2.3); write 1 to bit 2 or 3 to clear it
 0x000C        DETECTIONS     RO    [15:0] packets sent since the fabric reset, wrapping
 0x0010        ID             RO    [31:16] 0xCB0F, [11:8] REVISION, [7:0] LANES; 0xCB0F_0005 at revision
-                                   0 (release 2.3), 0xCB0F_0105 at revision 1 (release 2.4)
+                                   0 (release 2.3), 0xCB0F_0105 at revision 1 (release 2.4),
+                                   0xCB0F_0205 at revision 2 (release 2.5)
 0x2000        TAPS           RW    tap k of channel c at 0x2000 + 32 c + 4 k, c = 0..191
 0x3800        GRID           RW    grid entry n at 0x3800 + 4 n, n = 0..127
 ============  =============  ====  ==================================================================
@@ -132,8 +133,9 @@ Address       Name           Type  Content
 In CTRL, THRESHOLD, STATUS, DETECTIONS and ID, bits that the table does not list read 0, and writes
 to them are ignored.
 
-REVISION is the metal revision of the layout: 0 in release 2.3, and 1 in release 2.4, the first
-metal-only change, which adds STATUS.CLIPPED. Software tells the two parts apart by it
+REVISION is the metal revision of the layout: 0 in release 2.3, 1 in release 2.4, the first
+metal-only change, which adds STATUS.CLIPPED, and 2 in release 2.5, which keeps the fabric reset's
+acknowledge through a compute reset (Resets). Software tells the parts apart by it
 (doc/integration.rst).
 
 STATUS is at 0x0008. BUSY is 1 while a detection runs (Outcomes at the AHB port), as seen through
@@ -207,7 +209,8 @@ rst_n high. The registers, DETECTIONS and PACKET_ERROR included, and the memorie
 contents, and STATUS.COMPUTE_RESET is set until the fabric has seen the reset end.
 
 The fabric reset hresetn returns CTRL, THRESHOLD, DETECTIONS, PACKET_ERROR and CLIPPED to their
-defaults.
+defaults, also when a compute reset falls in its round trip between the clock domains (from
+release 2.5, doc/integration.rst).
 The compute side sees it through a synchronizer and clears ENABLE there. A detection that starts
 at or before the third clk edge after the hclk edge that first samples hresetn low is the current
 detection and ends with the THRESHOLD it started with. That edge comes at most six clk edges
