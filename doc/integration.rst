@@ -451,7 +451,8 @@ What the chip sees
   and STATUS.CLIPPED are release 2.4's. After any mix of the two resets, DETECTIONS and
   PACKET_ERROR hold what the interface note states.
 - The timing views of both modes at SS and FF (views/2.5/) are rebuilt from the ECO's layout, one
-  session a corner. No port's arc changes beyond the loads that the change moves.
+  session a corner. Against release 2.4's, hrdata[8] and hrdata[9], whose read mux takes revision
+  bits 0 and 1, move by up to 1.5 ps at SS, and the other arcs by 0.1 ps or less.
 - The scan chains are release 2.3's. The netlist differs (three spare gates are logic now, and
   the acknowledge flop's D comes from them), so the patterns are regenerated from the ECO's
   netlist.

@@ -35,6 +35,7 @@ Run  Stage reached                         Setup WNS            TNS             
 31   releases 2.3, 2.4, clean checkout     +18.4 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
 32   2.3, 2.4, replaced machine, clean     +18.4 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
 33   2.5, metal ECO on 2.4, recorded      +18.4 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
+34   release 2.5, clean checkout          +18.4 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
 ===  ====================================  ===================  ================  =================  ===============  ===  =============================
 
 Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04_first_route.rst,
@@ -45,7 +46,7 @@ Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04
 22_power_release.rst, 23_power_release_record.rst, 24_release_2_2.rst, 25_spare_layout.rst,
 26_metal_eco_trials.rst, 27_spare_release_record.rst, 28_release_2_3.rst,
 29_clipped_metal_eco_trials.rst, 30_clipped_release_record.rst, 31_release_2_4.rst, 32_release_2_4_replaced_machine.rst,
-33_fabric_ack_release_record.rst. Runs 12 to 33 are at 833 ps; in runs 12 and 13 the slacks are the flow's own, extracted, except where marked sign-off.
+33_fabric_ack_release_record.rst, 34_release_2_5.rst. Runs 12 to 34 are at 833 ps; in runs 12 and 13 the slacks are the flow's own, extracted, except where marked sign-off.
 
 placement.png, placement_small.png, routed.png and spares.png are drawn by ``make pictures``
 (flow/picture.py) from the final DEF of release 2.3 (run 27); spares.png shows the spare clusters
