@@ -3380,6 +3380,447 @@ module cobija_bf_tb;
         end_checks();
     endtask
 
+    // DOUBLE COMPUTE RESETS
+    // Two compute resets close together while the fabric streams memory accesses and writes of
+    // CTRL and THRESHOLD. The second falls anywhere from inside the first one's round trip with the
+    // fabric to well after it. A read answered OKAY must return a value that its word can hold,
+    // a write answered OKAY must be done, and one answered ERROR may or may not be.
+    localparam int DOUBLE_GAP_FIRST = 1;           // rst_n high between the resets, clk cycles
+    localparam int DOUBLE_GAP_LAST = 20;
+    localparam int DOUBLE_LENGTH_SHORTEST = 3;     // rst_n low, clk cycles
+    localparam int DOUBLE_LENGTH_LONGEST = 8;
+    localparam int DOUBLE_PHASES = 8;
+    localparam int DOUBLE_PHASE_SEARCH = 4000;
+    localparam int DOUBLE_AIM_LAST = 5;            // first reset into the write, clk edges
+    localparam int DOUBLE_TAP_WORDS = 6;
+    localparam int DOUBLE_WORDS = 8;               // six taps and two grid entries
+    localparam int DOUBLE_WRITES = 3;              // writes of a word in a trial, at most
+    localparam int DOUBLE_TRANSFERS = 40;
+    localparam int DOUBLE_STATUS_POLLS = 100;
+    localparam int DOUBLE_PACKET_CYCLES = 4000;
+    localparam int DOUBLE_SETTLE_HCLK = 30;
+
+    localparam int DOUBLE_READ = 0;
+    localparam int DOUBLE_WRITE = 1;
+    localparam int DOUBLE_REGISTER_READ = 2;
+    localparam int DOUBLE_REGISTER_WRITE = 3;
+
+    int          double_trials = 0;
+    int          double_failures = 0;
+    int          double_missed = 0;
+    logic [31:0] double_random_state = 32'h1;
+    logic [15:0] double_threshold = 16'h0100;
+
+    // words in play
+    logic [15:0] double_address [0:DOUBLE_WORDS-1];
+    logic [31:0] double_loaded [0:DOUBLE_WORDS-1];
+    logic [31:0] double_values [0:DOUBLE_WORDS-1][0:DOUBLE_WRITES];
+    int          double_choices [0:DOUBLE_WORDS-1];
+    int          double_written [0:DOUBLE_WORDS-1];
+
+    // transfers of the list
+    int          double_kind [0:DOUBLE_TRANSFERS-1];
+    int          double_word [0:DOUBLE_TRANSFERS-1];
+    logic [31:0] double_expected [0:DOUBLE_TRANSFERS-1];
+
+    function automatic int double_draw(input int range);
+        double_random_state = xorshift(double_random_state);
+        return int'(double_random_state % range);
+    endfunction
+
+    function automatic string double_word_name(input int word);
+        int line;
+        line = int'(double_address[word] - TAPS) / 4;
+        if (double_address[word] >= GRID)
+            return $sformatf("grid entry %0d", int'(double_address[word] - GRID) / 4);
+        return $sformatf("tap %0d of channel %0d", line % 8, line / 8);
+    endfunction
+
+    function automatic string double_choice_text(input int word);
+        string text;
+        text = $sformatf("%08h", double_values[word][0]);
+        for (int i = 1; i < double_choices[word]; i++)
+            text = {text, $sformatf(" or %08h", double_values[word][i])};
+        return text;
+    endfunction
+
+    function automatic logic double_holds(input int word, input logic [31:0] value);
+        for (int i = 0; i < double_choices[word]; i++)
+            if (double_values[word][i] === value)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // ERROR keeps both values
+    function automatic void double_note_write(input int word, input logic [31:0] value, input logic error);
+        if (!error) begin
+            double_values[word][0] = value;
+            double_choices[word] = 1;
+        end else if (!double_holds(word, value)) begin
+            double_values[word][double_choices[word]] = value;
+            double_choices[word]++;
+        end
+    endfunction
+
+    // random words, apart in memory
+    task automatic double_pick_words();
+        int line;
+        logic fresh;
+        for (int word = 0; word < DOUBLE_WORDS; word++) begin
+            fresh = 1'b0;
+            while (!fresh) begin
+                if (word < DOUBLE_TAP_WORDS) begin
+                    line = double_draw(TAP_WORDS);
+                    double_address[word] = tap_address(line);
+                    double_loaded[word] = loaded_taps[line];
+                end else begin
+                    line = double_draw(GRID_WORDS);
+                    double_address[word] = grid_address(line);
+                    double_loaded[word] = loaded_grid[line];
+                end
+                fresh = 1'b1;
+                for (int other = 0; other < word; other++)
+                    if ((double_address[other] & ~16'h4) == (double_address[word] & ~16'h4))
+                        fresh = 1'b0;
+            end
+        end
+    endtask
+
+    // distinct values first
+    task automatic double_fill_words(output logic done);
+        u_ahb.clear();
+        for (int word = 0; word < DOUBLE_WORDS; word++) begin
+            double_values[word][0] = {double_draw(65536), 16'(word)} ^ 32'hA5A5_0000;
+            double_choices[word] = 1;
+            double_written[word] = 0;
+            u_ahb.push(double_address[word], 1'b1, double_values[word][0]);
+        end
+        u_ahb.run();
+        done = 1'b1;
+        for (int i = 0; i < u_ahb.count; i++)
+            if (u_ahb.result_error[i])
+                done = 1'b0;
+    endtask
+
+    // list from a tap write on
+    task automatic double_make_list();
+        int draw;
+        int word;
+        int previous_read;
+        logic [15:0] threshold;
+        u_ahb.clear();
+        previous_read = -1;
+        threshold = double_threshold;
+        for (int i = 0; i < DOUBLE_TRANSFERS; i++) begin
+            draw = (i == 0) ? 15 : double_draw(100);
+            word = double_draw(DOUBLE_WORDS);
+            if (draw >= 15 && draw < 35 && double_written[word] >= DOUBLE_WRITES)
+                draw = 35;
+            if (draw >= 35 && word == previous_read)
+                word = (word + 1 + double_draw(DOUBLE_WORDS - 1)) % DOUBLE_WORDS;
+            double_word[i] = word;
+            if (draw < 3) begin
+                double_kind[i] = DOUBLE_REGISTER_WRITE;
+                double_expected[i] = 32'h1;
+                u_ahb.push(CTRL, 1'b1, 32'h1);
+            end else if (draw < 7) begin
+                double_kind[i] = DOUBLE_REGISTER_WRITE;
+                threshold = double_draw(2) ? 16'hFFFF : case_threshold;
+                double_expected[i] = {16'h0, threshold};
+                u_ahb.push(THRESHOLD, 1'b1, {16'h0, threshold});
+            end else if (draw < 9) begin
+                double_kind[i] = DOUBLE_REGISTER_READ;
+                double_expected[i] = 32'h1;
+                u_ahb.push(CTRL, 1'b0, 32'h0);
+            end else if (draw < 11) begin
+                double_kind[i] = DOUBLE_REGISTER_READ;
+                double_expected[i] = {16'h0, threshold};
+                u_ahb.push(THRESHOLD, 1'b0, 32'h0);
+            end else if (draw < 15) begin
+                double_kind[i] = DOUBLE_REGISTER_READ;
+                double_expected[i] = 32'h0;
+                u_ahb.push(STATUS, 1'b0, 32'h0);
+            end else if (draw < 35) begin
+                double_kind[i] = DOUBLE_WRITE;
+                double_expected[i] = {double_draw(65536), double_draw(65536)};
+                double_written[word]++;
+                u_ahb.push(double_address[word], 1'b1, double_expected[i]);
+            end else begin
+                double_kind[i] = DOUBLE_READ;
+                previous_read = word;
+                u_ahb.push(double_address[word], 1'b0, 32'h0);
+            end
+        end
+        double_threshold = threshold;
+    endtask
+
+    // checks in list order
+    task automatic double_check_list(input string what, input longint start, input longint second_low_last,
+                                     output int reads_okay, output int reads_after, output int reads_error,
+                                     output int writes_error, output int flags_seen, output longint end_edge);
+        longint edge_number;
+        longint clk_edge;
+        logic [31:0] data;
+        int last_word;
+        logic error;
+        int word;
+        string note;
+        edge_number = start;
+        last_word = -1;
+        reads_okay = 0;
+        reads_after = 0;
+        reads_error = 0;
+        writes_error = 0;
+        flags_seen = 0;
+        for (int i = 0; i < u_ahb.count; i++) begin
+            // each data phase takes one cycle and its waits
+            edge_number += 1 + u_ahb.result_waits[i];
+            clk_edge = first_clk_edge_after(hclk_edge_time(edge_number)) - 1;
+            data = u_ahb.result_rdata[i];
+            error = u_ahb.result_error[i];
+            word = double_word[i];
+            case (double_kind[i])
+                DOUBLE_READ: begin
+                    if (error) begin
+                        reads_error++;
+                    end else begin
+                        reads_okay++;
+                        if (clk_edge > second_low_last)
+                            reads_after++;
+                        if (!double_holds(word, data)) begin
+                            note = "";
+                            if (last_word >= 0 && double_holds(last_word, data))
+                                note = ", the data of the read before it";
+                            fail($sformatf("%s: read of 0x%04h (%s) ended OKAY at hclk edge %0d (clk edge %0d, %0d after the second reset's last low edge) with %08h, but the word holds %s%s",
+                                           what, double_address[word], double_word_name(word), edge_number, clk_edge,
+                                           clk_edge - second_low_last, data, double_choice_text(word), note));
+                        end else begin
+                            double_values[word][0] = data;
+                            double_choices[word] = 1;
+                        end
+                        last_word = word;
+                    end
+                end
+                DOUBLE_WRITE: begin
+                    if (error)
+                        writes_error++;
+                    double_note_write(word, double_expected[i], error);
+                end
+                DOUBLE_REGISTER_WRITE: begin
+                    if (error)
+                        fail($sformatf("%s: write of 0x%04h at hclk edge %0d got ERROR", what, u_ahb.command_address[i], edge_number));
+                end
+                default: begin
+                    if (u_ahb.command_address[i] == STATUS) begin
+                        if (data[1] === 1'b1)
+                            flags_seen++;
+                        if (error || (data & 32'h5) !== 32'h0)
+                            fail($sformatf("%s: STATUS reads %08h with %s at hclk edge %0d, expected BUSY and PACKET_ERROR at 0",
+                                           what, data, response_name(error), edge_number));
+                    end else if (error || data !== double_expected[i]) begin
+                        fail($sformatf("%s: 0x%04h reads %08h with %s at hclk edge %0d, expected %08h", what,
+                                       u_ahb.command_address[i], data, response_name(error), edge_number, double_expected[i]));
+                    end
+                end
+            endcase
+        end
+        end_edge = clk_edge;
+    endtask
+
+    // read, restore, read back
+    task automatic double_restore_words(input string what);
+        u_ahb.clear();
+        for (int word = 0; word < DOUBLE_WORDS; word++) begin
+            u_ahb.push(double_address[word], 1'b0, 32'h0);
+            u_ahb.push(double_address[word], 1'b1, double_loaded[word]);
+            u_ahb.push(double_address[word], 1'b0, 32'h0);
+        end
+        u_ahb.run();
+        for (int word = 0; word < DOUBLE_WORDS; word++) begin
+            if (u_ahb.result_error[3 * word] || !double_holds(word, u_ahb.result_rdata[3 * word]))
+                fail($sformatf("%s: after the resets 0x%04h (%s) reads %08h with %s, expected %s", what, double_address[word],
+                               double_word_name(word), u_ahb.result_rdata[3 * word], response_name(u_ahb.result_error[3 * word]),
+                               double_choice_text(word)));
+            if (u_ahb.result_error[3 * word + 1])
+                fail($sformatf("%s: after the resets a write of 0x%04h got ERROR", what, double_address[word]));
+            if (u_ahb.result_error[3 * word + 2] || u_ahb.result_rdata[3 * word + 2] !== double_loaded[word])
+                fail($sformatf("%s: after the resets 0x%04h (%s) reads %08h with %s after writing %08h", what,
+                               double_address[word], double_word_name(word), u_ahb.result_rdata[3 * word + 2],
+                               response_name(u_ahb.result_error[3 * word + 2]), double_loaded[word]));
+        end
+    endtask
+
+    // packet with the shown THRESHOLD
+    task automatic double_packet(input int detection, input string what);
+        longint limit;
+        enqueue(detection, KIND_NORMAL, 0, double_threshold == 16'hFFFF);
+        limit = clk_cycle + DOUBLE_PACKET_CYCLES;
+        while (!drained() && clk_cycle < limit)
+            @(posedge clk);
+        if (!drained()) begin
+            fail($sformatf("%s: no packet %0d cycles after its detection with CTRL at 1", what, DOUBLE_PACKET_CYCLES));
+            reg_write(CTRL, 32'h1);
+            wait_drained({what, ": packet after CTRL is written again"});
+        end
+    endtask
+
+    // first hclk edge in the phase
+    task automatic double_anchor(input longint first, input int phase, input string what, output longint anchor);
+        for (anchor = first; anchor < first + DOUBLE_PHASE_SEARCH; anchor++)
+            if (clk_phase(anchor) * DOUBLE_PHASES / clk_period_ps == phase)
+                return;
+        fatal($sformatf("%s: no hclk edge in phase %0d of %0d within %0d edges", what, phase, DOUBLE_PHASES, DOUBLE_PHASE_SEARCH));
+    endtask
+
+    // One trial. rst_n is low for first_cycles, high for gap cycles and low for second_cycles. The
+    // first reset acts aim clk edges after the first edge at which the compute side can take the
+    // request of the list's first transfer, a tap write, so it meets the write while it is served.
+    task automatic double_trial(input int index, input int phase, input int aim, input int first_cycles, input int gap,
+                                input int second_cycles);
+        string what;
+        string verdict;
+        longint anchor;
+        longint first_act;
+        longint second_act;
+        logic [31:0] data;
+        logic [31:0] ctrl;
+        logic [31:0] threshold;
+        logic done;
+        logic aimed;
+        int first_low_edges;
+        longint first_low_first;
+        int errors_before;
+        int reads_okay;
+        int reads_after;
+        longint end_edge;
+        int reads_error;
+        int writes_error;
+        int flags_seen;
+        int polls;
+        double_trials++;
+        errors_before = errors + u_ahb.protocol_errors;
+        what = $sformatf("double reset %0d", index);
+
+        // WORDS
+        double_pick_words();
+        double_fill_words(done);
+        if (!done) begin
+            double_missed++;
+            fail($sformatf("%s could not be carried out: a write of the words in play got ERROR", what));
+            return;
+        end
+        double_make_list();
+        wait_hclk(DOUBLE_SETTLE_HCLK);
+
+        // AIM
+        // The list's first address phase is sampled at the anchor's next edge, and the write's
+        // request rises one edge later. It passes two clk flops before the compute side can take it.
+        double_anchor(hclk_edges + 8, phase, what, anchor);
+        first_act = first_clk_edge_after(hclk_edge_time(anchor + 2)) + 2 + aim;
+        second_act = first_act + first_cycles + gap;
+        wait_hclk_edge(anchor - 4);
+        reset_act_length = first_cycles;
+        reset_act_edge = first_act;
+
+        // RESETS
+        fork
+            begin
+                wait_hclk_edge(anchor);
+                u_ahb.run();
+            end
+            begin
+                while (reset_act_edge != 0)
+                    @(posedge clk);
+                reset_act_length = second_cycles;
+                reset_act_edge = second_act;
+                while (clk_edges < first_act - 2 + first_cycles)
+                    @(negedge clk);
+                first_low_first = compute_low_first;
+                first_low_edges = compute_low_edges;
+                while (clk_edges < second_act - 2 + second_cycles)
+                    @(negedge clk);
+            end
+        join
+        aimed = (first_low_first == first_act - 2 && first_low_edges == first_cycles && compute_low_first == second_act - 2
+                 && compute_low_edges == second_cycles);
+        if (!aimed) begin
+            double_missed++;
+            fail($sformatf("%s could not be carried out: rst_n sampled low at %0d clk edges from %0d and %0d from %0d, aimed at %0d from %0d and %0d from %0d",
+                           what, first_low_edges, first_low_first, compute_low_edges, compute_low_first, first_cycles,
+                           first_act - 2, second_cycles, second_act - 2));
+        end
+        double_check_list(what, anchor + 1, second_act - 3 + second_cycles, reads_okay, reads_after, reads_error, writes_error,
+                          flags_seen, end_edge);
+        if (end_edge <= second_act - 3 + second_cycles) begin
+            double_missed++;
+            fail($sformatf("%s could not be carried out: the list ended at clk edge %0d, before the second reset", what, end_edge));
+        end
+
+        // AFTER THE RESETS
+        polls = 0;
+        data = 32'h2;
+        while (data[1] !== 1'b0 && polls < DOUBLE_STATUS_POLLS) begin
+            reg_read(STATUS, data);
+            polls++;
+        end
+        if (data[1] !== 1'b0)
+            fail($sformatf("%s: STATUS.COMPUTE_RESET still set after %0d reads (%08h)", what, polls, data));
+        reg_read(CTRL, ctrl);
+        reg_read(THRESHOLD, threshold);
+        if (ctrl !== 32'h1 || threshold !== {16'h0, double_threshold})
+            fail($sformatf("%s: CTRL reads %08h and THRESHOLD %08h, expected 00000001 and %08h", what, ctrl, threshold,
+                           {16'h0, double_threshold}));
+        double_restore_words(what);
+        double_packet(index % case_detections, what);
+
+        verdict = "pass";
+        if (errors + u_ahb.protocol_errors != errors_before) begin
+            verdict = "FAIL";
+            double_failures++;
+        end
+        $display("%s: rst_n low %0d, high %0d and low %0d clk cycles, the first acting %0d clk edges after the compute side can take the write, anchor hclk edge %0d at %0d ps after a clk edge; rst_n low at clk edges %0d to %0d and %0d to %0d; in the list %0d reads OKAY (%0d after the resets), %0d reads and %0d writes ERROR, COMPUTE_RESET in %0d reads of STATUS; THRESHOLD %04h: %s",
+                 what, first_cycles, gap, second_cycles, aim, anchor, clk_phase(anchor), first_act - 2, first_act - 3 + first_cycles,
+                 second_act - 2, second_act - 3 + second_cycles, reads_okay, reads_after, reads_error, writes_error,
+                 flags_seen, double_threshold, verdict);
+    endtask
+
+    task automatic test_double_reset();
+        int index;
+        int first_cycles;
+        int second_cycles;
+        int expected;
+        int lengths;
+        double_random_state = xorshift(32'h85EB_CA6B);
+        lengths = DOUBLE_LENGTH_LONGEST - DOUBLE_LENGTH_SHORTEST + 1;
+        program_case(case_list[0]);
+        double_threshold = case_threshold;
+        sink_mode = SINK_ALWAYS;
+        input_stall = 0;
+        reg_write(CTRL, 32'h1);
+
+        // The first reset's length changes with the phase. The second is 3 cycles long in half the
+        // trials and 4 in a quarter, and runs through 5 to 8 in the rest.
+        index = 0;
+        for (int phase = 0; phase < DOUBLE_PHASES; phase++)
+            for (int gap = DOUBLE_GAP_FIRST; gap <= DOUBLE_GAP_LAST; gap++) begin
+                first_cycles = DOUBLE_LENGTH_SHORTEST + phase % lengths;
+                second_cycles = DOUBLE_LENGTH_SHORTEST + index % 2;
+                if (index % 4 == 3)
+                    second_cycles = DOUBLE_LENGTH_SHORTEST + 2 + (index / 4) % (lengths - 2);
+                double_trial(index, phase, (index + index / 6) % (DOUBLE_AIM_LAST + 1), first_cycles, gap, second_cycles);
+                index++;
+            end
+
+        // SUMMARY
+        expected = DOUBLE_PHASES * (DOUBLE_GAP_LAST - DOUBLE_GAP_FIRST + 1);
+        $display("double reset: %0d trials, %0d failed, %0d could not be carried out", double_trials, double_failures, double_missed);
+        if (double_trials != expected)
+            fail($sformatf("double reset: %0d trials run, expected %0d", double_trials, expected));
+        if (double_missed > 0)
+            fail($sformatf("double reset: %0d trials could not be carried out", double_missed));
+        end_checks();
+    endtask
+
     // OWN PROCESSES
     // Every task call is inlined into its process by Verilator, so these tests run in processes
     // of their own to keep the build of the main process short.
@@ -3390,6 +3831,7 @@ module cobija_bf_tb;
     localparam int PROCESS_COUNTERS = 4;
     localparam int PROCESS_FABRIC_START = 5;
     localparam int PROCESS_WARM_RESET = 6;
+    localparam int PROCESS_DOUBLE_RESET = 7;
     int process_request = PROCESS_NONE;
 
     task automatic run_in_own_process(input int request);
@@ -3437,6 +3879,13 @@ module cobija_bf_tb;
         while (process_request != PROCESS_WARM_RESET)
             @(process_request);
         test_warm_reset();
+        process_request = PROCESS_NONE;
+    end
+
+    initial begin
+        while (process_request != PROCESS_DOUBLE_RESET)
+            @(process_request);
+        test_double_reset();
         process_request = PROCESS_NONE;
     end
 
@@ -3492,6 +3941,7 @@ module cobija_bf_tb;
                     "clipped": test_clipped();
                     "reset_random": run_in_own_process(PROCESS_RANDOM);
                     "warm_reset": run_in_own_process(PROCESS_WARM_RESET);
+                    "double_reset": run_in_own_process(PROCESS_DOUBLE_RESET);
                     default: fail({"unknown test ", test_name.substr(start, i - 1)});
                 endcase
                 start = i + 1;
