@@ -2,13 +2,14 @@
 # Release 2.4's copy with eco/fabric_ack_kept.patch and eco/fabric_ack_kept_tb.patch applied as well,
 # its synthesis, and the change list flow/metal_eco/fabric_ack_kept.tcl on release 2.4's routed
 # layout, which eco/eco.mk makes. The design file runs the warm reset test after the fabric reset
-# test, in one run since sign-off takes at most 12, with the time limit doubled. Included by the
-# Makefile.
+# test and the double reset test after the control test, in runs of their own since sign-off takes
+# at most 12, with longer time limits; the double reset run has hclk at 1.6 ns, where two close
+# compute resets can meet an old acknowledge. Included by the Makefile.
 
 ECO25 := build/eco25
 ECO25_SRC := $(ECO25)/src
-ECO25_RTL_PATCHES := eco/clipped_status.patch eco/fabric_ack_kept.patch
-ECO25_PATCHES := $(ECO24_PATCHES) eco/fabric_ack_kept.patch eco/fabric_ack_kept_tb.patch
+ECO25_RTL_PATCHES := eco/clipped_status.patch eco/fabric_ack_kept.patch eco/compute_flag_held.patch
+ECO25_PATCHES := $(ECO24_PATCHES) eco/fabric_ack_kept.patch eco/fabric_ack_kept_tb.patch eco/compute_flag_held.patch
 ECO25_DESIGN := $(ECO25)/design.json
 ECO25_NETLIST := $(ECO25)/synth/$(DESIGN).v
 ECO25_TRIAL := fabric_ack_kept
@@ -19,6 +20,9 @@ ECO25_CONFIG := signoff/$(DESIGN)_2_5.toml
 ECO25_SIGNOFF_OUT := build/signoff/$(DESIGN)_2_5
 ECO25_RUN_OLD := +test=fabric_reset +case=workload +case_root=tests/cases/
 ECO25_RUN_NEW := +test=fabric_reset,warm_reset +case=workload +watchdog_us=600 +case_root=tests/cases/
+ECO25_CONTROL_OLD := +test=control +case=workload +case_root=tests/cases/
+ECO25_CONTROL_NEW := +test=control,double_reset +case=workload +hclk_period_ns=1.6 +watchdog_us=900 \
+	+case_root=tests/cases/
 
 .PHONY: eco25_src eco25_synth eco25_layout eco25_handoff eco25_own_checks eco25_signoff eco25_spare_map
 
@@ -32,7 +36,8 @@ $(ECO25_SRC)/patched $(ECO25_DESIGN) &: $(ECO25)/stamps/src
 	mkdir -p $(ECO25_SRC)
 	cp -r rtl tb $(ECO25_SRC)/
 	$(foreach patch,$(ECO25_PATCHES),patch -d $(ECO25_SRC) -p1 --no-backup-if-mismatch -s < $(patch) &&) true
-	python3 eco/design_json.py design.json $(ECO25_SRC) --replace "$(ECO25_RUN_OLD)" "$(ECO25_RUN_NEW)" --out $(ECO25_DESIGN)
+	python3 eco/design_json.py design.json $(ECO25_SRC) --replace "$(ECO25_RUN_OLD)" "$(ECO25_RUN_NEW)" \
+		--replace "$(ECO25_CONTROL_OLD)" "$(ECO25_CONTROL_NEW)" --out $(ECO25_DESIGN)
 	touch $(ECO25_SRC)/patched
 
 eco25_src: $(ECO25_SRC)/patched

@@ -1,10 +1,10 @@
-# RELEASE 2.5: release 2.4 with the fabric reset's acknowledge kept through a compute reset and revision 2
-# (ID 0xCB0F_0205), made in metal alone from spares by flow/metal_eco/fabric_ack_kept.tcl on release 2.4's
-# routed layout, at the 1.2 GHz grade (clk at 833 ps).
+# RELEASE 2.5: release 2.4 with the reset handshakes mended and revision 2 (ID 0xCB0F_0205), made in metal
+# alone from spares by flow/metal_eco/fabric_ack_kept.tcl on release 2.4's routed layout, at the 1.2 GHz
+# grade (clk at 833 ps).
 include = ["signoff/cobija_bf_1200.limits.toml", "signoff/cobija_bf.power.toml"]
 design = "build/eco25/design.json"
 
-# The design file names the patched copy of rtl/ and tb/ (eco/) and adds the warm reset test, and the
+# The design file names the patched copy of rtl/ and tb/ (eco/) and adds the warm and double reset tests, and the
 # synthesized netlist is that copy's, so equivalence and the RTL check prove the ECO's netlist against
 # the changed function.
 [files]
@@ -246,3 +246,9 @@ fails = "bench:run/test=fabric_reset,warm_reset,case=workload,watchdog_us=600,ca
 [[fault]]
 patch = "tests/cases/faults/fabric_ack_revision1.patch"
 fails = "bench:run/test=workload,case=workload,case_root="
+
+# The compute reset flag raised at once whatever the acknowledge, as in release 2.4, which the double
+# reset test in the control run must catch.
+[[fault]]
+patch = "tests/cases/faults/compute_flag_unheld.patch"
+fails = "bench:run/test=control,double_reset,case=workload,hclk_period_ns=1.6,watchdog_us=900,case_root="
