@@ -38,11 +38,12 @@ base layers. Rows 77 to 82 are its findings and rows 83 to 87 cases it worked an
 The change list that the review read took the last beat at the south edge and had not routed;
 rows 77 to 79 were fixed before the layout of run 30, and run 29 records the trials.
 
-Release 2.5's change (eco/fabric_ack_kept.patch, the change list, the bench's warm reset test and
-the plan's section "The fabric reset's acknowledge by metal") went to a fresh reviewer with the
-change request, who read the patched copy's RTL and ran scratch benches of the AHB slave and
-tap_access with random resets and traffic. Rows 88 to 92 are its findings and rows 93 to 98 cases
-it worked and found to hold. Row 88 is a miss of releases 2.3 to 2.5 that the change does not mend.
+Release 2.5's first change (eco/fabric_ack_kept.patch, its change list, the bench's warm reset
+test and the plan's section on it) went to a fresh reviewer with the change request, who read the
+patched copy's RTL and ran scratch benches of the AHB slave and tap_access with random resets and
+traffic. Rows 88 to 92 are its findings and rows 93 to 98 cases it worked and found to hold. Row 88
+is a miss of releases 2.3 and 2.4 that release 2.5 then mends with eco/compute_flag_held.patch, in
+the same change list, and the reviewer's scratch bench passes on the mended copy.
 
 .. list-table::
    :header-rows: 1
@@ -719,10 +720,14 @@ it worked and found to hold. Row 88 is a miss of releases 2.3 to 2.5 that the ch
        acknowledge is taken for the next request's, so a TAPS read ends with OKAY and the previous
        read's data (943 ps with hclk at 2 ns, and 833 ps with hclk at 1.4 to 1.8 ns).
      - high
-     - Not mended in 2.5. The plan and the integration notes state the limit, and tb/pending lists
-       it. A mend needs a compute reset flag that an old acknowledge cannot clear, with a spare flop
-       in each domain.
-     - Reviewer's scratch bench; tb/pending open:resets:double_compute_reset
+     - A compute reset that comes after the flag has fallen, while its acknowledge is still high, is
+       held pending and raises the flag only once the acknowledge is low
+       (eco/compute_flag_held.patch), from six spares. The scratch bench passes on the mended copy
+       in 240 random runs at 833 and 943 ps with hclk at 1.25 to 2 ns, and fails 13 to 40 of 40 on
+       the first build of 2.5. A first form of the mend set the pending reset whatever the flag,
+       and so made a second round trip after every long compute reset, which bench runs 9 and 12
+       caught.
+     - Bench's double reset test and fault compute_flag_unheld (run 35)
    * - 89
      - The warm reset test anchors one clock phase, has no access or push in flight across the
        resets, no clipped packet and no pair of resets of one kind, and its compute-first trials
@@ -741,7 +746,7 @@ it worked and found to hold. Row 88 is a miss of releases 2.3 to 2.5 that the ch
        complements (no access step, no acknowledge, no synchronized request).
      - low
      - The plan names the complements.
-     - Plan, The fabric reset's acknowledge by metal
+     - Plan, The reset handshakes by metal
    * - 92
      - The documents cited run 33's record before it was written, and the views changed during the
        review.

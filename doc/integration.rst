@@ -432,62 +432,66 @@ Test
 Release 2.5
 -----------
 
-Release 2.5 is release 2.4's routed layout with one more change made in metal alone: a compute
-reset no longer cuts the acknowledge of the fabric reset's round trip. With release 2.3 or 2.4, a
-compute reset that acts within a few clk cycles of a short fabric reset (hresetn low for one to
-three hclk cycles, then rst_n falling two to eight clk edges after hresetn fell) can leave
-DETECTIONS reading one packet more than was sent since the fabric reset, and PACKET_ERROR showing
-an error from before it. Release 2.5 carries the fix. Every cell, the outline, the pins, the
-abstract (views/2.5/cobija_bf.lef equals views/1.1/cobija_bf.lef byte for byte), the clock tree
-and every layer from V3 up are release 2.4's. Figures in this section come from run 33, the
-recorded sign-off of the layout (runs/33_fabric_ack_release_record.rst).
+Release 2.5 is release 2.4's routed layout with one more change made in metal alone, which mends
+two cases of the reset handshakes between the clock domains. Releases 2.3 and 2.4 have both:
+
+- A compute reset that acts within a few clk cycles of a short fabric reset (hresetn low for one
+  to three hclk cycles, then rst_n falling two to eight clk edges after hresetn fell) can leave
+  DETECTIONS reading one packet more than was sent since the fabric reset, and PACKET_ERROR
+  showing an error from before it.
+- A second compute reset that ends within a few hclk cycles after the first one's round trip can
+  let a later TAPS or GRID read end with OKAY and the previous read's data, while AHB traffic runs.
+
+Every cell, the outline, the pins, the abstract (views/2.5/cobija_bf.lef equals
+views/1.1/cobija_bf.lef byte for byte), the clock tree and every layer from V3 up are release
+2.4's. Figures in this section come from run 35, the recorded sign-off of the layout
+(runs/35_reset_handshakes_release_record.rst).
 
 What the chip sees
 ~~~~~~~~~~~~~~~~~~
 
 - ID reads 0xCB0F_0205: REVISION is 2 (interface note). Software that must know whether a part
-  carries the fix reads REVISION 2 or more.
+  carries the mends reads REVISION 2 or more.
 - The registers, the streams, the throughput (1,648 cycles a detection), the port timing budgets
-  and STATUS.CLIPPED are release 2.4's. After any mix of the two resets, DETECTIONS and
-  PACKET_ERROR hold what the interface note states.
+  and STATUS.CLIPPED are release 2.4's. After any mix of the two resets, DETECTIONS, PACKET_ERROR
+  and the memory accesses behave as the interface note states. A compute reset that comes before
+  the fabric has seen the previous one end may show COMPUTE_RESET at 0 for a few cycles between
+  the two.
 - The timing views of both modes at SS and FF (views/2.5/) are rebuilt from the ECO's layout, one
-  session a corner. Against release 2.4's, hrdata[8] and hrdata[9], whose read mux takes revision
-  bits 0 and 1, move by up to 1.5 ps at SS, and the other arcs by 0.1 ps or less.
-- The scan chains are release 2.3's. The netlist differs (three spare gates are logic now, and
-  the acknowledge flop's D comes from them), so the patterns are regenerated from the ECO's
-  netlist.
-- Two compute resets close together remain a known limit of releases 2.3 to 2.5. When the second
-  ends within about three hclk cycles after the first one's flag clears, a TAPS or GRID read that
-  follows can end with OKAY and the previous read's data (doc/plan.rst, The fabric reset's
-  acknowledge by metal). By the synchronizer depths, the first reset's round trip ends within
-  about eight hclk cycles after rst_n rises, so a chip that keeps rst_n high for at least 20 hclk
-  cycles between two compute resets stays clear of it. This bound has not been simulated.
+  session a corner. Against release 2.4's, scan_out[0] moves by about 40 ps at SS, because its
+  last flop (the second stage of u_reset_ack_sync) now also drives two of the new gates, inside
+  the shift mode's budget. hrdata[8] and hrdata[9], whose read mux takes revision bits 0 and 1,
+  move by up to 1.5 ps, and the other arcs by 0.6 ps or less.
+- The scan chains are release 2.3's. The netlist differs, so the patterns are regenerated from the
+  ECO's netlist. The spare flop that holds the pending reset (spare_12_dffhqnx1_1, on clk) is a
+  non-scan register and an unknown source in capture for its cone, as the spare flops of release
+  2.4 are.
 
 Masks
 ~~~~~
 
 The change is on M1, V1, M2, V2 and M3 only, as in release 2.4, so those five masks are made again
-and the others of release 2.4 are reused. 13 nets change, and every other net keeps its wiring
+and the others of release 2.4 are reused. 26 nets change, and every other net keeps its wiring
 byte for byte (make metal_eco's wiring report against release 2.4's layout):
 
 =====  ========  =====
 Layer  Removed   Added
 =====  ========  =====
-M1     14        22
-V1     14        18
-M2     22        117
-V2     2         58
-M3     3         89
+M1     28        61
+V1     28        47
+M2     50        366
+V2     6         192
+M3     9         290
 =====  ========  =====
 
 Spares used
 ~~~~~~~~~~~
 
-The change takes three gates of spare_12 (NAND2x1 spare_12_nand2x1_2, OAI21x1 spare_12_oai21x1_1,
-NOR2x1 spare_12_nor2x1_2), listed with ``2.5`` in the last column of views/2.5/cobija_bf_spares.tsv,
-beside the 25 of release 2.4. runs/metal_eco_2_5.png draws them with the new wiring. 929 spare
-gates and flops stay free. No spare flop is used, so the ATPG notes of release 2.4 hold, with the
-three gates modelled as logic.
+The change takes nine spares, listed with ``2.5`` in the last column of
+views/2.5/cobija_bf_spares.tsv beside the 25 of release 2.4: a NAND2x1, an OAI21x1 and a NOR2x1 of
+spare_12 for the acknowledge, and a DFFHQNx1 on clk, an AOI22x1, two AO22x1 and a NOR2x1 of spare_12
+with an OAI21x1 of spare_04 for the compute reset flag. runs/metal_eco_2_5.png draws them with the
+new wiring. 923 spare gates and flops stay free. The used gates are modelled as logic in ATPG.
 
 Outline and keep-outs
 ---------------------

@@ -134,8 +134,8 @@ In CTRL, THRESHOLD, STATUS, DETECTIONS and ID, bits that the table does not list
 to them are ignored.
 
 REVISION is the metal revision of the layout: 0 in release 2.3, 1 in release 2.4, the first
-metal-only change, which adds STATUS.CLIPPED, and 2 in release 2.5, which keeps the fabric reset's
-acknowledge through a compute reset (Resets). Software tells the parts apart by it
+metal-only change, which adds STATUS.CLIPPED, and 2 in release 2.5, which mends the reset
+handshakes between the clock domains (Resets). Software tells the parts apart by it
 (doc/integration.rst).
 
 STATUS is at 0x0008. BUSY is 1 while a detection runs (Outcomes at the AHB port), as seen through
@@ -206,7 +206,11 @@ error found there sets PACKET_ERROR. From the second edge det_tready and pk_tval
 pk_tlast from the third. Every detection in flight is then dropped, and a packet whose first
 beat was taken may be cut. det_tready rises within three cycles after the first edge that samples
 rst_n high. The registers, DETECTIONS and PACKET_ERROR included, and the memories keep their
-contents, and STATUS.COMPUTE_RESET is set until the fabric has seen the reset end.
+contents, and STATUS.COMPUTE_RESET is set until the fabric has seen the reset end. A compute
+reset that comes before the fabric has seen the previous one end may let COMPUTE_RESET read 0 for a
+few cycles and then 1 again until the fabric has seen the second end (from release 2.5; in
+releases 2.3 and 2.4 such a reset could end a later TAPS or GRID read with OKAY and stale data,
+doc/integration.rst).
 
 The fabric reset hresetn returns CTRL, THRESHOLD, DETECTIONS, PACKET_ERROR and CLIPPED to their
 defaults, also when a compute reset falls in its round trip between the clock domains (from

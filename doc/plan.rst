@@ -1366,18 +1366,26 @@ takes about 236 ps of its 833 ps bound. Power (44.70 mW), drop (0.90%) and cell 
 flop, so a later fix on hclk near the AHB registers has two hclk spare flops in spare_03, spare_05,
 spare_11 and spare_13 each.
 
-The fabric reset's acknowledge by metal
----------------------------------------
+The reset handshakes by metal
+-----------------------------
 
-Release 2.5 is a metal-only change on release 2.4's routed layout. The fabric side takes the
-first sighting of fabric_ack_sync as the end of the fabric reset's round trip: it clears
-fabric_reset_seen one hclk cycle later, and the mask of the status toggles (fabric_reset_seen or
-fabric_ack_sync) falls when the synchronized acknowledge does. The clear of detection_toggle and
-error_toggle reaches the edge compare one hclk flop behind the acknowledge, so the acknowledge
-must stay high until the flag falls. A compute reset therefore leaves fabric_reset_ack alone. The
-change is eco/fabric_ack_kept.patch on release 2.4's copy, and the change list
-flow/metal_eco/fabric_ack_kept.tcl makes the same function on 2.4's layout. ID reads 0xCB0F_0205
-(revision 2).
+Release 2.5 is a metal-only change on release 2.4's routed layout, with two mends of the reset
+handshakes between the clock domains. ID reads 0xCB0F_0205 (revision 2). The RTL changes are
+eco/fabric_ack_kept.patch and eco/compute_flag_held.patch on release 2.4's copy, and the change list
+flow/metal_eco/fabric_ack_kept.tcl makes the same function on 2.4's layout.
+
+- The fabric side takes the first sighting of fabric_ack_sync as the end of the fabric reset's
+  round trip: it clears fabric_reset_seen one hclk cycle later, and the mask of the status toggles
+  (fabric_reset_seen or fabric_ack_sync) falls when the synchronized acknowledge does. The clear of
+  detection_toggle and error_toggle reaches the edge compare one hclk flop behind the acknowledge,
+  so the acknowledge must stay high until the flag falls. A compute reset therefore leaves
+  fabric_reset_ack alone.
+- The clk side clears compute_reset_seen on the synchronized reset_ack. A compute reset that comes
+  after the flag has fallen but while its acknowledge is still high must not be ended by that
+  acknowledge, because the hclk side may have seen the flag low, launched a request in the gap and
+  then dropped it, and the late acknowledge of that request would be taken for the next one's.
+  Such a reset is therefore held pending until the acknowledge is low, and only then raises the
+  flag.
 
 Logic
 ~~~~~
@@ -1387,53 +1395,65 @@ no access step, on every clk edge. In a compute reset the request channel's ackn
 access step are cleared from the reset's second edge, so the flag is acknowledged during the reset
 as soon as the request has fallen, and held until the flag falls.
 
-A fabric reset can cut reset_ack to a pulse too, and the clk side then clears compute_reset_seen
-on the first sighting. That needs no change. The only traffic that compute_reset_seen holds off is
-a memory request, and the request falls one hclk edge before reset_ack rises, through
-synchronizers of the same depth, and stays low after the fabric reset until that reset's own round
-trip ends. The hclk side still sees the compute reset through reset_seen_sync, pushes the
-configuration again and sets COMPUTE_RESET as the interface note states. The bench's warm reset
-test runs this order too, although releases 2.3 and 2.4 pass those trials as well.
+reset_pending is high after a clk edge at which the compute reset or reset_pending is high,
+reset_ack_sync is high and the flag is low. compute_reset_seen is set when the reset or
+reset_pending is high and reset_ack_sync is low, and cleared when reset_ack_sync is high, the
+request is low and the reset is over. A reset that meets a low acknowledge, the normal case,
+raises the flag at once as before, and a reset that finds the flag high keeps it high to its end,
+however early the acknowledge comes. A reset that comes after the flag has fallen, while the
+acknowledge is still high, waits in reset_pending until the hclk side has dropped the acknowledge,
+and the hclk side then sees COMPUTE_RESET rise once more. Memory requests are refused while the
+flag or reset_pending is high. A flag never rises while the acknowledge is high, so every
+acknowledge that ends a round trip answers the flag that it clears, and the request that the hclk
+side drops on that flag is low at clk before the flag clears.
 
-Two compute resets close together are outside this change. A second compute reset that ends
-while the first one's reset_ack is still high, within about three hclk cycles after
-compute_reset_seen clears, has its flag cleared by that old acknowledge. The hclk side then sees
-the second reset for one edge only, and a configuration push that it launched between the two
-flags and then dropped can be served and acknowledged late. The late acknowledge can be taken for
-the next request's, so a TAPS or GRID read can end with OKAY and the previous read's data. Releases
-2.3 and 2.4 behave the same, and tb/pending lists the case. Its mend needs a compute reset flag
-that an old acknowledge cannot clear, such as a toggle that the hclk side echoes, with a spare flop
-in each domain.
+A fabric reset can cut reset_ack to a pulse too. The clk side then clears compute_reset_seen on
+the first sighting, which needs no further change: the request falls one hclk edge before
+reset_ack rises, through synchronizers of the same depth, and stays low after the fabric reset
+until that reset's own round trip ends. The hclk side still sees the compute reset through
+reset_seen_sync, pushes the configuration again and sets COMPUTE_RESET as the interface note
+states.
 
 Spares and wiring
 ~~~~~~~~~~~~~~~~~
 
-In release 2.3's netlist the flop's D comes from an AND5 whose B input is the buffered complement
-of the compute reset. B's wiring comes down from M4, so B cannot leave its net on M1 to M3. Three
-spares of cluster spare_12, 11 to 13 um from the AND5, make the AND of the other four inputs
-instead: a NAND2 of the flag and no access step, an OAI21 with both A inputs on no acknowledge as
-a NAND2 of no acknowledge and no synchronized request, and a NOR2 of the two into the flop's D. The
-cluster's first NAND2 is not used, because every route to its B pin shorts its Y on M1, and the
-first NOR2 left a V1 corner-spacing marker that the router does not check, which the DRC window
-around the change found. The AND5 keeps its inputs and loses its load.
+The acknowledge flop's D comes from an AND5 whose B input is the buffered complement of the compute
+reset. B's wiring comes down from M4, so B cannot leave its net on M1 to M3. Three spares of
+spare_12, 11 to 13 um from the AND5, make the AND of the other four inputs instead: a NAND2 of the
+flag and no access step, an OAI21 whose A2 stays on its tie-low net as a NAND2 of no acknowledge
+and no synchronized request, and a NOR2 of the two into the flop's D. The AND5 keeps its inputs
+and loses its load. The cluster's first NAND2 is not used, because every route to its B pin
+shorts its Y on M1, and the first NOR2 left a V1 corner-spacing marker that the router does not
+check.
+
+compute_reset_seen's D comes from an AO221 (the flag and the synchronized request, the flag and no
+synchronized acknowledge, and the compute reset on C). C's branch leaves its net on M2 and M3
+below a via that another branch keeps. Six spares make the rest. Inputs left on the cluster's
+tie-low net make an AOI22 and an OAI21 into NAND2s and an AO22 into an AND2, because spare_12's
+first NAND2 cannot be reached.
+
+=========================  ======================  ==================================================
+Spare                      Function                Inputs
+=========================  ======================  ==================================================
+spare_12_aoi22x1_1         reset or pending        no compute reset, not pending (A pair)
+spare_12_ao22x1_2          the flag's set term,    reset or pending and no synchronized
+                           on the AO221's C        acknowledge, the flag and the compute reset
+spare_12_nor2x1_1          acknowledge high, flag  no synchronized acknowledge, the flag
+                           low
+spare_12_ao22x1_1          pending's next value    reset or pending, the NOR2 (A pair)
+spare_12_dffhqnx1_1 (clk)  reset_pending, QN       the AO22 above
+spare_04_oai21x1_1         flag or pending, into   not the flag (its QN) on A2, not pending
+                           the NOR2 of no (busy
+                           or flag)
+=========================  ======================  ==================================================
 
 Revision 2 moves the two reader pins of bit 0 back to the tie-low cell and those of bit 1 to the
 tie-high cell.
 
-=========  ==========================  ============================================================
-Net        Pins                        Change
-=========  ==========================  ============================================================
-AND4 out   flop D, NOR2 Y              new net, the flop's D leaves the AND5
-inputs     NAND2 A and B, OAI21 A1,    four base nets tapped: access step and flag from the AND5
-           A2 and B                    and the flag's inverter, acknowledge and request from the
-                                       AND5 and the next flop's scan input
-revision   reader pins of bits 0, 1    four tie nets, one via and a short M2 wire each
-=========  ==========================  ============================================================
-
 Timing and layers
 ~~~~~~~~~~~~~~~~~
 
-The new gates sit between flops of one clk leaf within 15 um, on a path that starts at
-synchronizer and request-channel flops, so setup at SS and hold at FF keep a wide margin. 13 nets
-change, on M1, V1, M2, V2 and M3, and nothing from V3 up. Every other net keeps its wiring byte for
-byte.
+The new gates sit between flops of one clk leaf within about 15 um of spare_12 and spare_04, on
+paths that start at synchronizer and request-channel flops, so setup at SS and hold at FF keep a
+wide margin. 26 nets change, on M1, V1, M2, V2 and M3, and nothing from V3 up. Every other net
+keeps its wiring byte for byte.

@@ -1,5 +1,8 @@
-Run 33: release 2.5, the fabric reset's acknowledge by metal, recorded sign-off
-===============================================================================
+Run 33: first build of release 2.5, the fabric reset's acknowledge by metal, recorded sign-off
+==============================================================================================
+
+This build of release 2.5 held the first mend alone. The review in its Not done section led to the
+second mend, the compute reset flag, and release 2.5 was made again with both (runs 35 and 36).
 
 Releases 2.3 and 2.4 could show DETECTIONS at 1 and STATUS at 0x4 with nothing sent since a
 fabric reset. The case is a fabric reset of one to three hclk cycles and then a compute reset that

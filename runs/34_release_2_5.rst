@@ -1,5 +1,8 @@
-Run 34: release 2.5, clean checkout
-===================================
+Run 34: first build of release 2.5, clean checkout
+==================================================
+
+This is the clean-checkout run of run 33's build, with the first mend alone. Release 2.5 was made
+again with the compute reset flag mended as well (runs 35 and 36).
 
 A clone of commit 9f897b6, with an empty build folder and an empty HOME, ran the README's command
 beside today's lock::

@@ -34,8 +34,9 @@ Run  Stage reached                         Setup WNS            TNS             
 30   2.4, sign-off recorded, drc apart     +18.4 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
 31   releases 2.3, 2.4, clean checkout     +18.4 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
 32   2.3, 2.4, replaced machine, clean     +18.4 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
-33   2.5, metal ECO on 2.4, recorded      +18.4 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
-34   release 2.5, clean checkout          +18.4 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
+33   first 2.5, metal ECO, recorded       +18.4 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
+34   first 2.5, clean checkout            +18.4 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
+35   2.5, both mends, recorded            +17.0 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
 ===  ====================================  ===================  ================  =================  ===============  ===  =============================
 
 Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04_first_route.rst,
@@ -46,7 +47,8 @@ Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04
 22_power_release.rst, 23_power_release_record.rst, 24_release_2_2.rst, 25_spare_layout.rst,
 26_metal_eco_trials.rst, 27_spare_release_record.rst, 28_release_2_3.rst,
 29_clipped_metal_eco_trials.rst, 30_clipped_release_record.rst, 31_release_2_4.rst, 32_release_2_4_replaced_machine.rst,
-33_fabric_ack_release_record.rst, 34_release_2_5.rst. Runs 12 to 34 are at 833 ps; in runs 12 and 13 the slacks are the flow's own, extracted, except where marked sign-off.
+33_fabric_ack_release_record.rst, 34_release_2_5.rst,
+35_reset_handshakes_release_record.rst. Runs 12 to 35 are at 833 ps; in runs 12 and 13 the slacks are the flow's own, extracted, except where marked sign-off.
 
 placement.png, placement_small.png, routed.png and spares.png are drawn by ``make pictures``
 (flow/picture.py) from the final DEF of release 2.3 (run 27); spares.png shows the spare clusters
@@ -56,14 +58,14 @@ final DEF of run 08, stand at commit 518d907. eco_patch.png is drawn by ``make e
 commit 1dd49f7 from the ECO's final DEF of run 10 and shows the patch's cells. eco_patch_2_1.png
 was drawn by ``make eco_picture`` at commit 1e6c133 from the final DEF of release 2.1's ECO (run
 20). runs/power_2_1.txt is written by scripts/power_report.py from run 21's sign-off, and
-runs/power_2_4.txt from run 32's sign-off of release 2.4, runs/power_2_5.txt from run 33's
+runs/power_2_4.txt from run 32's sign-off of release 2.4, runs/power_2_5.txt from run 35's
 sign-off of release 2.5, and
 runs/22_timing_classes.txt by scripts/path_classes.py from run 22's against run 21's, and
 runs/27_timing_classes.txt from run 27's against run 23's. signoff.csv
 holds the figures that run 07 recorded for release 1.0 (cobija_bf), run 10 for the ECO
 (cobija_bf_eco1), run 17 for release 2.0 (cobija_bf_1200), run 20 for release 2.1
 (cobija_bf_2_1), run 23 for release 2.2 (cobija_bf_2_2), run 27 for release 2.3 (cobija_bf_2_3), run 30 for
-release 2.4 (cobija_bf_2_4) and run 33 for release 2.5 (cobija_bf_2_5). metal_eco_2_4.png is drawn by ``make eco24_picture`` (flow/picture.py)
+release 2.4 (cobija_bf_2_4) and run 35 for release 2.5 (cobija_bf_2_5). metal_eco_2_4.png is drawn by ``make eco24_picture`` (flow/picture.py)
 from release 2.4's final DEF (run 30) over release 2.3's and shows the spares used and the new
-wiring. metal_eco_2_5.png is drawn by ``make eco25_picture`` from release 2.5's final DEF (run 33)
+wiring. metal_eco_2_5.png is drawn by ``make eco25_picture`` from release 2.5's final DEF (run 35)
 over release 2.4's. Excerpts of run 17's worst paths are in its record.

@@ -92,11 +92,11 @@ cobija_bf_2_5,exceptions,15
 cobija_bf_2_5,hold_slack_ns,0.011559
 cobija_bf_2_5,max_delays_ns,0.833
 cobija_bf_2_5,period_ns,0.833
-cobija_bf_2_5,power_mw,44.6993
-cobija_bf_2_5,setup_slack_ns,0.018426
-cobija_bf_2_5,synth_cells,50802
-cobija_bf_2_5,timed_endpoints,44700
-cobija_bf_2_5,wire_length_um,424233
+cobija_bf_2_5,power_mw,44.6994
+cobija_bf_2_5,setup_slack_ns,0.017007
+cobija_bf_2_5,synth_cells,51273
+cobija_bf_2_5,timed_endpoints,44702
+cobija_bf_2_5,wire_length_um,424353
 cobija_bf_eco1,bench_detection_cycles,1648
 cobija_bf_eco1,cell_area_um2,8317.04
 cobija_bf_eco1,core_area_um2,32256.9
