@@ -3821,6 +3821,584 @@ module cobija_bf_tb;
         end_checks();
     endtask
 
+    // DOUBLE FABRIC RESETS
+    // Two short fabric resets close together, the second in the first one's round trip with the
+    // compute side or just after it, while a packet ends or an input error shows next to the
+    // second. A packet whose last beat is taken before the hclk edge that first samples the second
+    // reset low was sent before that reset, so DETECTIONS must read 0, and from that edge on 0 or 1.
+    // An input error found before that edge must likewise leave PACKET_ERROR at 0.
+    localparam int PAIR_PACKET = 0;                // a held packet's last beat
+    localparam int PAIR_ERROR = 1;                 // the last beat of a short packet
+    localparam int PAIR_FIRST_LONGEST = 2;         // hclk edges that sample the first reset low
+    localparam int PAIR_GAP_FIRST = 1;             // hclk edges that sample hresetn high between them
+    localparam int PAIR_GAP_LAST = 6;
+    localparam int PAIR_SECOND_CYCLES = 1;
+    // Offsets at odd multiples of 250 ps keep every beat clear of the second reset's edge, and each
+    // 500-ps step puts the beat at a new place in the clk cycle at both periods.
+    localparam int PAIR_OFFSET_FIRST_PS = -2750;   // last beat from the second reset's first low edge
+    localparam int PAIR_OFFSET_LAST_PS = 2750;
+    localparam int PAIR_OFFSET_STEP_PS = 500;
+    localparam int PAIR_AIM_TOLERANCE_PS = 25;
+    localparam int PAIR_SHORT_BEATS = 3;
+    localparam int PAIR_SETTLE_HCLK = 30;
+    localparam int PAIR_LEAD_HCLK = 2;
+    localparam int PAIR_SEARCH_HCLK = 4000;
+    localparam int PAIR_CHECK_HCLK = 40;           // from H0 to the register reads
+
+    int pair_trials = 0;
+    int pair_failures = 0;
+    int pair_missed = 0;
+    int pair_detections [0:MAX_DETECTIONS-1];
+    int pair_detection_count = 0;
+
+    // A lone fabric reset and a clear of both status bits, after a trial that failed or could not
+    // be carried out
+    task automatic pair_recover(input string what);
+        u_ahb.fabric_reset(2);
+        packets_since_fabric_reset = 0;
+        packets_in_fabric_window = 0;
+        wait_hclk(PAIR_CHECK_HCLK);
+        reg_write(STATUS, 32'hC);
+        reg_expect(DETECTIONS, 32'hFFFF_FFFF, 32'h0, {what, ": DETECTIONS after a fabric reset alone"});
+        $display("%s: fabric reset alone after the trial before", what);
+    endtask
+
+    // The first anchor H0 whose second reset puts a usable clk edge within the tolerance of the
+    // offset. Input beats are taken only every other edge, so spacing is 2 for them.
+    task automatic pair_aim(input int first_cycles, input int gap, input longint offset, input longint parity_edge,
+                            input int spacing, input string what, output longint anchor, output longint beat_edge);
+        longint first;
+        longint target;
+        longint span;
+        longint distance;
+        first = hclk_edges + PAIR_LEAD_HCLK;
+        span = spacing * clk_period_ps;
+        for (anchor = first; anchor < first + PAIR_SEARCH_HCLK; anchor++) begin
+            target = hclk_edge_time(anchor + first_cycles + gap + 1) + offset;
+            beat_edge = parity_edge + spacing * ((target - clk_edge_time(parity_edge) + span / 2) / span);
+            distance = clk_edge_time(beat_edge) - target;
+            if (distance >= -PAIR_AIM_TOLERANCE_PS && distance <= PAIR_AIM_TOLERANCE_PS)
+                return;
+        end
+        fatal($sformatf("%s: no clk edge %0d ps from the second reset within %0d hclk edges", what, offset, PAIR_SEARCH_HCLK));
+    endtask
+
+    // One trial. hresetn is low for first_cycles hclk edges from H1, high for gap edges and low for
+    // one more, and the last beat is aimed at offset ps from that edge.
+    task automatic pair_trial(input int index, input int kind, input int first_cycles, input int gap, input longint offset,
+                              inout logic ready);
+        string what;
+        string source;
+        string side;
+        string detections_text;
+        string status_text;
+        string verdict;
+        int entry;
+        int detection;
+        int errors_before;
+        int first_low_edges;
+        longint first_low_first;
+        longint limit;
+        longint anchor;
+        longint second_edge;
+        longint beat_edge;
+        longint beat_offset;
+        longint taken_edge;
+        logic after;
+        logic aimed;
+        logic [31:0] data;
+        logic [31:0] detections_allowed;
+        logic [31:0] status_allowed;
+        logic [31:0] registers [0:3];
+        pair_trials++;
+        errors_before = errors + u_ahb.protocol_errors;
+        what = $sformatf("fabric double reset %0d", index);
+        detection = pair_detections[index % pair_detection_count];
+        if (!ready)
+            pair_recover(what);
+        ready = 1'b0;
+
+        // START
+        reg_write(STATUS, 32'hC);
+        reg_write(THRESHOLD, 32'h0000_FFFF);
+        reg_write(CTRL, 32'h1);
+        reg_read(STATUS, data);
+        if (data !== 32'h0) begin
+            pair_missed++;
+            fail($sformatf("%s could not be carried out: STATUS %08h before the resets, expected 00000000", what, data));
+            return;
+        end
+
+        // HELD BEAT
+        // The packet is the EMPTY beat, as THRESHOLD is FFFF, and waits at the output.
+        entry = send_count;
+        limit = clk_cycle + 8000;
+        if (kind == PAIR_PACKET) begin
+            source = "held packet";
+            sink_mode = SINK_STOP;
+            sink_beats = 0;
+            enqueue(detection, KIND_NORMAL, 0, 1'b1);
+            while (!(send_next == send_count && expect_next == expect_count - 1 && sampled_pk_tvalid === 1'b1
+                     && sampled_pk_tlast === 1'b1 && sampled_pk_tuser === detection_tuser[detection]) && clk_cycle < limit)
+                @(posedge clk);
+            if (clk_cycle >= limit)
+                fatal($sformatf("%s: the packet of detection %0d was never held at the output", what, detection));
+        end else begin
+            source = $sformatf("%0d-beat packet", PAIR_SHORT_BEATS);
+            hold_entry = entry;
+            hold_beat = -1;
+            hold_until = HOLD_FOREVER;
+            held_beat_edge = 0;
+            enqueue(detection, KIND_SHORT, PAIR_SHORT_BEATS);
+            while (!(beat_held() && send_next == entry) && clk_cycle < limit)
+                @(posedge clk);
+            if (clk_cycle >= limit)
+                fatal($sformatf("%s: the last beat of the short packet was never held", what));
+        end
+
+        // AIM
+        // THRESHOLD and CTRL were written first, so that their push ends before the resets.
+        // det_tready toggles while the input beat waits.
+        wait_hclk(PAIR_SETTLE_HCLK);
+        @(posedge clk);
+        if (kind == PAIR_PACKET)
+            pair_aim(first_cycles, gap, offset, clk_edges, 1, what, anchor, beat_edge);
+        else
+            pair_aim(first_cycles, gap, offset, (sampled_det_tready === 1'b1) ? clk_edges : clk_edges + 1, 2, what, anchor,
+                     beat_edge);
+        second_edge = anchor + first_cycles + gap + 1;
+        beat_offset = clk_edge_time(beat_edge) - hclk_edge_time(second_edge);
+        after = (beat_offset >= 0);
+        if (kind == PAIR_PACKET)
+            sink_open_edge = beat_edge;
+        else
+            hold_until = beat_edge;
+
+        // RESETS
+        wait_hclk_edge(anchor);
+        u_ahb.fabric_reset(first_cycles);
+        wait_hclk_edge(anchor + first_cycles + gap);
+        first_low_first = fabric_low_first;
+        first_low_edges = fabric_low_edges;
+        u_ahb.fabric_reset(PAIR_SECOND_CYCLES);
+        while (clk_cycle < beat_edge + 2 || hclk_edges < second_edge + PAIR_SECOND_CYCLES)
+            @(posedge clk);
+        hold_entry = -1;
+        packets_since_fabric_reset = 0;
+        packets_in_fabric_window = (kind == PAIR_PACKET && after) ? 1 : 0;
+        aimed = (first_low_first == anchor + 1 && first_low_edges == first_cycles && fabric_low_first == second_edge
+                 && fabric_low_edges == PAIR_SECOND_CYCLES);
+        taken_edge = held_beat_edge;
+        if (kind == PAIR_PACKET)
+            taken_edge = (send_result[entry] == RESULT_PACKET) ? send_end_cycle[entry] : 0;
+        if (!aimed || taken_edge != beat_edge) begin
+            pair_missed++;
+            sink_mode = SINK_ALWAYS;
+            fail($sformatf("%s could not be carried out: hresetn sampled low at %0d hclk edges from %0d and %0d from %0d, aimed at %0d from %0d and %0d from %0d; last beat taken at clk edge %0d (0 for none), aimed at %0d",
+                           what, first_low_edges, first_low_first, fabric_low_edges, fabric_low_first, first_cycles,
+                           anchor + 1, PAIR_SECOND_CYCLES, second_edge, taken_edge, beat_edge));
+            return;
+        end
+
+        // REGISTERS
+        wait_hclk_edge(anchor + PAIR_CHECK_HCLK);
+        u_ahb.clear();
+        u_ahb.push(DETECTIONS, 1'b0, 32'h0);
+        u_ahb.push(STATUS, 1'b0, 32'h0);
+        u_ahb.push(CTRL, 1'b0, 32'h0);
+        u_ahb.push(THRESHOLD, 1'b0, 32'h0);
+        u_ahb.run();
+        for (int i = 0; i < 4; i++) begin
+            registers[i] = u_ahb.result_rdata[i];
+            if (u_ahb.result_error[i])
+                fail($sformatf("%s: read of 0x%04h got ERROR", what, u_ahb.command_address[i]));
+        end
+        side = "before";
+        detections_text = "0";
+        status_text = "0";
+        detections_allowed = 32'h0;
+        status_allowed = 32'h0;
+        if (after) begin
+            side = "at or after";
+            if (kind == PAIR_PACKET) begin
+                detections_allowed = 32'h1;
+                detections_text = "0 or 1";
+            end else begin
+                status_allowed = 32'h4;
+                status_text = "0 apart from PACKET_ERROR";
+            end
+        end
+        if (registers[0] > detections_allowed)
+            fail($sformatf("%s: DETECTIONS reads %08h with the last beat of a %s %s the second reset, expected %s", what,
+                           registers[0], source, side, detections_text));
+        if ((registers[1] & ~status_allowed) !== 32'h0)
+            fail($sformatf("%s: STATUS reads %08h with the last beat of a %s %s the second reset, expected %s", what,
+                           registers[1], source, side, status_text));
+        if (registers[2] !== 32'h0 || registers[3] !== 32'h0100)
+            fail($sformatf("%s: CTRL reads %08h and THRESHOLD %08h, expected 0 and 00000100", what, registers[2],
+                           registers[3]));
+        sink_mode = SINK_ALWAYS;
+
+        verdict = "pass";
+        ready = 1'b1;
+        if (errors + u_ahb.protocol_errors != errors_before) begin
+            verdict = "FAIL";
+            pair_failures++;
+            ready = 1'b0;
+        end
+        $display("%s: %s, hresetn low %0d, high %0d and low %0d hclk cycles, anchor hclk edge %0d at %0d ps after a clk edge, low at hclk edges %0d to %0d and %0d; last beat at clk edge %0d, %0d ps from hclk edge %0d (%s); %0d hclk cycles after H0 DETECTIONS %08h STATUS %08h: %s",
+                 what, source, first_cycles, gap, PAIR_SECOND_CYCLES, anchor, clk_phase(anchor), anchor + 1,
+                 anchor + first_cycles, second_edge, beat_edge, beat_offset, second_edge, side, PAIR_CHECK_HCLK, registers[0],
+                 registers[1], verdict);
+    endtask
+
+    task automatic test_fabric_double_reset();
+        logic ready;
+        int index;
+        int offsets;
+        int expected;
+        program_case(case_list[0]);
+        pair_detection_count = 0;
+        for (int d = 0; d < case_detections; d++)
+            if (!detection_clipped(d)) begin
+                pair_detections[pair_detection_count] = d;
+                pair_detection_count++;
+            end
+        if (pair_detection_count == 0)
+            fatal($sformatf("case %s has no detection with CLIPPED clear for the fabric double reset", case_name));
+        offsets = (PAIR_OFFSET_LAST_PS - PAIR_OFFSET_FIRST_PS) / PAIR_OFFSET_STEP_PS + 1;
+        ready = 1'b1;
+        index = 0;
+        for (int first_cycles = 1; first_cycles <= PAIR_FIRST_LONGEST; first_cycles++)
+            for (int gap = PAIR_GAP_FIRST; gap <= PAIR_GAP_LAST; gap++)
+                for (int kind = PAIR_PACKET; kind <= PAIR_ERROR; kind++)
+                    for (int step = 0; step < offsets; step++) begin
+                        pair_trial(index, kind, first_cycles, gap, PAIR_OFFSET_FIRST_PS + step * PAIR_OFFSET_STEP_PS, ready);
+                        index++;
+                    end
+        if (!ready)
+            pair_recover("fabric double reset: after the last trial");
+
+        // the case's configuration, and a packet that DETECTIONS must count as the only one since
+        // the last reset
+        reg_write(STATUS, 32'hC);
+        reg_write(THRESHOLD, {16'h0, case_threshold});
+        reg_write(CTRL, 32'h1);
+        enqueue(pair_detections[0]);
+        wait_drained("fabric double reset: packet after the last trial");
+
+        // SUMMARY
+        expected = PAIR_FIRST_LONGEST * (PAIR_GAP_LAST - PAIR_GAP_FIRST + 1) * 2 * offsets;
+        $display("fabric double reset: %0d trials, %0d failed, %0d could not be carried out", pair_trials, pair_failures,
+                 pair_missed);
+        if (pair_trials != expected)
+            fail($sformatf("fabric double reset: %0d trials run, expected %0d", pair_trials, expected));
+        if (pair_missed > 0)
+            fail($sformatf("fabric double reset: %0d trials could not be carried out", pair_missed));
+        end_checks();
+    endtask
+
+    // CUT ACKNOWLEDGE
+    // A compute reset, then a one-cycle fabric reset while COMPUTE_RESET still shows it, and a
+    // short second compute reset right after the fabric reset. The fabric reset drops the fabric
+    // side's acknowledge of the first reset for one hclk cycle, and an acknowledge that comes back
+    // for the old flag must not end the second reset's round trip. The memory access in the first
+    // hclk cycle after the fabric reset and the one behind it meet the second reset, so each must
+    // end with ERROR unless the fabric can have seen that reset end before its address phase.
+    localparam int CUT_PHASES = 24;                // anchor phases per clk period
+    localparam int CUT_AIM_TOLERANCE_PS = 10;
+    localparam int CUT_FIRST_CYCLES = 3;           // first rst_n pulse, clk cycles
+    localparam int CUT_PLACE_FIRST = 2;            // hresetn low at R + place
+    localparam int CUT_PLACE_LAST = 4;
+    localparam int CUT_STEPS = 5;                  // second reset, clk steps
+    localparam int CUT_SECOND_LONGEST = 3;         // second rst_n pulse, longest
+    localparam int CUT_TRACE_READS = 24;
+    localparam int CUT_SEARCH_HCLK = 4000;
+    localparam int CUT_SETTLE_HCLK = 10;
+    localparam int CUT_CHECK_HCLK = 40;            // fabric reset to checks
+    localparam int CUT_STATUS_POLLS = 100;
+
+    int cut_trials = 0;
+    int cut_failures = 0;
+    int cut_missed = 0;
+
+    function automatic longint first_hclk_edge_after(input longint time_ps);
+        if (time_ps < hclk_edge_time(1))
+            return 1;
+        return (time_ps - hclk_edge_time(1)) / hclk_period_ps + 2;
+    endfunction
+
+    // The first hclk edge within the tolerance of the phase's target, so that the outcome of a
+    // trial does not depend on the tests that ran before it.
+    task automatic cut_anchor(input longint first, input int phase, input string what, output longint anchor);
+        longint target;
+        longint distance;
+        target = (2 * phase + 1) * clk_period_ps / (2 * CUT_PHASES);
+        for (anchor = first; anchor < first + CUT_SEARCH_HCLK; anchor++) begin
+            distance = clk_phase(anchor) - target;
+            if (distance > clk_period_ps / 2)
+                distance -= clk_period_ps;
+            if (distance >= -CUT_AIM_TOLERANCE_PS && distance <= CUT_AIM_TOLERANCE_PS)
+                return;
+        end
+        fatal($sformatf("%s: no hclk edge within %0d ps of %0d ps after a clk edge in %0d edges", what, CUT_AIM_TOLERANCE_PS,
+                        target, CUT_SEARCH_HCLK));
+    endtask
+
+    // One trial. R is the hclk edge of the address phase of the first read of STATUS that shows
+    // the first reset. hresetn is sampled low at R + place, and rst_n at second_cycles clk edges
+    // from step edges after the first clk edge that follows it.
+    task automatic cut_trial(input int index, input int phase, input int place, input int step, input int second_cycles);
+        string what;
+        string verdict;
+        string shown;
+        string missed;
+        string access [0:1];
+        string note [0:1];
+        longint anchor;
+        longint first_edge;
+        longint rise;
+        longint fall;
+        longint fabric_edge;
+        longint second_edge;
+        longint second_offset;
+        longint unseen_edge;
+        longint first_low_first;
+        longint address_edge [0:1];
+        longint end_edge [0:1];
+        logic [31:0] trace [0:CUT_TRACE_READS-1];
+        logic [31:0] data;
+        logic response [0:1];
+        logic tap_write;
+        logic aimed;
+        int first_low_edges;
+        int traced;
+        int tap;
+        int grid;
+        int polls;
+        int errors_before;
+        cut_trials++;
+        errors_before = errors + u_ahb.protocol_errors;
+        what = $sformatf("cut acknowledge %0d", index);
+        missed = "";
+
+        // WORDS
+        // A tap word and a grid entry, kept as words 0 and 1 of the double reset test, whose tasks
+        // track the values that a word may hold.
+        tap = (97 * index + 29) % TAP_WORDS;
+        grid = (31 * index + 5) % GRID_WORDS;
+        tap_write = (index % 2 == 0);
+        access = '{"tap read", "grid write"};
+        if (tap_write)
+            access = '{"tap write", "grid read"};
+        double_address[0] = tap_address(tap);
+        double_address[1] = grid_address(grid);
+        double_loaded[0] = loaded_taps[tap];
+        double_loaded[1] = loaded_grid[grid];
+        for (int word = 0; word < 2; word++) begin
+            double_values[word][0] = double_loaded[word];
+            double_choices[word] = 1;
+        end
+        wait_hclk(CUT_SETTLE_HCLK);
+
+        // FIRST RESET
+        // STATUS is read in every hclk cycle from the anchor on, and the read addressed at edge e
+        // shows COMPUTE_RESET as it is after e.
+        cut_anchor(hclk_edges + 4, phase, what, anchor);
+        first_edge = first_clk_edge_after(hclk_edge_time(anchor));
+        wait_hclk_edge(anchor - 2);
+        reset_act_length = CUT_FIRST_CYCLES;
+        reset_act_edge = first_edge + 2;
+        wait_hclk_edge(anchor - 1);
+        u_ahb.clear();
+        for (int i = 0; i < CUT_TRACE_READS; i++)
+            u_ahb.push(STATUS, 1'b0, 32'h0);
+        fork
+            u_ahb.run();
+        join_none
+        rise = 0;
+        while (rise == 0 && hclk_edges < anchor + CUT_TRACE_READS - CUT_PLACE_LAST) begin
+            @(posedge hclk);
+            if (hclk_edges > anchor && u_ahb.sampled_hrdata[1] === 1'b1)
+                rise = hclk_edges - 1;
+        end
+        if (rise == 0) begin
+            cut_missed++;
+            fail($sformatf("%s could not be carried out: COMPUTE_RESET not shown in the first %0d reads of STATUS", what,
+                           CUT_TRACE_READS - CUT_PLACE_LAST));
+            wait_hclk(CUT_PLACE_LAST + 4);
+            return;
+        end
+        first_low_first = compute_low_first;
+        first_low_edges = compute_low_edges;
+
+        // FABRIC RESET AND SECOND RESET
+        // The reads of STATUS are cut by the fabric reset, so the accesses are listed only at the
+        // edge that samples hresetn low. They then start in the first cycle after it.
+        fabric_edge = rise + place;
+        second_edge = first_clk_edge_after(hclk_edge_time(fabric_edge)) + step;
+        second_offset = clk_edge_time(second_edge) - hclk_edge_time(fabric_edge);
+        reset_act_length = second_cycles;
+        reset_act_edge = second_edge + 2;
+        while (hclk_edges < fabric_edge - 1)
+            @(posedge hclk);
+        u_ahb.fabric_reset(1);
+        @(posedge hclk);
+        traced = int'(fabric_edge - 1 - anchor);
+        for (int i = 0; i < traced; i++)
+            trace[i] = u_ahb.result_rdata[i];
+        u_ahb.clear();
+        u_ahb.push(double_address[0], tap_write, ~double_loaded[0]);
+        u_ahb.push(double_address[1], !tap_write, ~double_loaded[1]);
+        u_ahb.run();
+        packets_since_fabric_reset = 0;
+        packets_in_fabric_window = 0;
+        address_edge[0] = fabric_edge + 1;
+        for (int word = 0; word < 2; word++) begin
+            response[word] = u_ahb.result_error[word];
+            end_edge[word] = address_edge[word] + 1 + u_ahb.result_waits[word];
+            if (word == 0)
+                address_edge[1] = end_edge[0];
+            if (u_ahb.command_write[word])
+                double_note_write(word, ~double_loaded[word], response[word]);
+        end
+        while (clk_edges < second_edge + second_cycles + 1)
+            @(posedge clk);
+
+        // COMPUTE_RESET as traced
+        fall = 0;
+        for (int i = int'(rise - anchor); i < traced && fall == 0; i++)
+            if (trace[i][1] !== 1'b1)
+                fall = anchor + i;
+        shown = (fall != 0) ? $sformatf("to hclk edge %0d", fall - 1) : $sformatf("at least to hclk edge %0d", fabric_edge - 2);
+        aimed = (first_low_first == first_edge && first_low_edges == CUT_FIRST_CYCLES && fabric_low_first == fabric_edge
+                 && fabric_low_edges == 1 && compute_low_first == second_edge && compute_low_edges == second_cycles);
+        if (trace[0] !== 32'h0)
+            missed = $sformatf("STATUS %08h before the first reset, expected 00000000", trace[0]);
+        else if (!aimed)
+            missed = $sformatf("rst_n sampled low at %0d clk edges from %0d and %0d from %0d, aimed at %0d from %0d and %0d from %0d; hresetn at %0d hclk edges from %0d, aimed at 1 at %0d",
+                               first_low_edges, first_low_first, compute_low_edges, compute_low_first, CUT_FIRST_CYCLES,
+                               first_edge, second_cycles, second_edge, fabric_low_edges, fabric_low_first, fabric_edge);
+        if (missed != "") begin
+            cut_missed++;
+            fail($sformatf("%s could not be carried out: %s", what, missed));
+        end
+        for (int i = 0; i < traced; i++)
+            if ((trace[i] & ~32'h2) !== 32'h0) begin
+                fail($sformatf("%s: STATUS reads %08h at hclk edge %0d, expected 0 apart from COMPUTE_RESET", what, trace[i],
+                               anchor + i));
+                break;
+            end
+
+        // ACCESSES AFTER THE FABRIC RESET
+        // The end of the second reset reaches the fabric only after the edge that first samples
+        // rst_n high, the second reset flop and two hclk flops. An access whose address phase
+        // comes no later than unseen_edge is therefore taken before the fabric can have seen
+        // that end, and if its data phase lasts past the reset's first low edge it must get ERROR.
+        unseen_edge = first_hclk_edge_after(clk_edge_time(second_edge + second_cycles + 1)) + 1;
+        for (int word = 0; word < 2; word++) begin
+            note[word] = "";
+            if (address_edge[word] > unseen_edge || hclk_edge_time(end_edge[word]) <= clk_edge_time(second_edge))
+                note[word] = " (free)";
+            else if (missed == "" && !response[word])
+                fail($sformatf("%s: %s of 0x%04h (%s) with its address phase at hclk edge %0d ended OKAY, expected ERROR", what,
+                               access[word], double_address[word], double_word_name(word), address_edge[word]));
+        end
+
+        // AFTER THE RESETS
+        while (hclk_edges < fabric_edge + CUT_CHECK_HCLK)
+            @(posedge hclk);
+
+        // COMPUTE_RESET clearing
+        polls = 0;
+        data = 32'h2;
+        while (data[1] !== 1'b0 && polls < CUT_STATUS_POLLS) begin
+            reg_read(STATUS, data);
+            polls++;
+        end
+        if (data !== 32'h0)
+            fail($sformatf("%s: STATUS reads %08h after %0d reads, expected 00000000", what, data, polls));
+
+        // registers, then both words read and restored
+        u_ahb.clear();
+        u_ahb.push(CTRL, 1'b0, 32'h0);
+        u_ahb.push(THRESHOLD, 1'b0, 32'h0);
+        for (int word = 0; word < 2; word++) begin
+            u_ahb.push(double_address[word], 1'b0, 32'h0);
+            u_ahb.push(double_address[word], 1'b1, double_loaded[word]);
+            u_ahb.push(double_address[word], 1'b0, 32'h0);
+        end
+        u_ahb.run();
+        if (u_ahb.result_error[0] || u_ahb.result_error[1] || u_ahb.result_rdata[0] !== 32'h0
+            || u_ahb.result_rdata[1] !== 32'h0100)
+            fail($sformatf("%s: CTRL reads %08h and THRESHOLD %08h, expected 0 and 00000100", what, u_ahb.result_rdata[0],
+                           u_ahb.result_rdata[1]));
+        for (int word = 0; word < 2; word++) begin
+            if (u_ahb.result_error[2 + 3 * word] || !double_holds(word, u_ahb.result_rdata[2 + 3 * word]))
+                fail($sformatf("%s: after the resets 0x%04h (%s) reads %08h with %s, expected %s", what, double_address[word],
+                               double_word_name(word), u_ahb.result_rdata[2 + 3 * word],
+                               response_name(u_ahb.result_error[2 + 3 * word]), double_choice_text(word)));
+            if (u_ahb.result_error[3 + 3 * word])
+                fail($sformatf("%s: after the resets a write of 0x%04h got ERROR", what, double_address[word]));
+            if (u_ahb.result_error[4 + 3 * word] || u_ahb.result_rdata[4 + 3 * word] !== double_loaded[word])
+                fail($sformatf("%s: after the resets 0x%04h (%s) reads %08h with %s after writing %08h", what,
+                               double_address[word], double_word_name(word), u_ahb.result_rdata[4 + 3 * word],
+                               response_name(u_ahb.result_error[4 + 3 * word]), double_loaded[word]));
+        end
+
+        verdict = "pass";
+        if (errors + u_ahb.protocol_errors != errors_before) begin
+            verdict = "FAIL";
+            cut_failures++;
+        end
+        $display("%s: anchor hclk edge %0d at %0d ps after a clk edge, rst_n low %0d cycles from clk edge %0d; COMPUTE_RESET shown from hclk edge R = %0d %s; hresetn low at hclk edge R + %0d = %0d, %0d ps after a clk edge; rst_n low %0d cycles from clk edge %0d, %0d ps after that hclk edge, its end unseen by the fabric up to hclk edge %0d; %s %s at hclk edge %0d%s, %s %s at hclk edge %0d%s; COMPUTE_RESET clear after %0d reads: %s",
+                 what, anchor, clk_phase(anchor), CUT_FIRST_CYCLES, first_edge, rise, shown, place, fabric_edge,
+                 clk_phase(fabric_edge), second_cycles, second_edge, second_offset, unseen_edge, access[0],
+                 response_name(response[0]), end_edge[0], note[0], access[1], response_name(response[1]), end_edge[1], note[1],
+                 polls, verdict);
+    endtask
+
+    task automatic test_cut_acknowledge();
+        int index;
+        int expected;
+        int detection;
+        program_case(case_list[0]);
+        sink_mode = SINK_ALWAYS;
+        input_stall = 0;
+        detection = -1;
+        for (int d = case_detections - 1; d >= 0; d--)
+            if (!detection_clipped(d))
+                detection = d;
+        if (detection < 0)
+            fatal($sformatf("case %s has no detection with CLIPPED clear for the cut acknowledge test", case_name));
+        reg_write(STATUS, 32'hC);
+
+        // The second reset's length turns over with the phase, the place and the step, so that
+        // every place and step meets every length.
+        index = 0;
+        for (int phase = 0; phase < CUT_PHASES; phase++)
+            for (int place = CUT_PLACE_FIRST; place <= CUT_PLACE_LAST; place++)
+                for (int step = 0; step < CUT_STEPS; step++) begin
+                    cut_trial(index, phase, place, step, 1 + (phase + place + step) % CUT_SECOND_LONGEST);
+                    index++;
+                end
+
+        // case configuration and one packet
+        reg_write(THRESHOLD, {16'h0, case_threshold});
+        reg_write(CTRL, 32'h1);
+        enqueue(detection);
+        wait_drained("cut acknowledge: packet after the last trial");
+
+        // SUMMARY
+        expected = CUT_PHASES * (CUT_PLACE_LAST - CUT_PLACE_FIRST + 1) * CUT_STEPS;
+        $display("cut acknowledge: %0d trials, %0d failed, %0d could not be carried out", cut_trials, cut_failures, cut_missed);
+        if (cut_trials != expected)
+            fail($sformatf("cut acknowledge: %0d trials run, expected %0d", cut_trials, expected));
+        if (cut_missed > 0)
+            fail($sformatf("cut acknowledge: %0d trials could not be carried out", cut_missed));
+        end_checks();
+    endtask
+
     // OWN PROCESSES
     // Every task call is inlined into its process by Verilator, so these tests run in processes
     // of their own to keep the build of the main process short.
@@ -3832,6 +4410,8 @@ module cobija_bf_tb;
     localparam int PROCESS_FABRIC_START = 5;
     localparam int PROCESS_WARM_RESET = 6;
     localparam int PROCESS_DOUBLE_RESET = 7;
+    localparam int PROCESS_FABRIC_DOUBLE = 8;
+    localparam int PROCESS_CUT_ACKNOWLEDGE = 9;
     int process_request = PROCESS_NONE;
 
     task automatic run_in_own_process(input int request);
@@ -3889,6 +4469,20 @@ module cobija_bf_tb;
         process_request = PROCESS_NONE;
     end
 
+    initial begin
+        while (process_request != PROCESS_FABRIC_DOUBLE)
+            @(process_request);
+        test_fabric_double_reset();
+        process_request = PROCESS_NONE;
+    end
+
+    initial begin
+        while (process_request != PROCESS_CUT_ACKNOWLEDGE)
+            @(process_request);
+        test_cut_acknowledge();
+        process_request = PROCESS_NONE;
+    end
+
     // MAIN
     initial begin
         string cases;
@@ -3942,6 +4536,8 @@ module cobija_bf_tb;
                     "reset_random": run_in_own_process(PROCESS_RANDOM);
                     "warm_reset": run_in_own_process(PROCESS_WARM_RESET);
                     "double_reset": run_in_own_process(PROCESS_DOUBLE_RESET);
+                    "fabric_double_reset": run_in_own_process(PROCESS_FABRIC_DOUBLE);
+                    "cut_acknowledge": run_in_own_process(PROCESS_CUT_ACKNOWLEDGE);
                     default: fail({"unknown test ", test_name.substr(start, i - 1)});
                 endcase
                 start = i + 1;
