@@ -6,7 +6,8 @@ SHELL := /bin/bash
 
 DESIGN := cobija_bf
 # Sign-off configuration of release 2.3, the layout that the flow builds from rtl/. Release 2.4's is
-# ECO24_CONFIG (eco/eco.mk), and release 2.5's ECO25_CONFIG (eco/eco25.mk).
+# ECO24_CONFIG (eco/eco.mk), release 2.5's ECO25_CONFIG (eco/eco25.mk) and release 2.6's ECO26_CONFIG
+# (eco/eco26.mk).
 CONFIG := signoff/$(DESIGN)_2_3.toml
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD := build/flow
@@ -97,15 +98,16 @@ slice_report: $(FLOW_BUILD)/6_scan_stitch.odb
 reports: utilization slice_report
 
 # CONTINUOUS INTEGRATION
-# The bench and its mutants on rtl/ and on the patched copies of releases 2.4 and 2.5, the flow through global
+# The bench and its mutants on rtl/ and on the patched copies of releases 2.4 to 2.6, the flow through global
 # placement, scan stitching and the spare stage, then
 # equivalence of the stitched netlist to the RTL, sign-off's early checks on its DEF, the floorplan check and
 # the spare report on the spare stage's DEF.
 SIGNOFF ?= signoff
 CI_OUT := build/signoff
 
-.PHONY: ci ci_function ci_function_2_4 ci_function_2_5 ci_equivalence ci_early ci_floorplan ci_spares
-CI_STEPS := ci_function ci_function_2_4 ci_function_2_5 ci_equivalence ci_early ci_floorplan ci_spares
+.PHONY: ci ci_function ci_function_2_4 ci_function_2_5 ci_function_2_6 ci_equivalence ci_early ci_floorplan ci_spares
+CI_STEPS := ci_function ci_function_2_4 ci_function_2_5 ci_function_2_6 ci_equivalence ci_early ci_floorplan \
+	ci_spares
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -125,6 +127,10 @@ ci_function_2_4: eco24_src
 # Release 2.5's function, with the warm reset test that its design file adds to the fabric reset run.
 ci_function_2_5: eco25_src
 	$(SIGNOFF) run $(ECO25_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function_2_5 -j 8
+
+# Release 2.6's function, with the fabric double reset test added to the fabric reset run.
+ci_function_2_6: eco26_src
+	$(SIGNOFF) run $(ECO26_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function_2_6 -j 8
 
 $(FLOW_BUILD)/6_scan_stitch.v: $(FLOW_BUILD)/6_scan_stitch.odb
 	@test -f $@
@@ -147,16 +153,16 @@ ci_spares: $(FLOW_BUILD)/6_1_spares.odb
 
 # WHOLE SIGN-OFF
 # Every stage to GDS and the pictures of release 2.3's layout, release 2.4's metal-only change on it
-# (eco/eco.mk), then release 2.5's change on release 2.4's layout (eco/eco25.mk) with its hand-off
-# views, its whole sign-off and its own checks: scan shift and unknown outputs after reset on the
+# (eco/eco.mk) and release 2.5's on release 2.4's layout (eco/eco25.mk), then release 2.6's change on
+# release 2.5's layout (eco/eco26.mk) with its hand-off views, its whole sign-off and its own checks: scan shift and unknown outputs after reset on the
 # final netlist, the SLVT share, the spare report, the DRC window of the change, and the read-back of
 # the abstract, GDS and timing views. SIGNOFF_ARGS=--release applies the release bars. Releases 2.3
-# and 2.4 are signed off at their own commit.
+# to 2.5 are signed off at their own commits.
 .PHONY: signoff slice_report_final
 SIGNOFF_ARGS ?=
-signoff: gds pictures eco25_handoff eco25_picture
-	status=0; $(SIGNOFF) run $(ECO25_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=$$?; \
-		$(MAKE) eco25_own_checks || status=1; exit $$status
+signoff: gds pictures eco26_handoff eco26_picture
+	status=0; $(SIGNOFF) run $(ECO26_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=$$?; \
+		$(MAKE) eco26_own_checks || status=1; exit $$status
 
 # Setup slack by path class from the whole sign-off's timing table at SS in func, hold slack by class
 # at FF, and the script's bad case, a table with a row it cannot read. TIMING_AGAINST may name
@@ -252,3 +258,4 @@ include flow/pictures.mk
 include flow/metal_eco.mk
 include eco/eco.mk
 include eco/eco25.mk
+include eco/eco26.mk

@@ -45,6 +45,13 @@ traffic. Rows 88 to 92 are its findings and rows 93 to 98 cases it worked and fo
 is a miss of releases 2.3 and 2.4 that release 2.5 then mends with eco/compute_flag_held.patch, in
 the same change list, and the reviewer's scratch bench passes on the mended copy.
 
+Release 2.6's change (eco/fabric_reset_settled.patch, its change list and the plan's section "Two
+fabric resets by metal") went to a fresh reviewer with the plan, the interface note and the earlier
+rows, who recomputed the bound, ran a scratch bench of the AHB slave and tap_access with a
+synchronizer model whose samples near an input change resolve either way, and traced the changed
+flops' logic in the ECO's netlist. Row 99 corrects row 95, row 100 is its finding and rows 101 to
+104 cases it worked and found to hold.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 28 20
@@ -792,3 +799,54 @@ the same change list, and the reviewer's scratch bench passes on the mended copy
      - none
      - None needed
      - Sign-off's shift timing (run 33); integration notes, Release 2.5
+   * - 99
+     - Row 95 was wrong. A second fabric reset sampled low while the first one's acknowledge is
+       still seen on hclk has its flag ended by that acknowledge, and one packet then counts twice
+       or an input error from before the second reset sets PACKET_ERROR (releases 2.3 to 2.5).
+       A fabric reset that cuts reset_ack lets a compute reset in the next hclk cycle be ended by
+       the restored acknowledge, and a TAPS or GRID access waiting across it gets OKAY.
+     - high
+     - Release 2.6 takes and gives neither acknowledge until hresetn has been sampled high at four
+       edges in a row (eco/fabric_reset_settled.patch).
+     - Bench's fabric double reset test (run 10) and cut acknowledge test (run 12); faults
+       fabric_reset_unsettled and reset_ack_unsettled; run 37
+   * - 100
+     - ENABLE on clk is cleared at the fourth clk edge after the hclk edge that first samples hresetn
+       low when the flag's first synchronizer sample falls in its resolution window and resolves to
+       the old value. The interface note gives the third edge. Releases 2.1 to 2.6 behave the same.
+     - low
+     - None in release 2.6, which was asked to mend the handshakes alone. tb/pending lists it.
+     - tb/pending open:doc:enable_third_edge
+   * - 101
+     - Holds: Recomputed with a metastable first sample on each synchronizer, clock-to-q and setup,
+       an old fabric acknowledge is last seen two hclk edges after a second reset's first low edge
+       at 2 ns and at 1.6 ns, and fabric_reset_settled is first high at the fourth. The compute
+       flag can fall after the reset, when a reset_ack already in the clk synchronizer clears it,
+       and is still last seen at the third edge. Three bits suffice while the hclk period exceeds
+       the clk period by about 0.06 ns.
+     - none
+     - None needed
+     - Reviewer's count; scratch bench, 48 runs of 400 trials with the synchronizer model, no
+       acknowledge taken that was sampled before the second reset
+   * - 102
+     - Holds: One to three fabric resets of 1 to 49 cycles, gaps of 0 to 10 cycles, compute resets
+       at random and at reset_ack's edges, and register, CTRL, TAPS and GRID traffic keep
+       DETECTIONS, PACKET_ERROR, CLIPPED, COMPUTE_RESET and the memory accesses within the
+       interface note. The mask is last up at the eleventh edge after the last low edge.
+     - none
+     - None needed
+     - Reviewer's scratch bench: 1,678,536 checks and 76,461 accesses pass on 2.6, 26,510 checks
+       fail on 2.5
+   * - 103
+     - Holds: The history has no reset and follows hresetn alone, so no output is unknown after
+       both resets at power-up.
+     - none
+     - None needed
+     - Unknown outputs after reset on the ECO's final netlist (run 37)
+   * - 104
+     - Holds: The change list's logic before fabric_reset_seen and reset_ack matches the RTL, each
+       history flop holds its bit with an inverter between QN and the next D, and the three flops
+       sit on no scan chain.
+     - none
+     - None needed
+     - Reviewer's trace of the final netlist; sign-off's equivalence (run 37)

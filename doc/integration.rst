@@ -453,10 +453,12 @@ What the chip sees
 - ID reads 0xCB0F_0205: REVISION is 2 (interface note). Software that must know whether a part
   carries the mends reads REVISION 2 or more.
 - The registers, the streams, the throughput (1,648 cycles a detection), the port timing budgets
-  and STATUS.CLIPPED are release 2.4's. After any mix of the two resets, DETECTIONS, PACKET_ERROR
-  and the memory accesses behave as the interface note states. A compute reset that comes before
-  the fabric has seen the previous one end may show COMPUTE_RESET at 0 for a few cycles between
-  the two.
+  and STATUS.CLIPPED are release 2.4's. After a fabric reset and a compute reset in either order,
+  or two compute resets close together, DETECTIONS, PACKET_ERROR and the memory accesses behave as
+  the interface note states. Two fabric resets close together, or a compute reset in the hclk
+  cycle after a fabric reset that met the previous compute reset's acknowledge, still break them
+  (Release 2.6). A compute reset that comes before the fabric has seen the previous one end may
+  show COMPUTE_RESET at 0 for a few cycles between the two.
 - The timing views of both modes at SS and FF (views/2.5/) are rebuilt from the ECO's layout, one
   session a corner. Against release 2.4's, scan_out[0] moves by about 40 ps at SS, because its
   last flop (the second stage of u_reset_ack_sync) now also drives two of the new gates, inside
@@ -492,6 +494,73 @@ views/2.5/cobija_bf_spares.tsv beside the 25 of release 2.4: a NAND2x1, an OAI21
 spare_12 for the acknowledge, and a DFFHQNx1 on clk, an AOI22x1, two AO22x1 and a NOR2x1 of spare_12
 with an OAI21x1 of spare_04 for the compute reset flag. runs/metal_eco_2_5.png draws them with the
 new wiring. 923 spare gates and flops stay free. The used gates are modelled as logic in ATPG.
+
+Release 2.6
+-----------
+
+Release 2.6 is release 2.5's routed layout with one more change made in metal alone, which mends
+two more cases of the reset handshakes between the clock domains. Releases 2.3 to 2.5 have both:
+
+- Two fabric resets close together (the second sampled low within about three hclk cycles after
+  the first one's round trip ends) can leave DETECTIONS one or two packets above those sent since
+  the second reset, and PACKET_ERROR showing an input error from before it.
+- A compute reset that acts in the hclk cycle after a fabric reset that met the previous compute
+  reset's acknowledge can go unseen by the fabric side, so that a TAPS or GRID access waiting
+  across it ends with OKAY where the interface note gives ERROR.
+
+Every cell, the outline, the pins, the abstract (views/2.6/cobija_bf.lef equals
+views/1.1/cobija_bf.lef byte for byte), the clock tree and every layer from V3 up are release
+2.5's. Figures in this section come from run 37, the release's sign-off from a clean checkout
+(runs/37_release_2_6.rst).
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+- ID reads 0xCB0F_0305: REVISION is 3 (interface note). Software that must know whether a part
+  carries this mend reads REVISION 3 or more.
+- The registers, the streams, the throughput (1,648 cycles a detection), the port timing budgets
+  and STATUS.CLIPPED are release 2.5's. After any mix of the two resets, DETECTIONS, PACKET_ERROR
+  and the memory accesses behave as the interface note states. After a fabric reset the fabric side
+  takes no acknowledge and answers no compute reset until hresetn has been sampled high at four
+  hclk edges in a row. The first access after a fabric reset and COMPUTE_RESET's fall after a
+  compute reset during one can come up to three hclk cycles later than in release 2.5.
+- The timing views of both modes at SS and FF (views/2.6/) are rebuilt from the ECO's layout, one
+  session a corner. Against release 2.5's, hresetn's setup and hold constraints move by up to 8 ps
+  at SS and 4 ps at FF, since hresetn now also feeds the history, and hclk's minimum period at SS
+  by 24 ps (704 ps against the 2 ns clock). hrdata[8] moves by up to 1.5 ps, and the other arcs by
+  2 ps or less.
+- The scan chains are release 2.3's. The netlist differs, so the patterns are regenerated from the
+  ECO's netlist. The three history flops (spare_03_hclk_dffhqnx1_1, spare_03_hclk_dffhqnx1_2 and
+  spare_11_hclk_dffhqnx1_1, on hclk) are non-scan registers and unknown sources in capture for
+  their cone, as the spare flops of releases 2.4 and 2.5 are.
+
+Masks
+~~~~~
+
+The change is on M1, V1, M2, V2 and M3 only, so those five masks are made again and the others of
+release 2.5 are reused. 20 nets change, and every other net keeps its wiring byte for byte (make
+metal_eco's wiring report against release 2.5's layout):
+
+=====  ========  =====
+Layer  Removed   Added
+=====  ========  =====
+M1     20        35
+V1     20        33
+M2     32        185
+V2     3         87
+M3     4         131
+=====  ========  =====
+
+Spares used
+~~~~~~~~~~~
+
+The change takes eleven spares, listed with ``2.6`` in the last column of
+views/2.6/cobija_bf_spares.tsv beside the 25 of release 2.4 and the 9 of release 2.5: of spare_03
+an XOR2x2, two DFFHQNx1 on hclk, two INVx2, a NAND2x1, a NOR2x1 and an AO22x1, of spare_11 a
+DFFHQNx1 on hclk, of spare_12 an INVx2 and of spare_04 a NAND2x1 (doc/plan.rst, Two fabric resets
+by metal). runs/metal_eco_2_6.png draws them with the new wiring. 912 spare gates and flops stay
+free, among them five flops on hclk (two in spare_05, one in spare_11 and two in spare_13). The used gates
+are modelled as logic in ATPG.
 
 Outline and keep-outs
 ---------------------

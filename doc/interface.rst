@@ -125,7 +125,8 @@ Address       Name           Type  Content
 0x000C        DETECTIONS     RO    [15:0] packets sent since the fabric reset, wrapping
 0x0010        ID             RO    [31:16] 0xCB0F, [11:8] REVISION, [7:0] LANES; 0xCB0F_0005 at revision
                                    0 (release 2.3), 0xCB0F_0105 at revision 1 (release 2.4),
-                                   0xCB0F_0205 at revision 2 (release 2.5)
+                                   0xCB0F_0205 at revision 2 (release 2.5), 0xCB0F_0305 at
+                                   revision 3 (release 2.6)
 0x2000        TAPS           RW    tap k of channel c at 0x2000 + 32 c + 4 k, c = 0..191
 0x3800        GRID           RW    grid entry n at 0x3800 + 4 n, n = 0..127
 ============  =============  ====  ==================================================================
@@ -134,8 +135,8 @@ In CTRL, THRESHOLD, STATUS, DETECTIONS and ID, bits that the table does not list
 to them are ignored.
 
 REVISION is the metal revision of the layout: 0 in release 2.3, 1 in release 2.4, the first
-metal-only change, which adds STATUS.CLIPPED, and 2 in release 2.5, which mends the reset
-handshakes between the clock domains (Resets). Software tells the parts apart by it
+metal-only change, which adds STATUS.CLIPPED, 2 in release 2.5 and 3 in release 2.6, which mend
+the reset handshakes between the clock domains (Resets). Software tells the parts apart by it
 (doc/integration.rst).
 
 STATUS is at 0x0008. BUSY is 1 while a detection runs (Outcomes at the AHB port), as seen through
@@ -208,13 +209,14 @@ beat was taken may be cut. det_tready rises within three cycles after the first 
 rst_n high. The registers, DETECTIONS and PACKET_ERROR included, and the memories keep their
 contents, and STATUS.COMPUTE_RESET is set until the fabric has seen the reset end. A compute
 reset that comes before the fabric has seen the previous one end may let COMPUTE_RESET read 0 for a
-few cycles and then 1 again until the fabric has seen the second end (from release 2.5; in
-releases 2.3 and 2.4 such a reset could end a later TAPS or GRID read with OKAY and stale data,
-doc/integration.rst).
+few cycles and then 1 again until the fabric has seen the second end. After a fabric reset the
+fabric side does not answer a compute reset until hresetn has been sampled high at four hclk edges
+in a row, so COMPUTE_RESET stays set that much longer. Releases before 2.6 break some of these
+rules when resets come close together (doc/integration.rst).
 
 The fabric reset hresetn returns CTRL, THRESHOLD, DETECTIONS, PACKET_ERROR and CLIPPED to their
-defaults, also when a compute reset falls in its round trip between the clock domains (from
-release 2.5, doc/integration.rst).
+defaults, also when a compute reset or another fabric reset falls in its round trip between the
+clock domains. No minimum length of a fabric reset and no minimum time between two is needed.
 The compute side sees it through a synchronizer and clears ENABLE there. A detection that starts
 at or before the third clk edge after the hclk edge that first samples hresetn low is the current
 detection and ends with the THRESHOLD it started with. That edge comes at most six clk edges

@@ -1407,12 +1407,9 @@ flag or reset_pending is high. A flag never rises while the acknowledge is high,
 acknowledge that ends a round trip answers the flag that it clears, and the request that the hclk
 side drops on that flag is low at clk before the flag clears.
 
-A fabric reset can cut reset_ack to a pulse too. The clk side then clears compute_reset_seen on
-the first sighting, which needs no further change: the request falls one hclk edge before
-reset_ack rises, through synchronizers of the same depth, and stays low after the fabric reset
-until that reset's own round trip ends. The hclk side still sees the compute reset through
-reset_seen_sync, pushes the configuration again and sets COMPUTE_RESET as the interface note
-states.
+A fabric reset also cuts reset_ack for one hclk cycle, after which reset_ack rises again while
+the hclk side still sees the old flag. A compute reset in that cycle raises a flag that the restored
+acknowledge ends, which release 2.6 mends (Two fabric resets by metal).
 
 Spares and wiring
 ~~~~~~~~~~~~~~~~~
@@ -1457,3 +1454,104 @@ The new gates sit between flops of one clk leaf within about 15 um of spare_12 a
 paths that start at synchronizer and request-channel flops, so setup at SS and hold at FF keep a
 wide margin. 26 nets change, on M1, V1, M2, V2 and M3, and nothing from V3 up. Every other net
 keeps its wiring byte for byte.
+
+Two fabric resets by metal
+--------------------------
+
+Release 2.6 is a metal-only change on release 2.5's routed layout. ID reads 0xCB0F_0305
+(revision 3). The RTL change is eco/fabric_reset_settled.patch on release 2.5's copy, and the
+change list flow/metal_eco/fabric_reset_settled.tcl makes the same function on 2.5's layout.
+
+Both round trips between the clock domains end on an acknowledge level. After a round trip the old
+acknowledge is still seen for a few hclk edges, and a fabric reset in that time breaks either one:
+
+- The fabric side clears fabric_reset_seen on the first sighting of fabric_ack_sync. A second
+  fabric reset that comes while the first one's acknowledge is still seen raises the flag, and the
+  old acknowledge clears it one hclk cycle later. The clk side then sees a flag of about 2 ns,
+  clears detection_toggle, error_toggle and clipped_toggle once more, and the clear's flip reaches
+  the edge compare after the mask has fallen. One packet then counts twice, and an input error from
+  before the second reset sets PACKET_ERROR.
+- The fabric reset clears reset_ack for one cycle, and reset_ack rises again while reset_seen_sync
+  still shows the compute reset flag that it answered. A compute reset in that cycle raises its
+  flag, and the restored acknowledge ends that round trip within a few clk cycles. The hclk side
+  may then never see the second reset, and a TAPS or GRID access that waits across it is served
+  with OKAY where the interface note gives ERROR.
+
+Logic
+~~~~~
+
+A three-bit shift register holds hresetn at the last three hclk edges, and fabric_reset_settled is
+high when hresetn is high at the current edge and at those three. The fabric side clears
+fabric_reset_seen only on fabric_ack_sync with fabric_reset_settled, and gives reset_ack only with
+fabric_reset_settled. A reset still raises fabric_reset_seen at the edge that first samples hresetn
+low, so the clk side clears ENABLE by the third clk edge as before. The mask of the status toggles
+(fabric_reset_seen or fabric_ack_sync) and the idle condition of the request channel are
+unchanged.
+
+The register has no reset and depends on hresetn alone, so both round trips leave reset in a known
+state in a four-state simulation. A design that held the second reset pending until the old
+acknowledge fell was tried first. It takes the acknowledge into the flag's next state during the
+reset, so at power-up the flag, the acknowledge and their synchronizers stay unknown in a loop, and
+STATUS and DETECTIONS read X in the check of unknown outputs after reset.
+
+Why three edges suffice
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An acknowledge is low at its synchronizer's input at most four clk periods after the flag that it
+answers has fallen on hclk: up to two clk edges for the flag's first stage, since one sample may be
+metastable and resolve to the old value, one for the second stage and one for the acknowledge
+flop. That is 3.33 ns at 833 ps and 3.77 ns at 943 ps. With hclk at 2 ns the hclk synchronizer's
+first stage takes the low at the second hclk edge after the flag fell, with 0.1 ns to spare at
+943 ps, and the acknowledge is not seen from the fourth edge on. A second reset is sampled at the
+first edge after the flag fell at the earliest, so the old acknowledge is seen at most at the two
+edges after that reset's first low edge. fabric_reset_settled is high from the fourth edge after
+the reset's last low edge, which leaves one hclk cycle of margin at 2 ns. At 1.6 ns the old
+acknowledge can be seen at the third edge and the margin is nil. The same count holds for the
+compute reset flag seen through reset_seen_sync, whose tail reset_ack would otherwise answer. That
+flag can fall after the reset, when a reset_ack already in the clk synchronizer clears it, and is
+then last seen at the third edge after the reset's first low edge, still before
+fabric_reset_settled rises.
+
+A new acknowledge is a level that stays high until its flag falls, so a round trip that starts at
+the reset still ends. By the same count the new acknowledge of a one-cycle fabric reset is first
+seen at the third or fourth edge after it, so the flag falls at most one hclk cycle later than in
+release 2.5, and the mask by the eighth edge, inside the twelve that the interface note gives for a
+packet that ends during a fabric reset.
+
+Spares and wiring
+~~~~~~~~~~~~~~~~~
+
+The history flops are DFFHQNx1 spares on hclk, and each holds its bit itself, so an inverter joins
+each QN to the next D. Cluster 03 has two hclk flops, so the third is cluster 11's. The AND of the
+history is a NAND2 of the first two bits and a NOR2 with the third bit's QN, and an AO22 with its B
+pair on the tie-low net makes the AND with hresetn. The AO21 before fabric_reset_seen holds the
+flag while its A1 input (no synchronized acknowledge) is high, and A1 now comes from a NAND2 of
+the acknowledge and the history. Cluster 04 has no free inverter, so the acknowledge is inverted by
+cluster 12's.
+
+=========================  ======================  ==================================================
+Spare                      Function                Inputs
+=========================  ======================  ==================================================
+spare_03_xor2x2_1          hresetn, delayed        hresetn on A, B on the tie-low net
+spare_03_hclk_dffhqnx1_1   history bit 0, QN       the XOR2
+spare_03_invx2_1           history bit 0           its QN
+spare_03_hclk_dffhqnx1_2   history bit 1, QN       the inverter above
+spare_03_invx2_2           history bit 1           its QN
+spare_11_hclk_dffhqnx1_1   history bit 2, QN       the inverter above
+spare_03_nand2x1_1         not bits 0 and 1        history bits 0 and 1
+spare_03_nor2x1_1          all three bits high     the NAND2, history bit 2's QN
+spare_03_ao22x1_2          fabric_reset_settled,   the NOR2 and hresetn (A pair); the AND3 before
+                           into reset_ack's AND3   reset_ack takes it on C in place of hresetn
+spare_12_invx2_1           fabric_ack_sync         the second stage's QN
+spare_04_nand2x1_2         the flag's hold term,   the inverter above, the NOR2
+                           into the AO21's A1
+=========================  ======================  ==================================================
+
+Revision 3 moves the two reader pins of bit 0 back to the tie-high cell, beside bit 1.
+
+Timing and layers
+~~~~~~~~~~~~~~~~~
+
+Every new path is on hclk at 2 ns. hresetn's branch to the first history flop held by 0.9 ps at FF
+straight from the port's buffer, so it passes the cluster's XOR2 first. The changed nets run on M1,
+V1, M2, V2 and M3, and nothing changes from V3 up. Every other net keeps its wiring byte for byte.
