@@ -560,7 +560,9 @@ an XOR2x2, two DFFHQNx1 on hclk, two INVx2, a NAND2x1, a NOR2x1 and an AO22x1, o
 DFFHQNx1 on hclk, of spare_12 an INVx2 and of spare_04 a NAND2x1 (doc/plan.rst, Two fabric resets
 by metal). runs/metal_eco_2_6.png draws them with the new wiring. 912 spare gates and flops stay
 free, among them five flops on hclk (two in spare_05, one in spare_11 and two in spare_13). The used gates
-are modelled as logic in ATPG.
+are modelled as logic in ATPG. The spares left are now up to 31.6 um from a register of the AHB
+slave (an AO22x1 and the flops on hclk), against 26.8 um in release 2.5, so a later change there
+has fewer spares within reach (the spare report of run 37).
 
 Outline and keep-outs
 ---------------------

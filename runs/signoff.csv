@@ -97,6 +97,20 @@ cobija_bf_2_5,setup_slack_ns,0.017007
 cobija_bf_2_5,synth_cells,51273
 cobija_bf_2_5,timed_endpoints,44702
 cobija_bf_2_5,wire_length_um,424353
+cobija_bf_2_6,bench_detection_cycles,1648
+cobija_bf_2_6,cell_area_um2,8488.49
+cobija_bf_2_6,core_area_um2,32256.9
+cobija_bf_2_6,die_area_um2,33827.8
+cobija_bf_2_6,excepted_endpoints,9516
+cobija_bf_2_6,exceptions,15
+cobija_bf_2_6,hold_slack_ns,0.011558
+cobija_bf_2_6,max_delays_ns,0.833
+cobija_bf_2_6,period_ns,0.833
+cobija_bf_2_6,power_mw,44.6998
+cobija_bf_2_6,setup_slack_ns,0.017007
+cobija_bf_2_6,synth_cells,52784
+cobija_bf_2_6,timed_endpoints,44707
+cobija_bf_2_6,wire_length_um,424525
 cobija_bf_eco1,bench_detection_cycles,1648
 cobija_bf_eco1,cell_area_um2,8317.04
 cobija_bf_eco1,core_area_um2,32256.9
