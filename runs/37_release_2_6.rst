@@ -73,5 +73,5 @@ Not done
 --------
 
 The bound leaves one hclk cycle of margin at 2 ns and none at 1.6 ns. CI passed 8 of 8 on the
-commit before this record (c23a605) in 15 minutes. Run 37 was made in the working tree, and a
-clean-checkout release run of 2.6 follows it.
+commit before this record (c23a605) in 15 minutes. Run 37 was made in the working tree. Run 38
+repeats it from a clean checkout of the release commit.

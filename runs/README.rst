@@ -39,6 +39,7 @@ Run  Stage reached                         Setup WNS            TNS             
 35   2.5, both mends, recorded            +17.0 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
 36   release 2.5, clean checkout          +17.0 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
 37   2.6, fabric reset settling, recorded  +17.0 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
+38   release 2.6, clean checkout           +17.0 ps (sign-off)  0                 +11.6 ps           none             0    8,488 um2; 57,561 cells
 ===  ====================================  ===================  ================  =================  ===============  ===  =============================
 
 Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04_first_route.rst,
@@ -50,7 +51,7 @@ Records: 01_trial_placement.rst, 02_lane_count.rst, 03_placement_closure.rst, 04
 26_metal_eco_trials.rst, 27_spare_release_record.rst, 28_release_2_3.rst,
 29_clipped_metal_eco_trials.rst, 30_clipped_release_record.rst, 31_release_2_4.rst, 32_release_2_4_replaced_machine.rst,
 33_fabric_ack_release_record.rst, 34_release_2_5.rst,
-35_reset_handshakes_release_record.rst, 36_release_2_5.rst, 37_release_2_6.rst. Runs 12 to 37 are at 833 ps; in runs 12 and 13 the slacks are the flow's own, extracted, except where marked sign-off.
+35_reset_handshakes_release_record.rst, 36_release_2_5.rst, 37_release_2_6.rst, 38_release_2_6.rst. Runs 12 to 38 are at 833 ps; in runs 12 and 13 the slacks are the flow's own, extracted, except where marked sign-off.
 
 placement.png, placement_small.png, routed.png and spares.png are drawn by ``make pictures``
 (flow/picture.py) from the final DEF of release 2.3 (run 27); spares.png shows the spare clusters
