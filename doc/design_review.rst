@@ -364,7 +364,8 @@ flops' logic in the ECO's netlist. Row 99 corrects row 95, row 100 is its findin
      - high
      - eco/fabric_reset.patch clears ENABLE on the clk side while the synchronized fabric reset
        is high. The interface states that a start up to the third clk edge after the hclk edge
-       that first samples hresetn low is still the current detection.
+       that first samples hresetn low (the fourth when the synchronizer's first sample resolves
+       late, row 100) is still the current detection.
      - Run 10, held fabric reset and the sweep of 10 to 0 cycles before a start (fails on 2.0's
        RTL, passes on 2.1's); the fault fix_enable_kept
    * - 43
@@ -813,10 +814,15 @@ flops' logic in the ECO's netlist. Row 99 corrects row 95, row 100 is its findin
    * - 100
      - ENABLE on clk is cleared at the fourth clk edge after the hclk edge that first samples hresetn
        low when the flag's first synchronizer sample falls in its resolution window and resolves to
-       the old value. The interface note gives the third edge. Releases 2.1 to 2.6 behave the same.
+       the old value. The interface note gave the third edge alone. Releases 2.1 to 2.6 behave the
+       same.
      - low
-     - None in release 2.6, which was asked to mend the handshakes alone. tb/pending lists it.
-     - tb/pending open:doc:enable_third_edge
+     - No design change, since the detection that starts at the fourth edge still ends with the
+       THRESHOLD it started with. The interface note (Resets) gives the third edge, or the fourth
+       when the synchronizer's first sample resolves late, at most seven clk edges after hresetn
+       falls. The plan (Two fabric resets by metal, Logic), row 42 and tb/README.rst say the same.
+     - The documents alone. The bench does not model a late sample, so run 10's sweep holds the
+       simulated block to the third edge.
    * - 101
      - Holds: Recomputed with a metastable first sample on each synchronizer, clock-to-q and setup,
        an old fabric acknowledge is last seen two hclk edges after a second reset's first low edge

@@ -218,10 +218,11 @@ The fabric reset hresetn returns CTRL, THRESHOLD, DETECTIONS, PACKET_ERROR and C
 defaults, also when a compute reset or another fabric reset falls in its round trip between the
 clock domains. No minimum length of a fabric reset and no minimum time between two is needed.
 The compute side sees it through a synchronizer and clears ENABLE there. A detection that starts
-at or before the third clk edge after the hclk edge that first samples hresetn low is the current
-detection and ends with the THRESHOLD it started with. That edge comes at most six clk edges
-after hresetn falls, at both clock periods. No later detection starts, however long hresetn is
-held, until ENABLE is written 1.
+at or before the third clk edge after the hclk edge that first samples hresetn low (the fourth
+when the synchronizer's first sample resolves late) is the current detection and ends with the
+THRESHOLD it started with. That edge comes at most seven clk edges after hresetn falls, at both
+clock periods. No later detection starts, however long hresetn is held, until ENABLE is
+written 1.
 
 DETECTIONS, PACKET_ERROR and CLIPPED follow the ports through a toggle on clk and a synchronizer on
 hclk. With an hclk slower than 2 ns, two input errors within about one hclk period could cancel in

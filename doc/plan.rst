@@ -1484,9 +1484,9 @@ A three-bit shift register holds hresetn at the last three hclk edges, and fabri
 high when hresetn is high at the current edge and at those three. The fabric side clears
 fabric_reset_seen only on fabric_ack_sync with fabric_reset_settled, and gives reset_ack only with
 fabric_reset_settled. A reset still raises fabric_reset_seen at the edge that first samples hresetn
-low, so the clk side clears ENABLE by the third clk edge as before. The mask of the status toggles
-(fabric_reset_seen or fabric_ack_sync) and the idle condition of the request channel are
-unchanged.
+low, so the clk side clears ENABLE by the third clk edge, or the fourth when the synchronizer's
+first sample resolves late, as before. The mask of the status toggles (fabric_reset_seen or
+fabric_ack_sync) and the idle condition of the request channel are unchanged.
 
 The register has no reset and depends on hresetn alone, so both round trips leave reset in a known
 state in a four-state simulation. A design that held the second reset pending until the old

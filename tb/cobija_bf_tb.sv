@@ -2015,7 +2015,9 @@ module cobija_bf_tb;
     // hresetn reaches the compute side through the hclk flop of the reset flag and a two-flop
     // synchronizer on clk, and ENABLE clears at the clk edge after that. A start at or before the
     // third clk edge after the hclk edge that first samples hresetn low is therefore still the
-    // current detection, which is at most five clk edges after hresetn falls at both periods.
+    // current detection. A first sample that resolves late moves that to the fourth edge (at most
+    // seven clk edges after hresetn falls); the simulation has no late sample, so the sweep checks
+    // the third.
     localparam int FABRIC_STOP_EDGES = 3;
     localparam int START_AFTER_LAST_BEAT = 2;      // an idle engine starts two edges after the last input beat
     localparam int SWEEP_CYCLES = 10;
